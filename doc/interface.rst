@@ -1,0 +1,283 @@
+Arranmore-ACQ interface
+=======================
+
+This page is the contract at the pins and registers of ``acq_top``. It is written so that a testbench
+can check the block from the outside alone. Widths are in bits, times in ``clk`` cycles unless stated.
+
+Clocks and resets
+-----------------
+
+=========== ====== =============================================================================
+port        edge   use
+=========== ====== =============================================================================
+``clk``     south  core clock, 137 MHz (7.299 ns)
+``rst_n``   south  core reset, active low, asserted asynchronously, released through a synchronizer
+``pclk``    north  APB clock, 50 MHz (20 ns), asynchronous to ``clk``
+``presetn`` north  APB reset, active low, asserted asynchronously, released through a synchronizer
+=========== ====== =============================================================================
+
+In scan shift (``test_mode`` high, ``scan_en`` high) both clock pins run at 20 MHz and the reset
+synchronizers pass the reset pins straight through.
+
+Ports
+-----
+
+All ports except the APB ones are sampled and driven on the rising edge of ``clk``. The APB ports belong to
+``pclk``. Every output is driven from a register.
+
+==================== ===== ===== ================================================================
+port                 dir   width meaning
+==================== ===== ===== ================================================================
+``fe_valid``         in    1     a sample is present on the six sample buses
+``fe_sum_i/q``       in    8     sum channel, signed
+``fe_az_i/q``        in    8     azimuth difference channel, signed
+``fe_el_i/q``        in    8     elevation difference channel, signed
+``fe_nco_valid``     out   1     one-cycle pulse: ``fe_nco_freq`` holds a new Doppler word
+``fe_nco_freq``      out   24    Doppler NCO word, signed, held between pulses
+``fe_agc_valid``     out   1     one-cycle pulse: ``fe_agc_gain`` holds a new gain
+``fe_agc_gain``      out   6     AGC gain step, unsigned, held between pulses
+``dm_valid``         out   1     handoff to the demodulator is offered
+``dm_ready``         in    1     the demodulator accepts the handoff
+``dm_code_phase``    out   14    received code phase in half chips (see below)
+``dm_doppler``       out   24    NCO word of the detected bin
+``dm_cn0``           out   8     C/N0 estimate, 0.25 dB units
+``gc_valid``         out   1     pointing error is offered to the gimbal controller
+``gc_ready``         in    1     the gimbal controller accepts it
+``gc_az_error``      out   16    azimuth pointing error, signed Q1.15
+``gc_el_error``      out   16    elevation pointing error, signed Q1.15
+``gc_quality``       out   8     peak-to-mean ratio, log2 with 4 fractional bits
+``apb_psel``         in    1     APB3 select
+``apb_penable``      in    1     APB3 enable
+``apb_pwrite``       in    1     APB3 direction, 1 for a write
+``apb_paddr``        in    13    byte address, bits 1:0 ignored
+``apb_pwdata``       in    32    write data
+``apb_prdata``       out   32    read data, valid with ``apb_pready``
+``apb_pready``       out   1     the access completes in this cycle
+``apb_pslverr``      out   1     the access failed, valid with ``apb_pready``
+``scan_en``          in    1     scan shift enable
+``test_mode``        in    1     test mode, resets bypass their synchronizers
+``scan_in``          in    9     chain inputs, eight on ``clk`` and bit 8 on ``pclk``
+``scan_out``         out   9     chain outputs
+==================== ===== ===== ================================================================
+
+Handshakes
+~~~~~~~~~~
+
+``dm_*`` and ``gc_*`` follow the usual valid/ready rule. A transfer happens on a rising edge where valid and
+ready are both high. Valid never waits for ready, and once raised, valid and the payload stay unchanged until
+the transfer. Valid is low throughout a core reset and in the cycle after it, and ready is ignored then.
+
+The two outputs of one detection are independent: either may be accepted first.
+
+APB accesses complete with ``apb_pready`` high for one cycle, after about eight ``pclk`` cycles, because every
+access crosses to the core. ``apb_pready`` is low while ``presetn`` is asserted, so no access is accepted by
+logic in reset.
+
+Sample numbering and code phase
+-------------------------------
+
+Every sample offered with ``fe_valid`` high gets a number, counted from 0 for the first valid sample after
+``rst_n`` is released, modulo 16,384. The block counts the same numbers internally.
+
+The code memory holds the 8,192 chips of the partner code, chip ``c`` in bit ``c mod 32`` of word ``c / 32``,
+with 1 meaning -1 and 0 meaning +1. A received signal has code phase ``p`` when the sample numbered ``t``
+carries chip ``((t + p) mod 16384) / 2`` (integer division). So the phase is counted in half chips and
+increases as the received code runs later.
+
+Hypothesis ``h`` (0 to 255) of a search tests the phase ``(code_start + h) mod 16384``.
+
+``dm_code_phase`` is the received code phase advanced to the first cycle of ``dm_valid``. If ``s`` is the number
+that the next valid sample at the ``fe_`` pins carries in the cycle where ``dm_valid`` rises, then
+``dm_code_phase = (code_start + peak_index + s) mod 16384``. The value is held during a stall, and the
+demodulator counts samples from the rising edge of ``dm_valid``.
+
+Doppler NCO word
+~~~~~~~~~~~~~~~~
+
+``fe_nco_freq`` is a signed frequency in units of 137 MHz / 2^24 (8.166 Hz). Bin ``b`` of a sweep uses
+``doppler_start + b * doppler_step``, modulo 2^24.
+
+Register map
+------------
+
+All registers are 32 bits wide, at word addresses. Fields not listed read 0 and ignore writes. Writable
+settings take effect at the next acquisition command, because the command copies them into working
+registers. A read always returns the value last written.
+
+============ ================ ===== ======================================================== ============
+offset       name             acc   fields                                                   reset
+============ ================ ===== ======================================================== ============
+0x000        ``CONTROL``      W     0 ``start``, 1 ``abort`` (write 1; reads 0)              0
+0x004        ``STATUS``       R     see below                                                0
+0x008        ``CAL_AZ``       RW    9:0 real, 25:16 imaginary, signed, 256 is unity           0x00000100
+0x00C        ``CAL_EL``       RW    as ``CAL_AZ``                                            0x00000100
+0x010        ``SHIFTS``       RW    3:0 ``coh_shift``, 12:8 ``nc_shift``                     0
+0x014        ``COUNTS``       RW    7:0 ``coh_count``, 15:8 ``nc_count``, 23:16 ``bin_count`` 0x00010101
+0x018        ``THRESHOLD``    RW    7:0 ``threshold``, unsigned with 4 fractional bits       0x80
+0x01C        ``NOISE_FLOOR``  RW    31:0 ``noise_floor``                                     1
+0x020        ``DOPPLER_START`` RW   23:0 ``doppler_start``, signed                           0
+0x024        ``DOPPLER_STEP`` RW    23:0 ``doppler_step``, signed                            0
+0x028        ``SETTLE``       RW    15:0 ``settle`` cycles                                   16
+0x02C        ``AGC``          RW    5:0 ``agc_gain``, 13:8 ``agc_rounds``,                   0x20100020
+                                    23:16 ``clip_low``, 31:24 ``clip_high``
+0x030        ``CODE_START``   RW    13:0 ``code_start``                                      0
+0x034        ``LFSR_SEED``    RW    15:0 ``lfsr_seed``                                       0xACE1
+0x038        ``CN0_BIAS``     RW    7:0 ``cn0_bias``, unsigned                               0
+0x040        ``RESULT_PHASE`` R     13:0 last ``dm_code_phase`` sent                          0
+0x044        ``RESULT_DOPPLER`` R   23:0 last ``dm_doppler`` sent                             0
+0x048        ``RESULT_QUALITY`` R   7:0 last ``gc_quality``, 15:8 last ``dm_cn0``             0
+0x04C        ``RESULT_ERRORS`` R    15:0 last ``gc_az_error``, 31:16 last ``gc_el_error``     0
+0x050        ``PEAK``         R     31:0 peak of the last dwell                              0
+0x054        ``PEAK_INDEX``   R     7:0 its hypothesis, 15:8 its bin                         0
+0x058        ``NOISE_MEAN``   R     31:0 running noise mean                                  0
+0x05C        ``AGC_STATE``    R     5:0 gain now sent, 16:8 clip count of the last round     0
+0x060        ``CAPTURE_INFO`` R     13:0 first sample number of the last capture,            0
+                                    31:16 captures since reset (wraps)
+0x064        ``SEARCH_INFO``  R     13:0 sample number at the start of the last search,      0
+                                    31:16 searches since reset (wraps)
+0x068        ``IDENT``        R     7:0 ``LAGS``, 31:8 0x414351                              0x41435120
+============ ================ ===== ======================================================== ============
+
+A count of 0 in ``COUNTS`` acts as 1. The ``IDENT`` reset value shown is for ``LAGS`` = 32.
+
+``STATUS`` bits:
+
+===== ==================== =======================================================================
+bit   name                 meaning
+===== ==================== =======================================================================
+0     ``busy``             an acquisition runs, or its handoff or pointing result waits for ready
+1     ``found``            the last acquisition ended with a detection
+2     ``not_found``        the last acquisition swept every bin, and its confirmation failed or no bin qualified
+3     ``aborted``          the last acquisition was aborted
+4     ``handoff_pending``  ``dm_valid`` is high
+5     ``pointing_pending`` ``gc_valid`` is high
+6     ``refused``          a ``start`` arrived while ``busy``; cleared by the next accepted ``start``
+7     ``agc_settled``      the AGC of the last acquisition settled before ``agc_rounds`` ran out
+15:8  ``bin``              bin of the dwell now running, or of the last dwell
+===== ==================== =======================================================================
+
+Bits 1 to 3 and 7 are cleared when a ``start`` is accepted.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+=============== ======================= ====== =========================================================
+addresses       window                  access word ``h`` (0 to 255)
+=============== ======================= ====== =========================================================
+0x0400-0x07FF   code memory             RW     chips ``32h`` to ``32h + 31``, chip ``32h + j`` in bit ``j``
+0x0800-0x0BFF   sum coherent buffer     R      31:16 Q, 15:0 I of hypothesis ``h``, signed
+0x0C00-0x0FFF   azimuth coherent buffer R      as above
+0x1000-0x13FF   elevation coherent buf. R      as above
+0x1400-0x17FF   noncoherent buffer      R      31:0 noncoherent sum of hypothesis ``h``, unsigned
+=============== ======================= ====== =========================================================
+
+Error responses
+~~~~~~~~~~~~~~~
+
+An access completes with ``apb_pslverr`` high, and has no effect, when:
+
+- it addresses 0x1800 or above, or a register offset not in the table (0x03C, 0x06C to 0x3FC);
+- it writes a read-only register or a read-only window;
+- it reaches any memory window while ``busy`` is set;
+- the core is in reset, or enters reset, during the access (see below).
+
+A read that fails returns 0. Writes to ``CONTROL`` never fail while the core is out of reset: a ``start``
+during ``busy`` is refused through ``STATUS.refused`` instead.
+
+Operation
+---------
+
+An acquisition starts when ``start`` is written while ``busy`` is clear. The block then:
+
+1. Copies every setting into working registers and restarts the running noise mean.
+2. Sends ``agc_gain`` on ``fe_agc_*`` and the word of bin 0 on ``fe_nco_*``, then waits ``settle`` cycles.
+3. Runs up to ``agc_rounds`` AGC rounds. A round captures 256 samples and counts the sum-channel samples whose
+   I or Q input is -128 or 127. Above ``clip_high`` the gain steps down by one, below ``clip_low`` up by one, each
+   within 0 to 63. A round that changes the gain sends it and waits ``settle`` cycles; a round that does not
+   ends the AGC as settled. The gain is then held to the end of the acquisition.
+4. Dwells at each bin in turn. A dwell sends the bin's NCO word, waits ``settle`` cycles, and captures its
+   first segment. It then runs ``coh_count * nc_count`` searches, each on a new segment, captured during the
+   search before, starting at an offset of 0 to 2,047 cycles from that search's start, taken from a 16-bit
+   LFSR (x^16 + x^14 + x^13 + x^11 + 1) loaded with ``lfsr_seed`` at the command (0 acts as 0xACE1).
+   Consecutive searches in one dwell start exactly 2,560 cycles apart while ``fe_valid`` stays high.
+5. After each dwell the detector scans the noncoherent buffer, updates the running mean and applies the
+   detection test. Among the dwells that pass it, the bin with the largest peak is recorded (the earlier bin
+   on a tie).
+6. After the last bin, if some dwell passed, the block repeats the dwell at the recorded bin. If that
+   confirmation dwell passes too, the detection is declared from it. Otherwise the acquisition ends with
+   ``not_found``.
+7. A detection raises ``dm_valid`` in the next cycle and ``gc_valid`` at most 23 cycles after that, so the
+   pointing error follows the detection within 24 cycles. ``busy`` stays set until both have been accepted.
+
+A search computes, for each hypothesis ``h``, lane ``x`` (sum, azimuth, elevation) and component (I, Q),
+the sum over the segment's 256 calibrated samples of the sample times the chip of hypothesis ``h``. Sums of
+the segments of one coherent block (``coh_count`` segments) are added in the coherent buffers as
+``C = sat16(C + (sum >>> coh_shift))``, starting from 0 at the block's first segment. At the block's last
+segment, the sum channel's ``(C_I^2 + C_Q^2) >> nc_shift`` is added to the noncoherent buffer with 32-bit
+saturation, starting from 0 at the dwell's first block.
+
+Calibration
+~~~~~~~~~~~
+
+Every input is clipped to -127 to 127 first. The sum channel is then used as it is. A difference sample
+``x`` becomes ``sat127((x * k) >>> 8)`` per component, where ``k`` is the complex coefficient of its axis and
+``>>>`` truncates toward minus infinity.
+
+Detector
+~~~~~~~~
+
+The scan reads hypotheses 0 to 255. The peak is the largest noncoherent value (the lowest hypothesis on a
+tie), and the dwell mean is the sum of all 256 values shifted right by 8. The running mean starts at the first
+dwell's mean after the command, and then follows ``mean += (dwell_mean - mean) >>> 3``. A dwell passes when
+``16 * peak > threshold * mean`` and ``mean >= noise_floor``, with the mean already updated by that dwell.
+
+At the peak hypothesis the scan keeps ``P = S_I^2 + S_Q^2``, ``N_az = A_I*S_I + A_Q*S_Q`` and
+``N_el = E_I*S_I + E_Q*S_Q`` from the three coherent buffers (``S`` sum, ``A`` azimuth, ``E`` elevation).
+
+Pointing error and quality
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each error is ``N / P`` in Q1.15: ``sign(N) * floor(|N| * 2^15 / P)``, 32767 or -32768 where ``|N| >= P``,
+and 0 where ``P`` is 0.
+
+``L(v)`` is ``16 * e + T[m]`` for ``v > 0``, where ``e`` is the position of the leading one and ``m`` the four
+bits below it (padded with zeros), with ``T`` = 0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 14, 15.
+``L(0)`` is 0. The ratio ``R = L(peak) - L(mean)``, limited to 0 to 255, is ``gc_quality``, and
+``dm_cn0`` is ``cn0_bias + (3 * R) >> 2``, limited to 255.
+
+Requests that meet
+------------------
+
+================================================ ================================================================
+case                                             outcome
+================================================ ================================================================
+register write during an acquisition             the register changes at once, the acquisition keeps its copy
+``start`` while ``busy``                          refused, ``STATUS.refused`` set, no error response
+``abort`` during a dwell                         ends at the next pass boundary, ``aborted`` set, no outputs
+``abort`` while a handoff or pointing result     no effect: valid and payload stay until accepted
+waits
+``abort`` while idle                             no effect
+``start`` and ``abort`` in one write              taken as ``abort`` alone
+memory window access while ``busy``              ``apb_pslverr``, no effect
+``dm_ready`` or ``gc_ready`` held low             payload held, ``busy`` stays set, ``start`` refused
+================================================ ================================================================
+
+Resets
+------
+
+A core reset (``rst_n`` alone) returns every register, the sequencer and the outputs to their reset values and
+ends any acquisition. SRAM contents are kept. The ``pclk`` side learns of the reset through a level that is held
+until it has been seen there, and the core side accepts no request until the ``pclk`` side has acknowledged
+that level and the request has then been seen low. So:
+
+- an access that is under way when ``rst_n`` falls, or that starts while the core is in reset, completes with
+  ``apb_pslverr`` and is never carried out later;
+- an access that starts in the first 16 ``pclk`` cycles after ``rst_n`` rises may complete either way;
+- any later access completes normally.
+
+In every case an access has taken effect exactly when it completes without ``apb_pslverr``.
+
+An APB reset (``presetn`` alone) resets only the ``pclk`` side of the bridge. An access that the core is
+carrying out completes in the core, so a write still takes effect, but no response is given for it. The
+acquisition and the registers are unchanged. Once ``presetn`` is released the next access completes
+normally.
