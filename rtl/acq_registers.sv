@@ -16,8 +16,8 @@ module acq_registers #(
     output logic [31:0]       reg_read_data,
 
     // commands and settings
-    output logic              start,
-    output logic              abort,
+    output logic              command_start,
+    output logic              command_abort,
     output logic signed [9:0] coefficient_az_real,
     output logic signed [9:0] coefficient_az_imag,
     output logic signed [9:0] coefficient_el_real,

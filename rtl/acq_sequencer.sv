@@ -5,8 +5,8 @@ module acq_sequencer (
     input  logic               scan_en,
 
     // commands and settings from the registers
-    input  logic               start,
-    input  logic               abort,
+    input  logic               command_start,
+    input  logic               command_abort,
     input  logic signed [9:0]  coefficient_az_real,
     input  logic signed [9:0]  coefficient_az_imag,
     input  logic signed [9:0]  coefficient_el_real,
