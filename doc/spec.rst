@@ -1,0 +1,702 @@
+Arranmore-ACQ specification
+===========================
+
+Arranmore-ACQ is the acquisition correlator of a Ka-band inter-satellite terminal. It sits on the
+terminal's baseband ASIC between the digital front end and the tracking demodulator. It takes the three
+monopulse channels (sum, azimuth difference and elevation difference) as 8-bit complex samples at
+137 Msps, two samples per chip, and searches code phase and Doppler for the partner terminal's
+8,192-chip spreading code. A detection is handed to the demodulator as code phase, Doppler and C/N0, and
+the gimbal controller receives the pointing error on both axes. The block is one flat partition on IHP
+SG13G2 at 137 MHz, with about 31,000 standard cells and 11 single-port SRAMs.
+
+What is seen at the pins and registers is defined in the interface specification, including the
+arithmetic that a testbench checks. This document explains how the block is built to meet it, and does
+not repeat its tables.
+
+================================= ============================================================
+item                              name
+================================= ============================================================
+top module and sign-off level     ``acq_top``
+ECO revisions                     ``acq_top_eco_a`` (base plus A), ``acq_top_eco_ab`` (base plus A and B)
+clocks                            ``clk`` (core, 137 MHz), ``pclk`` (APB, 50 MHz, asynchronous)
+resets                            ``rst_n`` (core), ``presetn`` (APB)
+modes                             ``func``, ``shift`` (scan shift at 20 MHz on both clock pins)
+sizing parameter                  ``LAGS``, built at 32
+================================= ============================================================
+
+Data flow
+---------
+
+Samples arrive on every cycle in which ``fe_valid`` is high. Each channel runs through its own lane from
+west to east, so the three sample streams never cross. The units and their instances are fixed, because
+the floorplan script finds the SRAMs by instance name.
+
+======================== =================================== ===============================================
+unit                     instance                            region
+======================== =================================== ===============================================
+front end                ``u_frontend``                      west strip
+calibration              ``u_calibration``                   west strip
+capture                  ``u_capture`` (``u_sum_ping``,       capture column
+                         ``u_sum_pong``, ``u_az_ping``,
+                         ``u_az_pong``, ``u_el_ping``,
+                         ``u_el_pong``)
+code generator           ``u_code`` (``u_mem``)              coherent column, azimuth pair
+lag array                ``u_lags``                          lag lanes
+coherent update          ``u_coherent_sum``,                 coherent column
+                         ``u_coherent_az``,
+                         ``u_coherent_el`` (each ``u_mem``)
+noncoherent update       ``u_noncoherent`` (``u_mem``)       coherent column, sum pair
+detector                 ``u_detector``                      east strip
+search control           ``u_search``                        north edge, middle
+sequencer                ``u_sequencer``                     north edge, middle
+discriminator            ``u_discriminator``                 east strip
+handoff and pointing     ``u_outputs``                       east strip
+registers                ``u_registers``                     north edge, middle
+APB bridge               ``u_apb``                           north edge, middle
+reset synchronizers      ``u_core_reset``, ``u_apb_reset``   south edge and north edge
+======================== =================================== ===============================================
+
+Front end
+~~~~~~~~~
+
+The input registers of ``fe_valid`` and the six sample buses sit at the west pins, and so do the
+registers that drive ``fe_nco_*`` and ``fe_agc_*``. The front end is across the die by the receiver
+inputs, and its interface takes 4.75 ns of each 7.299 ns cycle outside the block. Only a pin wire and a
+register fit in what remains. The sequencer's NCO and AGC commands travel to the west command registers
+through pipeline registers. The ``settle`` wait that follows every command counts from the cycle in
+which the command's valid pulse is at the pins, so the front end always gets at least ``settle`` cycles
+before the next capture begins.
+
+The front end also counts the valid samples at its input registers (14 bits, modulo 16,384). This count
+is carried east for the code phase of the handoff.
+
+Calibration
+~~~~~~~~~~~
+
+Every channel is first clipped to [-127, 127]. The sum channel is then only delayed, to stay aligned
+with the other two, and it carries a clip flag that is set when its I or Q input was -128 or 127. The
+flag feeds the AGC count.
+
+Each difference channel is multiplied by the complex coefficient of its axis, with 10-bit signed real and
+imaginary parts and 256 as unity, in three register stages:
+
+1. the four products of the sample's I and Q with the coefficient's real and imaginary parts,
+2. the two sums, real and imaginary,
+3. a right shift by 8 with truncation toward minus infinity, followed by saturation to [-127, 127].
+
+The saturation is needed because a coefficient above unity can otherwise turn an input of -127 into
+-128 (-127 x 257 / 256 = -127.5, which truncates to -128). The section on word widths explains why
+-128 must never reach an accumulator. The third stage holds nothing but the shift and the saturation,
+because ECO B replaces the truncation there with round-half-even, ahead of the same saturation. For that
+ECO the low eight bits of the second-stage sums, which truncation does not use, are kept as scanned
+registers in the base netlist.
+
+Capture
+~~~~~~~
+
+Six 256x16 SRAMs hold one 256-sample segment each, a ping and a pong bank per channel, with I in bits
+15:8 and Q in bits 7:0 of each word. While the lag array reads one bank, the other bank takes the next
+segment. The capture unit numbers the calibrated samples with its own 14-bit counter, which matches the
+pin numbering of the interface specification because the path from the pins loses no sample and has a
+fixed latency. The number of a segment's first sample is its timestamp ``T``, and it sets the code phase
+of every hypothesis tested on that segment. ``CAPTURE_INFO`` shows the last timestamp and the number of
+captures.
+
+An AGC round captures 256 samples into either bank and counts the sum-channel samples whose clip flag is
+set (0 to 256).
+
+Within a dwell, segment ``k + 1`` is captured during search ``k``. The capture starts with the first
+sample at or after an offset of 0 to 2,047 cycles from the start of search ``k``. The offset is bits 10:0
+of a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1) that is loaded with ``lfsr_seed`` at the command and
+steps once per such capture. No segment is captured during the last search of a dwell. With ``fe_valid``
+high the capture has ended by about cycle 2,303 of the search (2,047 + 256, plus the write pipeline).
+That is before the last pass's dump begins at cycle 2,496 and fetches the first samples of the next
+search. If gaps in ``fe_valid`` hold the
+segment back beyond that point, the next search waits for it, and the interval between searches then
+exceeds 2,560 cycles.
+
+Doppler window and capture offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coherent block adds the sums of ``coh_count`` segments, one from each of ``coh_count`` consecutive
+searches of 2,560 cycles (18.69 us each). A carrier residual ``f`` after the NCO turns each segment's sum
+by the phase 2 pi ``f`` ``t`` of its capture time ``t``. If segments were captured exactly 2,560 cycles
+apart, every residual that is a multiple of 137 MHz / 2,560 = 53.5 kHz (6,553.6 NCO units) would turn
+them by whole turns and sum coherently. A bin that lies a multiple of 53.5 kHz from the true Doppler
+would then see nearly the full peak, and whichever of them is swept first could be handed off.
+
+So for ``coh_count`` above 1 the unambiguous Doppler window of a coherent block is 53.5 kHz wide, from
+-26.8 kHz to +26.8 kHz about the bin's NCO word. Within it the block's main lobe reaches its first nulls
+at about +/-53.5 kHz / ``coh_count``, and ``doppler_step`` should not exceed 53.5 kHz / ``coh_count``
+(6,553.6 / ``coh_count`` NCO units), which keeps the loss at half a step below about 4 dB. With
+``coh_count`` = 1 there is no sum across segments and the response is that of one 256-sample segment,
+whose first null is 535 kHz away.
+
+The pseudo-random capture offsets break the regular spacing. At the alias ``m`` x 53.5 kHz each segment
+is turned by ``m`` x ``d`` / 2,560 turns for an offset of ``d`` cycles, which spreads over 0.8 ``m``
+turns. The mean phasor then has the magnitude ``rho = |sin(0.8 pi m) / (0.8 pi m)|``, which is 0.23 for
+the first alias and 0.19 for the second. On average the alias keeps ``rho^2 + (1 - rho^2) / coh_count``
+of the true bin's coherent power, about 29% (-5.4 dB) at ``coh_count`` = 4 and 11% (-9.4 dB) at 16. The
+rest of the alias energy becomes a noise-like floor. The exact value for a given seed follows from the
+timestamps and is reproduced by the reference model.
+
+The suppression is not enough on its own. At -10 dB input SNR and ``coh_count`` = 16 the first alias
+still gives a peak-to-mean ratio of about 45 by the average above, far above the largest threshold (255 /
+16 = 15.94). This is why the sweep finishes every bin and confirms the strongest one instead of stopping
+at the first crossing (see Sequencer).
+
+Code generator
+~~~~~~~~~~~~~~
+
+The 256x32 code memory holds the 8,192 chips, chip ``c`` in bit ``c mod 32`` of word ``c / 32``, with 1
+meaning -1. A search tests 256 hypotheses, ``h = pass x LAGS + lag``, and hypothesis ``h`` tests the code
+phase ``(code_start + h) mod 16384`` in half chips. For a segment with timestamp ``T``, sample ``n`` (0
+to 255) is multiplied by chip ``((T + n + code_start + h) mod 16384) / 2``. The 256 hypotheses therefore
+form a window of 256 consecutive half-chip phases that ``code_start`` places anywhere among the 16,384.
+Software covers the whole code period by stepping ``CODE_START``, by 256 per acquisition for example,
+which takes 64 acquisitions. The sequencer copies ``code_start`` at the command, like every other
+setting.
+
+For each pass the generator streams the replica ``r(i)``, chip ``((T + code_start + pass x LAGS + i) mod
+16384) / 2`` for ``i`` = 0 to 255 + LAGS - 1, at two samples per chip. It starts with the word holding
+chip ``r(0)``, on the second half of that chip when the phase is odd. It reads the following words as the
+stream needs them and wraps from word 255 to word 0. The replica is one bit, so it is carried from the
+code memory in the east column to the lanes through plain pipeline registers.
+
+Lag array
+~~~~~~~~~
+
+Each lane has ``LAGS`` lags, and each lag has two 16-bit accumulators (I and Q), 192 accumulators at
+``LAGS`` = 32. In correlation cycle ``n`` (0 to 255) lag ``k`` multiplies the lane's sample ``n`` by
+``r(n + k)``. The replica reaches the lags through one single-bit delay line per lane, fed at the end
+nearest the code memory, which is preloaded with ``r(0)`` to ``r(LAGS - 1)`` during the previous pass's
+dump.
+
+Every accumulator loads its first product in cycle 0 and adds or subtracts the sample in each of the
+following 255 cycles. This loop stays one cycle, because a new sample arrives every cycle. The add or
+subtract needs only a 16-bit adder, with the sign-extended sample conditionally inverted and the code bit
+as carry-in, and the load selects zero as the accumulator operand. Both fit well inside a 7.08 ns cycle.
+
+A lane's sample reaches its lags through a registered tree with one register per group of eight lags,
+so no sample net spans a whole lane. The tree has equal depth to every group, so all lags of a lane see
+sample ``n`` in the same cycle. The lag array is clock-gated per group of eight lags, and a group's
+clock runs only during the correlation and dump cycles of a pass.
+
+Dump and coherent update
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the 256th sample the accumulators shift toward the lane's coherent buffer, one hypothesis every two
+cycles, the lag nearest the coherent column first. Of each pair of cycles, one reads the old coherent
+word and the other writes ``sat16(old + (acc >>> coh_shift))`` for I and Q. The old word is taken as zero
+in the first segment of a coherent block, so the buffers never need clearing. The three lanes dump in
+parallel into their own 256x32 buffers, with Q in bits 31:16 and I in bits 15:0.
+
+Hypotheses from 256 up, which exist only in the last pass when ``LAGS`` does not divide 256, are neither
+read nor written, so they can never wrap onto hypothesis 0 and up. The pass schedule keeps its fixed
+length all the same, so that searches stay on the same 2,560-cycle grid (at ``LAGS`` = 32 every pass is
+full). The fetch of the next pass's first samples and the replica preload run during the dump.
+
+Noncoherent update
+~~~~~~~~~~~~~~~~~~
+
+During the dumps of a coherent block's last segment, each new sum-channel coherent word is squared as it
+is written. Two pipelined 16x16 multipliers form ``C_I^2`` and ``C_Q^2``, and ``(C_I^2 + C_Q^2) >>
+nc_shift`` is added with 32-bit saturation into the 256x32 noncoherent buffer. The old value is taken as
+zero in the dwell's first block. The read and the write of the noncoherent buffer follow the dump's
+two-cycle rhythm a few cycles behind it, so the update adds no cycles to a search. The update of the last
+pass ends a few cycles after its dump, before the detector scan begins.
+
+Detector
+~~~~~~~~
+
+After the last search of a dwell the detector scans hypotheses 0 to 255 in order, at three cycles a
+hypothesis (768 cycles plus the pipeline). For each hypothesis it reads the noncoherent value and the
+three coherent words at the same address, and it borrows the two multipliers of the noncoherent update to
+form ``S_I^2 + S_Q^2``, ``A_I S_I + A_Q S_Q`` and ``E_I S_I + E_Q S_Q`` (sum ``S``, azimuth ``A``,
+elevation ``E``), one per cycle. Hypothesis 0 starts the peak, and a later value replaces it only when
+strictly greater, so the lowest hypothesis wins a tie. The three products are latched with each new
+peak, and the scan also adds all 256 values for the dwell mean.
+
+The running noise mean restarts from the first dwell's mean at every command and then follows
+``mean += (dwell_mean - mean) >>> 3``. A dwell passes when the peak is strictly above the updated mean
+times ``threshold`` and the mean is at least ``noise_floor``. With all-zero samples the peak and the mean
+are both zero, and the strict test with the noise floor keeps that case from passing.
+
+Discriminator and quality
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a detection the discriminator divides the two latched numerators by the latched sum power. Two
+radix-2 nonrestoring dividers run in parallel for 16 iterations, and one more cycle applies the sign and
+the saturation to [-1, 1) in Q1.15. A numerator whose magnitude reaches the sum power gives 32767 or
+-32768, and a zero sum power gives zero errors without entering the dividers.
+
+The quality and the C/N0 estimate come from the log ratio of the peak to the mean. For each value a
+leading-one detector gives the exponent, the four bits below the leading one index a 16-entry table, and
+the result is log2 with four fractional bits. The table and the limits are those of the interface
+specification. The ratio is a subtraction, so no third divider is needed. ``dm_cn0`` adds ``cn0_bias`` to
+three quarters of the ratio, which converts sixteenths of an octave into quarters of a decibel.
+
+Sequencer
+~~~~~~~~~
+
+An acquisition command copies every search setting (coefficients, shifts, counts, threshold, noise
+floor, Doppler start and step, settle, AGC settings, ``code_start``, ``lfsr_seed`` and ``cn0_bias``) into
+working registers, maps a count of 0 to 1 and a seed of 0 to 0xACE1, and restarts the running mean.
+Register writes during an acquisition therefore take effect at the next command. The sequencer then
+sends ``agc_gain`` and the NCO word of bin 0 and waits ``settle`` cycles.
+
+The AGC runs on the first bin for up to ``agc_rounds`` rounds. A round captures 256 samples and compares
+the clip count with ``clip_high`` and ``clip_low``. A count above ``clip_high`` steps the gain down by
+one and a count below ``clip_low`` steps it up by one, within 0 to 63. A round that changes the gain
+sends it and waits ``settle`` cycles, and a round that leaves it unchanged ends the AGC as settled. The
+gain is then held for the whole sweep, because a gain step between dwells would move the noise under the
+running mean. With ``agc_rounds`` = 0 no round runs and ``agc_gain`` is used as it is.
+
+The sweep visits bins 0 to ``bin_count - 1``, with the NCO word ``doppler_start + b x doppler_step`` for
+bin ``b``. A dwell sends its bin's word, waits ``settle`` cycles, captures its first segment, and then
+runs ``coh_count x nc_count`` searches, each on a new segment, followed by the detector scan. Every bin
+is dwelt on, and among the dwells that pass the detection test the sequencer records the bin with the
+largest peak (the earlier bin on a tie). After the last bin, if a bin was recorded, it repeats the dwell
+at that bin as a confirmation. If the confirmation dwell passes too, the detection is declared from it,
+with its own peak index, numerators and mean. Otherwise, and when no bin passed, the acquisition ends as
+not found. The confirmation dwell updates the running mean like every other dwell.
+
+A detection raises ``dm_valid`` in the next cycle and starts the discriminator, whose result raises
+``gc_valid`` 19 cycles after the detection. The two transfers are independent. ``busy`` stays set until
+both have been accepted, and while it is set a ``start`` is refused and sets ``STATUS.refused``, and an
+abort has no effect. Because the handoff and the pointing result are held in their output registers
+until they are accepted, a new detection can never meet one that is still waiting.
+
+``dm_code_phase`` is the received code phase advanced to the first cycle of ``dm_valid``, as the
+interface specification defines it. The east strip adds ``code_start`` and the peak index to the
+front end's count of valid samples, which reaches the east edge through pipeline registers. The cycles
+that the count spends in flight are added as if each of them had carried a valid sample, so the value is
+exact when ``fe_valid`` was high in each of the three cycles before ``dm_valid`` rises. A gap in those
+cycles leaves the value ahead by the number of missing samples. The value is held, like the rest of the
+payload, for as long as ``dm_ready`` stays low, because the demodulator counts samples from the rising
+edge of ``dm_valid``.
+
+An abort during a dwell raises a request to the search control, which stops at the next pass boundary
+and reports the dwell as aborted. The acquisition then ends with ``aborted`` set and without outputs. An
+abort during a settle wait, an AGC round, a dwell's first capture or a detector scan ends the
+acquisition no later than the end of that step. The NCO and AGC words stay as last sent, and the result
+registers keep the last completed dwell. An abort while idle, or while a handoff or pointing result is
+waiting, changes nothing.
+
+APB bridge
+~~~~~~~~~~
+
+The registers and the memory windows live in the core domain. The bridge crosses from ``pclk`` with a
+four-phase request and acknowledge, each through a two-flop synchronizer, and every access takes about
+eight ``pclk`` cycles with ``apb_pready`` low. On the ``pclk`` side the address, write data and direction
+are loaded into held registers, and the request rises. The core sees the request, carries out the
+access, loads the read data and the error flag into held registers and raises the acknowledge. The
+``pclk`` side then completes the access with ``apb_pready`` and lowers the request, and the core lowers
+the acknowledge once it sees the request low. The held registers change only while the bridge is idle,
+so they are stable whenever the other side reads them.
+
+Memory windows are served through the search control in at most four core cycles. They are open only
+while ``busy`` is clear, and an access while ``busy`` is set completes with ``apb_pslverr`` and no
+effect. The SRAMs keep their contents through both resets and are not initialized. The code memory reads
+undefined values until software has loaded it, and the coherent and noncoherent windows until the first
+dwell after power-up has written them.
+
+A reset of one domain alone leaves the other consistent through these rules:
+
+- The core's reset state crosses to ``pclk`` as a level that is set by the core reset and held until the
+  ``pclk`` side has acknowledged it, so even a core reset shorter than a ``pclk`` period is seen.
+- While the ``pclk`` side sees that level it raises no request, and an access under way completes with
+  ``apb_pslverr``, read data 0 and its request lowered.
+- The core side accepts no request until the ``pclk`` side has acknowledged the reset level and the core
+  has then seen the request low. A request raised before the reset was seen can therefore never be
+  carried out late, and its acknowledge can never complete a later access.
+- The ``pclk`` side's held address, data and direction registers are not cleared by ``presetn`` and load
+  only while the bridge is idle, so an APB reset never changes what the core is executing.
+- The ``pclk`` side's acknowledge synchronizer resets to the high level. After ``presetn`` the bridge
+  raises no request until it has seen the acknowledge low, so a late acknowledge of the interrupted access
+  cannot complete the next one.
+
+Note that a code memory write which the core completed in the last cycles before ``rst_n`` fell is
+answered with ``apb_pslverr`` although the SRAM holds the new word, because the acknowledge is cleared by
+the reset before it reaches ``pclk`` and the SRAM keeps its contents. Register writes in the same
+position are undone by the reset itself. Software reloads the code memory after a core reset.
+
+Word widths and saturation
+--------------------------
+
+Every stage is sized for its worst case, and saturation is applied only where the worst case does not
+fit.
+
+=============================== ====================== ========================= ======================================
+value                           format                 worst case                rule
+=============================== ====================== ========================= ======================================
+input sample                    8 bits, signed         -128 to 127               clipped to [-127, 127]
+calibration product             18 bits, signed        127 x 512 = 65,024        exact
+calibration sum                 18 bits, signed        2 x 65,024 = 130,048      exact, below 2^17 - 1 = 131,071
+calibration output              8 bits, signed         130,048 >> 8 = 508        truncated, saturated to [-127, 127]
+accumulator                     16 bits, signed        256 x 127 = 32,512        exact, below 32,767
+coherent word, I or Q           16 bits, signed        -65,280 to 65,279         saturated to [-32,768, 32,767]
+sum-channel power               32 bits, unsigned      2 x 32,768^2 = 2^31       exact
+noncoherent value               32 bits, unsigned      255 blocks of 2^31        saturated to 2^32 - 1
+scan total                      40 bits, unsigned      256 x (2^32 - 1)          exact, mean = total >> 8
+running mean                    32 bits, unsigned      step of 33 bits, signed   exact
+peak numerators N_az, N_el      33 bits, signed        2 x 32,768^2 = 2^31       exact
+threshold product               40 bits, unsigned      255 x (2^32 - 1)          compared with 16 x peak (36 bits)
+pointing error                  16 bits, Q1.15         ``|N|`` at or above P     saturated to [-1, 1)
+log value L                     9 bits                 16 x 31 + 15 = 511        exact
+AGC clip count                  9 bits                 256                       exact
+quality and C/N0                8 bits                 ratio -511 to 511         limited to [0, 255]
+=============================== ====================== ========================= ======================================
+
+The value -128 must never reach an accumulator. A segment of 256 samples of -128 against a code of -1
+sums to +32,768, which wraps to -32,768 in 16 bits and flips the sign of the coherent sum and of the
+pointing error. Negating -128 is also not representable in the 8-bit sample path. So the inputs are
+clipped before calibration and the calibration output is saturated again after the shift, and with
+samples limited to +/-127 the accumulator's worst case of 32,512 cannot overflow.
+
+The power of a coherent word is at most 2 x 32,768^2 = 2^31, which fits 32 bits unsigned but not signed,
+so the sum of the two squares is formed unsigned. ``-32,768`` is a legal coherent value, and the signed
+multipliers square it to exactly 2^30.
+
+Cycle budgets
+-------------
+
+A search checks one segment against all 256 hypotheses, in passes of ``LAGS`` hypotheses.
+
+========================================= ======================= ==========================
+phase                                     cycles                  at ``LAGS`` = 32
+========================================= ======================= ==========================
+correlation                               256                     256
+dump with coherent update                 2 x LAGS                64
+pass                                      256 + 2 x LAGS          320
+search                                    ceil(256 / LAGS) passes 8 x 320 = 2,560
+========================================= ======================= ==========================
+
+Consecutive searches within a dwell start exactly 2,560 cycles apart while ``fe_valid`` stays high,
+because the next segment is captured during the search and the next pass's sample fetch and replica
+preload run during the dump. The bench prints ``FIGURE search_cycles``, the interval between the starts
+of consecutive searches within one dwell, and its limit is 2,560.
+
+The search length ceil(256 / LAGS) x (256 + 2 x LAGS) decides which ``LAGS`` can be built.
+
+====== ======== ====== ======== ==========
+LAGS   passes   pass   search   2,560
+====== ======== ====== ======== ==========
+24     11       304    3,344    missed
+25     11       306    3,366    missed
+26     10       308    3,080    missed
+27     10       310    3,100    missed
+28     10       312    3,120    missed
+29     9        314    2,826    missed
+30     9        316    2,844    missed
+31     9        318    2,862    missed
+32     8        320    2,560    met
+33     8        322    2,576    missed
+34     8        324    2,592    missed
+35     8        326    2,608    missed
+36     8        328    2,624    missed
+37     7        330    2,310    met
+38     7        332    2,324    met
+39     7        334    2,338    met
+40     7        336    2,352    met
+====== ======== ====== ======== ==========
+
+Only 32 and 37 to 40 meet the search time. ``LAGS`` cannot go below 32, and 37 to 40 add 15% to 25% to
+the lag array, the largest unit. The block is built with ``LAGS`` = 32, and ``IDENT`` reports it. The
+larger values would be taken only if synthesis came out well below the statement's 31,000 cells, and
+they would also move the search interval and with it the Doppler alias spacing.
+
+Dwell turnaround
+~~~~~~~~~~~~~~~~
+
+Between two dwells the detector scan, the detection test, the next NCO word, ``settle`` and a fresh
+capture at the new bin sit between the last search of one dwell and the first of the next. This
+turnaround is not a search, so it has no limit. It is printed as ``FIGURE dwell_turnaround``, counted
+from the end of a dwell's last search (its start plus 2,560) to the start of the next dwell's first
+search, with ``fe_valid`` high.
+
+============================================== ===================================
+step                                           cycles
+============================================== ===================================
+tail of the last noncoherent update            pipeline only
+detector scan, 3 x 256                         768 plus pipeline
+detection test and running mean                a few
+NCO word to the west pins                      pipeline only
+settle                                         ``settle``
+fresh capture of the first segment             256 plus pipeline
+fetch of the first samples and replica         pipeline only
+total                                          1,024 + ``settle`` + fixed overhead
+============================================== ===================================
+
+We estimate the total at about 1,030 cycles plus ``settle``, so about 1,046 cycles at the reset value of
+``settle``. The fixed overhead is measured by the workload run.
+
+Pointing latency
+~~~~~~~~~~~~~~~~
+
+The gimbal loop's phase margin needs the pointing error within 24 cycles of a detection, with the gimbal
+controller ready. The discriminator needs 1 cycle for the detection register, 17 for the division (16
+iterations and the sign and saturation) and 1 for the output register, 19 cycles in all, which leaves 5.
+The bench prints ``FIGURE pointing_latency``, the cycles from the detection to ``gc_valid`` in runs where
+``gc_ready`` is high, and its limit is 24.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long edges north and south, at 46% starting utilization. The
+neighbours' floorplan is already set, so the outline is fixed at RTL freeze from the real synthesis.
+The figures below are the estimate from the cell budget, and every coordinate scales with the final
+outline.
+
+========================================= ===================================== ==================
+item                                      size                                  area (um2)
+========================================= ===================================== ==================
+standard cells at synthesis (35,400)      estimate                              640,000
+six 256x16 SRAMs                          236.8 x 118.78 um each                168,763
+five 256x32 SRAMs                         416.64 x 118.78 um each               247,442
+total                                                                           1,056,205
+core at 46%                                                                     2,296,098
+========================================= ===================================== ==================
+
+A 3:2 core of 2,296,098 um2 is 1,856 x 1,237 um, and we take 1,850 x 1,235 um (46.2%) for the
+coordinates below.
+
+Regions
+~~~~~~~
+
+The three lanes run west to east, azimuth in the north third, sum in the middle and elevation in the
+south third, each about 410 um tall. The SRAMs stand in two columns, one at each end of the lanes. Their
+signal pins are all on one long edge (the south edge as drawn), on Metal2, so they are placed in pairs,
+the lower one mirrored about the x axis, with both pin edges facing a shared logic strip.
+
+=================== ================== ==================== ========================================================
+region              x (um)             y (um)               contents
+=================== ================== ==================== ========================================================
+west strip          0 to 140           all                  front-end registers, calibration, command registers
+capture column      140 to 377         40 to 338            elevation ping and pong around a 60 um strip
+                                       469 to 767           sum ping and pong around a 60 um strip
+                                       877 to 1,175         azimuth ping and pong around a 60 um strip
+lag lanes           420 to 1,210       thirds of the height lags 0 to 31 along x, dumping east
+coherent column     1,250 to 1,667     40 to 159            elevation coherent buffer (mirrored), its strip above
+                                       440 to 808           noncoherent buffer (mirrored) and sum coherent buffer,
+                                                            around a 130 um strip
+                                       850 to 1,188         azimuth coherent buffer (mirrored) and code memory,
+                                                            around a 100 um strip
+east strip          1,707 to 1,850     all                  detector, discriminator, handoff and pointing registers
+north middle        over the lanes     along the north edge sequencer, registers, APB bridge
+=================== ================== ==================== ========================================================
+
+The capture strips hold each pair's input registers, read registers and hold cells, about 48% of a strip
+by the estimate. The 130 um strip holds the sum lane's coherent update and the noncoherent update with
+its two multipliers, and the 100 um strip holds the azimuth coherent update and the code generator. The
+elevation buffer's strip above it holds the elevation coherent update. The code memory sits with the
+azimuth coherent buffer, not inside a lane, because a capture pair and the code memory together would
+need 436 um of a 410 um lane.
+
+The sequencer and the bridge sit along the north edge in the middle, which puts the azimuth lane at about
+60% local density against about 50% for the others (estimates). The ``clk`` pin is at the middle of the
+south edge.
+
+Keep-outs
+~~~~~~~~~
+
+Every SRAM has a 40 um hard halo on its three edges without pins. The strip that a pair's pin edges
+face, and the channels between pairs, are partial placement blockages capped at 60% density, so that
+the read registers and hold cells can sit next to the pins while general logic cannot fill the strips.
+The floorplan script finds the SRAMs by instance name and places them with these orientations, halos and
+blockages.
+
+Pins
+~~~~
+
+Pins are placed by interface, close to the logic they serve.
+
+======= ============================================================ ======= ========================
+edge    ports                                                        count   layer
+======= ============================================================ ======= ========================
+west    ``fe_*``, each channel's inputs level with its own lane,      81      Metal3
+        ``fe_valid`` and the command outputs by the sum lane
+east    ``dm_*`` and ``gc_*``, beside the east strip                  90      Metal3
+north   ``apb_*``, ``pclk``, ``presetn``, in the middle above the     84      Metal4
+        bridge
+south   ``clk`` and ``rst_n`` in the middle, ``scan_*``,              22      Metal4
+        ``test_mode``
+======= ============================================================ ======= ========================
+
+Clocks and resets
+-----------------
+
+============ ============ ================= ==========================================================
+clock        period       mode              note
+============ ============ ================= ==========================================================
+``clk``      7.299 ns     ``func``          core, 137 MHz
+``pclk``     20 ns        ``func``          APB, 50 MHz, asynchronous to ``clk``
+both pins    50 ns        ``shift``         scan shift, 20 MHz
+============ ============ ================= ==========================================================
+
+The uncertainty is 0.22 ns for setup and 0.05 ns for hold in every mode, and timing is derated by 5% for
+OCV. Port budgets count from the mean clock arrival at the port registers.
+
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+The SRAM inputs need 0.85 ns of hold at the slow corner and 0.34 ns at the fast corner, more than a
+flop's clock-to-output delay. The SRAM clock pins therefore hang on a branch of their own that arrives
+about 0.5 ns before the flops' clock. The early clock puts the SRAM's capture edge 0.5 ns ahead of the
+launching flop's edge, which takes that much off the hold requirement, and each of the 377 functional
+SRAM inputs (address, data, enable and the two strobes) has a hold cell in the budget for the rest. The
+same lead gives the read path 0.5 ns more, since the SRAM launches ``A_DOUT`` earlier. The write path
+loses 0.5 ns, which it can afford because every SRAM input is driven straight from a register and the
+SRAMs' setup requirement is small. Every ``A_DOUT`` goes straight into a register at the pins, with no
+logic between.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates switch the lag array per group of eight lags, and the register banks that load rarely (the
+APB settings, the working copies and the detector's latched results). All gates are the latch-based
+library cell behind the ``acq_clock_gate`` wrapper, with the test enable on ``scan_en`` so that every
+flop shifts in scan mode.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The only crossings are in the APB bridge. The request, the acknowledge, the core reset level and its
+acknowledge each cross through a two-flop synchronizer (``acq_sync``). The held address, data, direction,
+read data and error flag are not synchronized, because they change only while the bridge is idle and are
+read only after a synchronized handshake. They are constrained with a maximum delay of one period of the
+receiving clock, which the synchronizer's second stage covers.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through reset synchronizers
+(``acq_reset_sync``) on their own clocks, ``u_core_reset`` and ``u_apb_reset``. Every control register is
+reset. A core reset alone returns every register, the sequencer and the outputs to their reset values and
+ends any acquisition. An APB reset alone resets only the ``pclk`` side of the bridge. The APB bridge
+section gives the rules that keep each side consistent when the other is reset, and the interface
+specification gives the outcome at the pins.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the standard-cell rows, horizontal Metal5 straps and vertical TopMetal1
+straps, with the block's supply pins on TopMetal1. TopMetal2 is left to the chip. The Metal5 straps also
+cross the SRAMs' Metal4 supply pins and connect to them. Each SRAM has its ``VDD!`` pins in a 38.8 um
+band next to its pin edge and its ``VDDARRAY!`` pins over the array, and both join the core supply. So
+every SRAM has at least one Metal5 supply strap across each of the two bands and one ground strap across
+it, whatever the regular strap pitch.
+
+The static IR-drop limit is 3% of the supply on each rail. At the chip level the drop from the pads to
+the block's pins adds to the drop inside the block, so the 3% is shared between the levels. The block is
+signed off against 3% at its own pins, and its measured drop is handed to chip integration so that the
+chip grid is held to the remainder.
+
+Scan
+----
+
+Every flop is a scan flop, and the SRAMs are outside the chains. Chains are per clock domain, eight
+balanced chains on ``clk`` (``scan_in[7:0]``) and one on ``pclk`` (``scan_in[8]``), so no chain mixes
+clocks and no lockup latch is needed. The chains are stitched after placement, in placement order, and
+``scan_out`` is tied low until then. In ``test_mode`` the reset synchronizers pass the reset pins
+straight through, so the tester controls the resets.
+
+No chain ends on a synchronizer's first stage. Each first stage is followed in its chain by its own
+second stage, so its output keeps a single short net and never drives a port.
+
+Timing budgets
+--------------
+
+At the slow corner (1.08 V, 125 C), after the 0.22 ns setup uncertainty:
+
+================================ ================================== =================================
+path                             budget                             available inside the block
+================================ ================================== =================================
+register to register             7.299 - 0.22 ns                    7.08 ns
+SRAM read into a register        5.19 ns access, 5.45 ns derated    7.08 ns plus the 0.5 ns lead
+front-end input or output        4.75 ns outside                    2.33 ns
+demodulator input or output      2.9 ns outside                     4.18 ns
+gimbal controller                3.65 ns outside                    3.43 ns
+APB input or output              8 ns of the 20 ns ``pclk``         11.78 ns
+================================ ================================== =================================
+
+The targets hold at the fast corner too. At the slow corner a 16-bit adder with its input select and
+output register fits one cycle, but a 16x16 multiplier needs at least two pipeline stages, and a 32-bit
+add followed by a compare needs care. The 32-bit saturating adds are split over two stages where
+synthesis shows the need.
+
+Cell budget
+-----------
+
+The library has no full-adder cell, so adders and multipliers cost four to five cells a bit. The estimate
+is 14% above the statement's 31,000 cells. About 5,400 of the cells are flops. The measured count from
+synthesis replaces this table.
+
+================================================= ===========
+unit                                              estimate
+================================================= ===========
+lag array, 192 accumulators with dump shift       22,000
+sample trees and code delay lines                 800
+calibration, eight 8x10 products                  3,000
+front-end registers, capture, AGC                 900
+code generator                                    400
+coherent update                                   800
+noncoherent update, two 16x16 multipliers         2,500
+detector                                          800
+discriminator                                     1,600
+sequencer                                         800
+APB bridge and registers                          1,400
+SRAM input hold cells                             400
+total                                             35,400
+================================================= ===========
+
+The sign-off ceiling is 62,000 cells, twice the statement's figure. If the measured count stays high,
+``LAGS`` stays at 32, because it cannot go lower without missing the search time, and this specification's
+planned size is corrected instead.
+
+ECO readiness
+-------------
+
+Both ECOs arrive after netlist freeze and are applied to the routed base, with the clock tree and the
+placement of untouched cells frozen, at most 250 added or moved cells each, and new flops on existing
+clock leaves and scan chains.
+
+ECO A adds a second scan of the noncoherent buffer to the detector. It finds the strongest hypothesis
+more than one index away from the peak, and a dwell passes only if the peak also exceeds twice that
+value. A status flag is set when this test rejects a peak. The second scan reads one value a cycle and
+lengthens the dwell turnaround by about 256 cycles, which has no limit.
+
+ECO B changes the third calibration stage of both difference channels from truncation to round-half-even,
+ahead of the same saturation. The rounding needs the eight bits below the shift and the bit above them.
+Those eight bits of each of the four second-stage sums are kept as scanned registers in the base, because
+synthesis would otherwise remove them as unused, and rebuilding them with the low bits of their adders
+would take the ECO past 250 cells. Both ECOs are counted again on the synthesized netlist before netlist
+freeze.
+
+The detector and calibration regions (east strip and west strip) keep their local density below 60%, and
+their clock leaves keep at least two spare loads under the fanout limit of 8, for the new flops. The ECO
+scripts, patches and sign-off configurations are written while the base closes.
+
+Figures to be measured
+----------------------
+
+These figures depend on pipeline depths that are fixed only with the RTL. Each is taken from the run
+named, and the behaviour above does not depend on their exact values.
+
+==================================== ======================================================== ================================
+figure                               counted as                                               run
+==================================== ======================================================== ================================
+capture start after a command        ``clk`` cycles from the core taking ``start`` to the     workload run
+                                     first ``fe_agc_valid``, and from the end of ``settle``
+                                     to the first sample of the capture that follows
+detector scan length                 ``clk`` cycles from the end of a dwell's last search     workload run
+                                     to the detection decision
+dwell turnaround overhead            ``FIGURE dwell_turnaround`` minus 1,024 and              workload run
+                                     ``settle``
+APB access length                    ``pclk`` cycles from the setup phase to                  surfaces run
+                                     ``apb_pready``, for a register and a memory window
+access window after a core reset     ``pclk`` cycles after ``rst_n`` rises in which an        resets run (phase sweep)
+                                     access can still fail, at most 16 by the interface
+                                     specification
+abort to idle                        ``clk`` cycles from an abort reaching the core to        errors run
+                                     ``busy`` clearing, during a pass and outside one
+scan chain lengths                   flops in each of the nine chains                         scan insertion, checked by the
+                                                                                              scan shift simulation
+==================================== ======================================================== ================================
