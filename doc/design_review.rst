@@ -1,0 +1,162 @@
+Arranmore-ACQ design review
+===========================
+
+The architecture plan was reviewed by working concrete cases through it on paper. Rows R1 to R12 come
+from a review of the plan before any design work, and rows R13 to R18 from a second reading of the plan,
+in which nothing was run. Every finding held against the plan, and its fix is part of the specification.
+The cover of each row is a bench run or a flow result. A later change to the architecture gets the same
+review and adds its rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A bin change puts the detector scan, the NCO word, ``settle`` and a fresh capture between two
+       searches, so the interval between search starts reached about 3,100 cycles plus ``settle``
+       against the 2,560-cycle limit in every run with a bin step. The noncoherent update of a dwell's
+       last pass also had no correlation time left to hide in.
+     - serious
+     - The search interval is counted within one dwell. The noncoherent update runs inside the dump at
+       two cycles a hypothesis. The dwell turnaround is derived in the specification and printed as its
+       own figure, without a limit.
+     - workload run, ``FIGURE search_cycles`` over several dwells and bin steps, and
+       ``FIGURE dwell_turnaround``
+   * - R2
+     - Segments captured every 2,560 cycles add coherently at every multiple of 53.5 kHz. With
+       ``coh_count`` = 4 and bins swept upward, a bin 53.5 kHz below the true Doppler sees nearly the
+       full peak and is handed off first.
+     - serious
+     - Each capture starts at a pseudo-random offset within the search, taken from an LFSR, which
+       spreads the alias phases. The specification states the unambiguous Doppler window for
+       ``coh_count`` above 1.
+     - alias run, carrier 53.5 kHz from the searched bin at ``coh_count`` = 4, with the noncoherent
+       peak compared with the reference model's suppressed value
+   * - R3
+     - A core reset shorter than a ``pclk`` period, during an APB write, was missed on the ``pclk``
+       side. The access ended with ``apb_pslverr``, but its request was still high when the core left
+       reset, so the write was carried out late and its acknowledge completed the next access.
+     - serious
+     - After its reset the core side accepts a request only once it has seen the request low. The core
+       reset state crosses as a level that is held until the ``pclk`` side has seen it.
+     - resets run, core reset alone in mid-write, then an access in the first cycle after the reset,
+       with register readback
+   * - R4
+     - An APB reset alone, while the core was executing a write, cleared the held address and data, and
+       the core wrote 0 to offset 0 during a search.
+     - serious
+     - The ``pclk`` side's held address, data and direction registers are not cleared by ``presetn``
+       and load only while the bridge is idle.
+     - resets run, APB reset alone in mid-write and mid-read during an acquisition, with the result and
+       the registers unchanged
+   * - R5
+     - With all-zero samples every noncoherent value is 0, the test 0 >= 0 x ``threshold`` declared a
+       detection, and the discriminator divided by zero and sent full-scale pointing errors.
+     - serious
+     - A dwell passes only when the peak is strictly above the threshold times the running mean and the
+       mean is at least ``noise_floor``. A zero sum power gives zero errors.
+     - notfound run, with all-zero samples ending as not found, and a detection whose last coherent
+       block is all zero giving zero errors
+   * - R6
+     - Writing ``nc_shift``, ``coh_shift``, the threshold or the coefficients during an acquisition, or
+       an AGC gain step between dwells, moved the noise power by a factor of 4 while the running mean
+       moved by 1.375, and the noise peak crossed every threshold setting.
+     - serious
+     - The command copies every search setting into working registers. The AGC settles on the first bin
+       and the gain is held for the sweep. The running mean restarts at each command.
+     - settings run, every setting written mid-acquisition and checked against the reference model,
+       and an AGC step ahead of the sweep
+   * - R7
+     - The pointing error needs six 16x16 products and a third quotient for the quality, not four and
+       two. Six multipliers cost about 6,600 cells against 2,600 budgeted, and sharing four multipliers
+       and one divider took 40 cycles against 24.
+     - serious
+     - The detector scan takes three cycles a hypothesis and borrows the two noncoherent multipliers to
+       latch the peak's numerators and sum power. Only two divisions remain after a detection, 19
+       cycles in all. Quality and C/N0 come from a log ratio. The cell budget is 35,400.
+     - ``FIGURE pointing_latency`` at most 24 in every run with ``gc_ready`` high, and the synthesized
+       cell count by unit
+   * - R8
+     - The code memory on the north edge sat inside the azimuth lane. The capture pair and the code
+       memory needed 436 um of a 410 um lane, and that lane's logic would have run at 80% density
+       against 43% in the others.
+     - serious
+     - The code memory moved to the coherent column, paired with the azimuth coherent buffer. Its
+       one-bit replica reaches the lanes through pipeline registers.
+     - floorplan script and placed density map by region
+   * - R9
+     - The sum lane's slot held two 256x32 buffers and a 72 um strip for the sum coherent update and
+       the whole noncoherent update, about 31,000 um2 of logic in 30,400 um2.
+     - moderate
+     - The coherent column is one stack of paired SRAMs with sized strips, 130 um for the sum and
+       noncoherent pair.
+     - floorplan script and placed density map, and global-route congestion at the strip
+   * - R10
+     - At ``LAGS`` = 37 to 40 the last pass covers hypotheses up to 279, and their read-modify-write
+       wrapped onto hypotheses 0 to 23.
+     - moderate
+     - Hypotheses from 256 up are neither read nor written.
+     - code run, all 256 coherent sums compared with the reference model at the built ``LAGS``. At
+       ``LAGS`` = 32 no pass is partial, so the case needs a run at 37 to 40 only if that size is built.
+   * - R11
+     - A coefficient above unity turned an input of -127 into -128. 256 samples of -128 against a code
+       of -1 sum to +32,768, which wraps and flips the pointing error.
+     - moderate
+     - Calibration saturates its output to [-127, 127], after ECO B's rounding too.
+     - calibration run, full-scale inputs with coefficients of 257 and -512 against an all-ones code
+   * - R12
+     - The SRAM inputs need 0.85 ns of hold at the slow corner and 0.34 ns at the fast corner, more
+       than a scan flop's clock-to-output, and the strips where hold cells must go were to be fully
+       blocked.
+     - moderate
+     - The SRAM clocks arrive about 0.5 ns early, each SRAM input has a hold cell in the budget, and the
+       strips are partial blockages.
+     - hold after the clock tree at both corners, and the floorplan script and placed density map for
+       the strip contents
+   * - R13
+     - ``dm_code_phase`` had no time reference that the demodulator could see. With ``dm_ready`` low for
+       100 cycles the received code moves 100 half chips while the payload stays the same.
+     - serious
+     - ``dm_code_phase`` is the received phase in the first cycle of ``dm_valid``, held during a stall,
+       and the demodulator counts samples from the rising edge of ``dm_valid``.
+     - code run
+   * - R14
+     - The sweep stopped at the first threshold crossing. With ``coh_count`` = 16, -10 dB SNR and a bin
+       53.5 kHz off swept first, the alias gave a peak-to-mean ratio of about 45, above the largest
+       threshold (15.94), and was handed off.
+     - serious
+     - The sweep finishes every bin, records the strongest bin that passes, and confirms it by a
+       repeated dwell before declaring a detection.
+     - alias run
+   * - R15
+     - A search covered 256 hypotheses from a fixed start, so only 256 of the 16,384 code phases could
+       ever be searched.
+     - serious
+     - The ``CODE_START`` register is copied at the command and places the 256-hypothesis window
+       anywhere in the code period. Software steps it.
+     - code run
+   * - R16
+     - A write just after a short core reset could complete with ``apb_pslverr`` and still be carried
+       out, depending on the phase of the two clocks.
+     - serious
+     - The core side accepts no request until the ``pclk`` side has acknowledged the reset level and the
+       request has then been seen low. The ``pclk`` side raises no request while it sees that level.
+     - resets run, with a sweep of the reset phase against ``pclk``
+   * - R17
+     - A new detection could meet a handoff or pointing result that had not yet been accepted.
+     - serious
+     - ``busy`` stays set until both transfers are done. A ``start`` meanwhile is refused and sets
+       ``STATUS.refused``, and an abort has no effect.
+     - stalls run
+   * - R18
+     - The low eight bits of the second-stage calibration sums, which ECO B needs for its rounding,
+       would be removed by synthesis as unused, and rebuilding them would take the ECO past 250 cells.
+     - moderate
+     - They are kept as scanned registers in the base netlist, with ECO B as the reason. The ECO is
+       counted again before netlist freeze.
+     - netlist check of the kept calibration registers
