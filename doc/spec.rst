@@ -168,9 +168,9 @@ Lag array
 
 Each lane has ``LAGS`` lags, and each lag has two 16-bit accumulators (I and Q), 192 accumulators at
 ``LAGS`` = 32. In correlation cycle ``n`` (0 to 255) lag ``k`` multiplies the lane's sample ``n`` by
-``r(n + k)``. The replica reaches the lags through one single-bit delay line per lane, fed at the end
-nearest the code memory, which is preloaded with ``r(0)`` to ``r(LAGS - 1)`` during the previous pass's
-dump.
+``r(n + k)``. The replica reaches the lags through one single-bit delay line per lane. It enters at lag
+``LAGS - 1`` and moves one lag toward lag 0 each cycle, and it is preloaded with ``r(0)`` to
+``r(LAGS - 1)`` during the previous pass's dump.
 
 Every accumulator loads its first product in cycle 0 and adds or subtracts the sample in each of the
 following 255 cycles. This loop stays one cycle, because a new sample arrives every cycle. The add or
@@ -186,10 +186,10 @@ Dump and coherent update
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the 256th sample the accumulators shift toward the lane's coherent buffer, one hypothesis every two
-cycles, the lag nearest the coherent column first. Of each pair of cycles, one reads the old coherent
-word and the other writes ``sat16(old + (acc >>> coh_shift))`` for I and Q. The old word is taken as zero
-in the first segment of a coherent block, so the buffers never need clearing. The three lanes dump in
-parallel into their own 256x32 buffers, with Q in bits 31:16 and I in bits 15:0.
+cycles, lag 0 first. Of each pair of cycles, one reads the old coherent word and the other writes
+``sat16(old + (acc >>> coh_shift))`` for I and Q. The old word is taken as zero in the first segment of a
+coherent block, so the buffers never need clearing. The three lanes dump in parallel into their own
+256x32 buffers, with Q in bits 31:16 and I in bits 15:0.
 
 Hypotheses from 256 up, which exist only in the last pass when ``LAGS`` does not divide 256, are neither
 read nor written, so they can never wrap onto hypothesis 0 and up. The pass schedule keeps its fixed
@@ -230,11 +230,12 @@ radix-2 nonrestoring dividers run in parallel for 16 iterations, and one more cy
 the saturation to [-1, 1) in Q1.15. A numerator whose magnitude reaches the sum power gives 32767 or
 -32768, and a zero sum power gives zero errors without entering the dividers.
 
-The quality and the C/N0 estimate come from the log ratio of the peak to the mean. For each value a
-leading-one detector gives the exponent, the four bits below the leading one index a 16-entry table, and
-the result is log2 with four fractional bits. The table and the limits are those of the interface
-specification. The ratio is a subtraction, so no third divider is needed. ``dm_cn0`` adds ``cn0_bias`` to
-three quarters of the ratio, which converts sixteenths of an octave into quarters of a decibel.
+The quality and the C/N0 estimate come from the log ratio of the peak to the running mean, as updated by
+the detecting dwell. For each value a leading-one detector gives the exponent, the four bits below the
+leading one index a 16-entry table, and the result is log2 with four fractional bits. The table and the
+limits are those of the interface specification. The ratio is a subtraction, so no third divider is
+needed. ``dm_cn0`` adds ``cn0_bias`` to three quarters of the ratio, which converts sixteenths of an
+octave into quarters of a decibel.
 
 Sequencer
 ~~~~~~~~~
@@ -258,8 +259,8 @@ runs ``coh_count x nc_count`` searches, each on a new segment, followed by the d
 is dwelt on, and among the dwells that pass the detection test the sequencer records the bin with the
 largest peak (the earlier bin on a tie). After the last bin, if a bin was recorded, it repeats the dwell
 at that bin as a confirmation. If the confirmation dwell passes too, the detection is declared from it,
-with its own peak index, numerators and mean. Otherwise, and when no bin passed, the acquisition ends as
-not found. The confirmation dwell updates the running mean like every other dwell.
+with its own peak index and numerators. Otherwise, and when no bin passed, the acquisition ends as not
+found. The confirmation dwell updates the running mean like every other dwell.
 
 A detection raises ``dm_valid`` in the next cycle and starts the discriminator, whose result raises
 ``gc_valid`` 19 cycles after the detection. The two transfers are independent. ``busy`` stays set until
@@ -476,7 +477,7 @@ west strip          0 to 140           all                  front-end registers,
 capture column      140 to 377         40 to 338            elevation ping and pong around a 60 um strip
                                        469 to 767           sum ping and pong around a 60 um strip
                                        877 to 1,175         azimuth ping and pong around a 60 um strip
-lag lanes           420 to 1,210       thirds of the height lags 0 to 31 along x, dumping east
+lag lanes           420 to 1,210       thirds of the height lags 31 to 0 from west to east, dumping east
 coherent column     1,250 to 1,667     40 to 159            elevation coherent buffer (mirrored), its strip above
                                        440 to 808           noncoherent buffer (mirrored) and sum coherent buffer,
                                                             around a 130 um strip
