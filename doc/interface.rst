@@ -89,7 +89,9 @@ Hypothesis ``h`` (0 to 255) of a search tests the phase ``(code_start + h) mod 1
 ``dm_code_phase`` is the received code phase advanced to the first cycle of ``dm_valid``. If ``s`` is the number
 that the next valid sample at the ``fe_`` pins carries in the cycle where ``dm_valid`` rises, then
 ``dm_code_phase = (code_start + peak_index + s) mod 16384``. The value is held during a stall, and the
-demodulator counts samples from the rising edge of ``dm_valid``.
+demodulator counts samples from the rising edge of ``dm_valid``. The rule is exact when ``fe_valid`` was high
+in the three cycles before ``dm_valid`` rises. Each sample missing in those cycles leaves the value one half
+chip ahead, because the count is taken from the registered inputs at the west edge.
 
 Doppler NCO word
 ~~~~~~~~~~~~~~~~
@@ -104,39 +106,36 @@ All registers are 32 bits wide, at word addresses. Fields not listed read 0 and 
 settings take effect at the next acquisition command, because the command copies them into working
 registers. A read always returns the value last written.
 
-============ ================ ===== ======================================================== ============
-offset       name             acc   fields                                                   reset
-============ ================ ===== ======================================================== ============
-0x000        ``CONTROL``      W     0 ``start``, 1 ``abort`` (write 1; reads 0)              0
-0x004        ``STATUS``       R     see below                                                0
-0x008        ``CAL_AZ``       RW    9:0 real, 25:16 imaginary, signed, 256 is unity           0x00000100
-0x00C        ``CAL_EL``       RW    as ``CAL_AZ``                                            0x00000100
-0x010        ``SHIFTS``       RW    3:0 ``coh_shift``, 12:8 ``nc_shift``                     0
-0x014        ``COUNTS``       RW    7:0 ``coh_count``, 15:8 ``nc_count``, 23:16 ``bin_count`` 0x00010101
-0x018        ``THRESHOLD``    RW    7:0 ``threshold``, unsigned with 4 fractional bits       0x80
-0x01C        ``NOISE_FLOOR``  RW    31:0 ``noise_floor``                                     1
-0x020        ``DOPPLER_START`` RW   23:0 ``doppler_start``, signed                           0
-0x024        ``DOPPLER_STEP`` RW    23:0 ``doppler_step``, signed                            0
-0x028        ``SETTLE``       RW    15:0 ``settle`` cycles                                   16
-0x02C        ``AGC``          RW    5:0 ``agc_gain``, 13:8 ``agc_rounds``,                   0x20100020
-                                    23:16 ``clip_low``, 31:24 ``clip_high``
-0x030        ``CODE_START``   RW    13:0 ``code_start``                                      0
-0x034        ``LFSR_SEED``    RW    15:0 ``lfsr_seed``                                       0xACE1
-0x038        ``CN0_BIAS``     RW    7:0 ``cn0_bias``, unsigned                               0
-0x040        ``RESULT_PHASE`` R     13:0 last ``dm_code_phase`` sent                          0
-0x044        ``RESULT_DOPPLER`` R   23:0 last ``dm_doppler`` sent                             0
-0x048        ``RESULT_QUALITY`` R   7:0 last ``gc_quality``, 15:8 last ``dm_cn0``             0
-0x04C        ``RESULT_ERRORS`` R    15:0 last ``gc_az_error``, 31:16 last ``gc_el_error``     0
-0x050        ``PEAK``         R     31:0 peak of the last dwell                              0
-0x054        ``PEAK_INDEX``   R     7:0 its hypothesis, 15:8 its bin                         0
-0x058        ``NOISE_MEAN``   R     31:0 running noise mean                                  0
-0x05C        ``AGC_STATE``    R     5:0 gain now sent, 16:8 clip count of the last round     0
-0x060        ``CAPTURE_INFO`` R     13:0 first sample number of the last capture,            0
-                                    31:16 captures since reset (wraps)
-0x064        ``SEARCH_INFO``  R     13:0 sample number at the start of the last search,      0
-                                    31:16 searches since reset (wraps)
-0x068        ``IDENT``        R     7:0 ``LAGS``, 31:8 0x414351                              0x41435120
-============ ================ ===== ======================================================== ============
+====== ================== === ====================================================================================== ==========
+offset name               acc fields                                                                                 reset
+====== ================== === ====================================================================================== ==========
+0x000  ``CONTROL``        W   0 ``start``, 1 ``abort`` (write 1, reads 0)                                            0
+0x004  ``STATUS``         R   see below                                                                              0
+0x008  ``CAL_AZ``         RW  9:0 real, 25:16 imaginary, signed, 256 is unity                                        0x00000100
+0x00C  ``CAL_EL``         RW  as ``CAL_AZ``                                                                          0x00000100
+0x010  ``SHIFTS``         RW  3:0 ``coh_shift``, 12:8 ``nc_shift``                                                   0
+0x014  ``COUNTS``         RW  7:0 ``coh_count``, 15:8 ``nc_count``, 23:16 ``bin_count``                              0x00010101
+0x018  ``THRESHOLD``      RW  7:0 ``threshold``, unsigned with 4 fractional bits                                     0x80
+0x01C  ``NOISE_FLOOR``    RW  31:0 ``noise_floor``                                                                   1
+0x020  ``DOPPLER_START``  RW  23:0 ``doppler_start``, signed                                                         0
+0x024  ``DOPPLER_STEP``   RW  23:0 ``doppler_step``, signed                                                          0
+0x028  ``SETTLE``         RW  15:0 ``settle`` cycles                                                                 16
+0x02C  ``AGC``            RW  5:0 ``agc_gain``, 13:8 ``agc_rounds``, 23:16 ``clip_low``, 31:24 ``clip_high``         0x20100020
+0x030  ``CODE_START``     RW  13:0 ``code_start``                                                                    0
+0x034  ``LFSR_SEED``      RW  15:0 ``lfsr_seed``                                                                     0xACE1
+0x038  ``CN0_BIAS``       RW  7:0 ``cn0_bias``, unsigned                                                             0
+0x040  ``RESULT_PHASE``   R   13:0 last ``dm_code_phase`` offered                                                    0
+0x044  ``RESULT_DOPPLER`` R   23:0 last ``dm_doppler`` offered                                                       0
+0x048  ``RESULT_QUALITY`` R   7:0 last ``gc_quality``, 15:8 last ``dm_cn0``                                          0
+0x04C  ``RESULT_ERRORS``  R   15:0 last ``gc_az_error``, 31:16 last ``gc_el_error``                                  0
+0x050  ``PEAK``           R   31:0 peak of the last dwell                                                            0
+0x054  ``PEAK_INDEX``     R   7:0 its hypothesis, 15:8 its bin                                                       0
+0x058  ``NOISE_MEAN``     R   31:0 running noise mean                                                                0
+0x05C  ``AGC_STATE``      R   5:0 gain now sent, 16:8 clip count of the last round                                   0
+0x060  ``CAPTURE_INFO``   R   13:0 first sample number of the last capture, 31:16 captures since reset (wraps)       0
+0x064  ``SEARCH_INFO``    R   13:0 sample number at the start of the last search, 31:16 searches since reset (wraps) 0
+0x068  ``IDENT``          R   7:0 ``LAGS``, 31:8 0x414351                                                            0x41435120
+====== ================== === ====================================================================================== ==========
 
 A count of 0 in ``COUNTS`` acts as 1. The ``IDENT`` reset value shown is for ``LAGS`` = 32.
 
@@ -181,8 +180,8 @@ An access completes with ``apb_pslverr`` high, and has no effect, when:
 - it reaches any memory window while ``busy`` is set;
 - the core is in reset, or enters reset, during the access (see below).
 
-A read that fails returns 0. Writes to ``CONTROL`` never fail while the core is out of reset: a ``start``
-during ``busy`` is refused through ``STATUS.refused`` instead.
+A read that fails returns 0. A ``start`` during ``busy`` is not an error: it is refused through
+``STATUS.refused`` instead.
 
 Operation
 ---------
@@ -198,7 +197,9 @@ An acquisition starts when ``start`` is written while ``busy`` is clear. The blo
 4. Dwells at each bin in turn. A dwell sends the bin's NCO word, waits ``settle`` cycles, and captures its
    first segment. It then runs ``coh_count * nc_count`` searches, each on a new segment, captured during the
    search before, starting at an offset of 0 to 2,047 cycles from that search's start, taken from a 16-bit
-   LFSR (x^16 + x^14 + x^13 + x^11 + 1) loaded with ``lfsr_seed`` at the command (0 acts as 0xACE1).
+   LFSR (x^16 + x^14 + x^13 + x^11 + 1) loaded with ``lfsr_seed`` at the command (0 acts as 0xACE1). The
+   LFSR shifts right, with bit 0 XOR bit 2 XOR bit 3 XOR bit 5 entering at bit 15. A capture uses bits 10:0
+   of the state as its offset and then steps the LFSR once.
    Consecutive searches in one dwell start exactly 2,560 cycles apart while ``fe_valid`` stays high.
 5. After each dwell the detector scans the noncoherent buffer, updates the running mean and applies the
    detection test. Among the dwells that pass it, the bin with the largest peak is recorded (the earlier bin
@@ -241,8 +242,9 @@ Each error is ``N / P`` in Q1.15: ``sign(N) * floor(|N| * 2^15 / P)``, 32767 or 
 and 0 where ``P`` is 0.
 
 ``L(v)`` is ``16 * e + T[m]`` for ``v > 0``, where ``e`` is the position of the leading one and ``m`` the four
-bits below it (padded with zeros), with ``T`` = 0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 14, 15.
-``L(0)`` is 0. The ratio ``R = L(peak) - L(mean)``, limited to 0 to 255, is ``gc_quality``, and
+bits below it (padded with zeros), with ``T`` = 0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15
+(``16 * log2(1 + m / 16)`` rounded to the nearest integer).
+``L(0)`` is 0. The ratio ``R = L(peak) - L(mean)``, with the running mean after the detecting dwell and limited to 0 to 255, is ``gc_quality``, and
 ``dm_cn0`` is ``cn0_bias + (3 * R) >> 2``, limited to 255.
 
 Requests that meet
@@ -271,11 +273,13 @@ until it has been seen there, and the core side accepts no request until the ``p
 that level and the request has then been seen low. So:
 
 - an access that is under way when ``rst_n`` falls, or that starts while the core is in reset, completes with
-  ``apb_pslverr`` and is never carried out later;
+  ``apb_pslverr`` and is never carried out later (a code memory write that the core had already finished
+  when the reset came still stays in the SRAM, because SRAM contents are kept);
 - an access that starts in the first 16 ``pclk`` cycles after ``rst_n`` rises may complete either way;
 - any later access completes normally.
 
-In every case an access has taken effect exactly when it completes without ``apb_pslverr``.
+Apart from that code memory write, an access has taken effect exactly when it completes without
+``apb_pslverr``.
 
 An APB reset (``presetn`` alone) resets only the ``pclk`` side of the bridge. An access that the core is
 carrying out completes in the core, so a write still takes effect, but no response is given for it. The
