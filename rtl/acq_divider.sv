@@ -10,4 +10,52 @@ module acq_divider (
     output logic signed [15:0] quotient
 );
 
+    // We divide magnitudes and apply the sign at the end. The first step subtracts the
+    // denominator without a shift and gives the integer bit, so a set integer bit means
+    // |N| >= P and the result saturates. The other 15 steps give the fraction bits.
+
+    logic               negative;
+    logic signed [33:0] remainder;
+    logic [15:0]        quotient_bits;
+
+    logic [32:0]        magnitude;
+    logic signed [33:0] shifted;
+    logic               add_back;
+    logic [33:0]        operand;
+    logic signed [33:0] remainder_next;
+
+    assign magnitude = numerator[32] ? 33'(-numerator) : 33'(numerator);
+
+    // One add or subtract per step, with the carry-in folded into a single adder
+    assign add_back = remainder[33] && !first;
+    assign shifted = first ? remainder : remainder <<< 1;
+    assign operand = add_back ? {2'b00, denominator} : ~{2'b00, denominator};
+    assign remainder_next = 34'(({shifted, 1'b1} + {operand, !add_back}) >> 1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            negative <= 1'b0;
+            remainder <= '0;
+            quotient_bits <= '0;
+        end else if (load) begin
+            negative <= numerator[32];
+            remainder <= {1'b0, magnitude};
+            quotient_bits <= '0;
+        end else if (step) begin
+            remainder <= remainder_next;
+            quotient_bits <= {quotient_bits[14:0], !remainder_next[33]};
+        end
+    end
+
+    // Sign and saturation
+    always_comb begin
+        if (quotient_bits[15]) begin
+            quotient = negative ? -16'sd32768 : 16'sd32767;
+        end else if (negative) begin
+            quotient = -$signed({1'b0, quotient_bits[14:0]});
+        end else begin
+            quotient = $signed({1'b0, quotient_bits[14:0]});
+        end
+    end
+
 endmodule

@@ -35,4 +35,80 @@ module acq_outputs (
     output logic [15:0]        result_el_error
 );
 
+    logic [13:0] count_east;
+
+    // Sample count carried east
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_east <= '0;
+        end else begin
+            count_east <= pin_sample_count;
+        end
+    end
+
+    // Handoff to the demodulator
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dm_valid <= 1'b0;
+            dm_code_phase <= '0;
+            dm_doppler <= '0;
+            dm_cn0 <= '0;
+            handoff_done <= 1'b0;
+        end else begin
+            handoff_done <= dm_valid && dm_ready;
+            if (detect) begin
+                dm_valid <= 1'b1;
+                dm_code_phase <= handoff_phase_base + count_east;
+                dm_doppler <= handoff_doppler;
+                dm_cn0 <= handoff_cn0;
+            end else if (dm_ready) begin
+                dm_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Pointing error to the gimbal controller
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gc_valid <= 1'b0;
+            gc_az_error <= '0;
+            gc_el_error <= '0;
+            gc_quality <= '0;
+            pointing_done <= 1'b0;
+        end else begin
+            pointing_done <= gc_valid && gc_ready;
+            if (pointing_valid) begin
+                gc_valid <= 1'b1;
+                gc_az_error <= pointing_az_error;
+                gc_el_error <= pointing_el_error;
+                gc_quality <= pointing_quality;
+            end else if (gc_ready) begin
+                gc_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Copies for the result registers, taken after each transfer
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_phase <= '0;
+            result_doppler <= '0;
+            result_cn0 <= '0;
+            result_quality <= '0;
+            result_az_error <= '0;
+            result_el_error <= '0;
+        end else begin
+            if (handoff_done) begin
+                result_phase <= dm_code_phase;
+                result_doppler <= dm_doppler;
+                result_cn0 <= dm_cn0;
+            end
+            if (pointing_done) begin
+                result_quality <= gc_quality;
+                result_az_error <= gc_az_error;
+                result_el_error <= gc_el_error;
+            end
+        end
+    end
+
 endmodule

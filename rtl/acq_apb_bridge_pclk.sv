@@ -1,0 +1,129 @@
+// APB bridge, pclk side
+module acq_apb_bridge_pclk (
+    input  logic        pclk,
+    input  logic        presetn,
+
+    input  logic        apb_psel,
+    input  logic        apb_penable,
+    input  logic        apb_pwrite,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [12:0] apb_paddr,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [31:0] apb_pwdata,
+    output logic [31:0] apb_prdata,
+    output logic        apb_pready,
+    output logic        apb_pslverr,
+
+    // crossing to the core side
+    output logic        request,
+    output logic        request_write,
+    output logic [10:0] request_address,
+    output logic [31:0] request_data,
+    output logic        reset_acknowledge,
+    input  logic        core_acknowledge,
+    input  logic        core_reset_pending,
+    input  logic        core_ready,
+    input  logic [31:0] response_data,
+    input  logic        response_error
+);
+
+    // An accepted access raises the request once the core is ready and the previous handshake
+    // has finished, and completes when the acknowledge is seen. While the core's reset level is
+    // seen the access completes with an error instead. The request and the held fields have no
+    // presetn reset, so an access that the core is carrying out finishes its handshake across an
+    // APB reset and the core never sees its fields change.
+
+    logic acknowledge_seen;
+    logic pending_seen;
+    logic ready_seen;
+    logic pending_previous;
+    logic pending_confirmed;
+    logic owed;
+    logic accept;
+    logic launch;
+    logic complete;
+    logic refuse;
+
+    // Synchronizers, left without reset so that they follow the core through an APB reset
+    acq_sync #(.RESET_VALUE(0)) u_acknowledge_sync (
+        .clk      (pclk),
+        .reset_n  (1'b1),
+        .data_in  (core_acknowledge),
+        .data_out (acknowledge_seen)
+    );
+
+    acq_sync #(.RESET_VALUE(0)) u_pending_sync (
+        .clk      (pclk),
+        .reset_n  (1'b1),
+        .data_in  (core_reset_pending),
+        .data_out (pending_seen)
+    );
+
+    acq_sync #(.RESET_VALUE(0)) u_ready_sync (
+        .clk      (pclk),
+        .reset_n  (1'b1),
+        .data_in  (core_ready),
+        .data_out (ready_seen)
+    );
+
+    // The pending level is believed only on its second cycle. An acknowledge raised before the
+    // core reset can lag the level by one cycle through its own synchronizer, and such an access
+    // was carried out, so it must complete normally.
+    always_ff @(posedge pclk) begin
+        pending_previous <= pending_seen;
+    end
+
+    assign pending_confirmed = pending_seen && pending_previous;
+
+    // Access control
+    assign accept = apb_psel && !apb_penable && !owed;
+    assign launch = owed && !request && !acknowledge_seen && ready_seen && !pending_seen;
+    assign complete = owed && request && acknowledge_seen;
+    assign refuse = owed && !complete && pending_confirmed;
+
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            owed <= 1'b0;
+        end else if (owed) begin
+            owed <= !(complete || refuse);
+        end else begin
+            owed <= accept;
+        end
+    end
+
+    // Request and held fields
+    always_ff @(posedge pclk) begin
+        request <= !(acknowledge_seen || pending_confirmed) && (request || launch);
+    end
+
+    always_ff @(posedge pclk) begin
+        if (launch) begin
+            request_write <= apb_pwrite;
+            request_address <= apb_paddr[12:2];
+            request_data <= apb_pwdata;
+        end
+    end
+
+    // Reset acknowledge
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            reset_acknowledge <= 1'b0;
+        end else begin
+            reset_acknowledge <= pending_seen && !request;
+        end
+    end
+
+    // APB response
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            apb_pready <= 1'b0;
+            apb_pslverr <= 1'b0;
+            apb_prdata <= '0;
+        end else begin
+            apb_pready <= complete || refuse;
+            apb_pslverr <= refuse || (complete && response_error);
+            apb_prdata <= (complete && !response_error) ? response_data : 32'd0;
+        end
+    end
+
+endmodule
