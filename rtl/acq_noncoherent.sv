@@ -1,0 +1,177 @@
+// Noncoherent buffer, its update and the two shared multipliers
+//
+// In the last segment of a coherent block, every sum-lane word written to the coherent buffer comes
+// here as an update. We square and add its components, shift right by nc_shift, and add the result
+// with 32-bit saturation to the old noncoherent word, which is read two cycles after the update
+// arrives so that it lands in the read register just in time. Updates come two cycles apart, so the
+// reads and writes alternate on the single port. While no dump runs, the detector borrows the
+// multipliers and reads the buffer.
+module acq_noncoherent (
+    input  logic               clk,
+    input  logic               reset_n,
+    input  logic [4:0]         nc_shift,
+    input  logic               nc_enable,
+    input  logic               nc_first,
+
+    input  logic               update_valid,
+    input  logic [7:0]         update_address,
+    input  logic signed [15:0] update_i,
+    input  logic signed [15:0] update_q,
+
+    input  logic               multiply_valid,
+    input  logic signed [15:0] multiply_a0,
+    input  logic signed [15:0] multiply_b0,
+    input  logic signed [15:0] multiply_a1,
+    input  logic signed [15:0] multiply_b1,
+    output logic signed [32:0] product_sum,
+
+    input  logic               scan_read,
+    input  logic [7:0]         scan_address,
+    input  logic               window_read,
+    input  logic [7:0]         window_address,
+    output logic [31:0]        read_data
+);
+
+    // Multiplier operands
+    logic               accepted;
+    logic signed [15:0] operand_a0;
+    logic signed [15:0] operand_b0;
+    logic signed [15:0] operand_a1;
+    logic signed [15:0] operand_b1;
+
+    assign accepted = update_valid & nc_enable;
+
+    always_ff @(posedge clk) begin
+        if (multiply_valid) begin
+            operand_a0 <= multiply_a0;
+            operand_b0 <= multiply_b0;
+            operand_a1 <= multiply_a1;
+            operand_b1 <= multiply_b1;
+        end else if (accepted) begin
+            operand_a0 <= update_i;
+            operand_b0 <= update_i;
+            operand_a1 <= update_q;
+            operand_b1 <= update_q;
+        end
+    end
+
+    // Two multipliers, then their sum
+    logic signed [31:0] product_0;
+    logic signed [31:0] product_1;
+
+    acq_multiplier u_multiplier_0 (
+        .clk     (clk),
+        .a       (operand_a0),
+        .b       (operand_b0),
+        .product (product_0)
+    );
+
+    acq_multiplier u_multiplier_1 (
+        .clk     (clk),
+        .a       (operand_a1),
+        .b       (operand_b1),
+        .product (product_1)
+    );
+
+    always_ff @(posedge clk) begin
+        product_sum <= 33'(product_0) + 33'(product_1);
+    end
+
+    // Update pipeline, one stage per cycle
+    logic [5:1] stage_valid;
+    logic [7:0] stage_address [5:1];
+    logic [5:1] stage_first;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_valid <= '0;
+        end else begin
+            stage_valid <= {stage_valid[4:1], accepted};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_address[1] <= update_address;
+        stage_first[1] <= nc_first;
+        for (int k = 2; k <= 5; k++) begin
+            stage_address[k] <= stage_address[k-1];
+            stage_first[k] <= stage_first[k-1];
+        end
+    end
+
+    // Shift, then add with saturation
+    logic [31:0] shifted;
+    logic [31:0] old_value;
+    logic [32:0] total;
+    logic [31:0] new_value;
+
+    always_ff @(posedge clk) begin
+        shifted <= product_sum[31:0] >> nc_shift;
+    end
+
+    assign old_value = stage_first[5] ? 32'd0 : read_data;
+    assign total = 33'(old_value) + 33'(shifted);
+    assign new_value = total[32] ? 32'hFFFF_FFFF : total[31:0];
+
+    // SRAM input registers
+    logic        memory_enable;
+    logic        memory_write;
+    logic [7:0]  memory_address;
+    logic [31:0] memory_write_data;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            memory_enable <= 1'b0;
+            memory_write <= 1'b0;
+            memory_address <= 8'd0;
+            memory_write_data <= 32'd0;
+        end else begin
+            memory_enable <= 1'b0;
+            memory_write <= 1'b0;
+            if (stage_valid[5]) begin
+                memory_enable <= 1'b1;
+                memory_write <= 1'b1;
+                memory_address <= stage_address[5];
+                memory_write_data <= new_value;
+            end else if (stage_valid[2]) begin
+                memory_enable <= 1'b1;
+                memory_address <= stage_address[2];
+            end else if (scan_read) begin
+                memory_enable <= 1'b1;
+                memory_address <= scan_address;
+            end else if (window_read) begin
+                memory_enable <= 1'b1;
+                memory_address <= window_address;
+            end
+        end
+    end
+
+    logic [31:0] memory_data;
+
+    acq_sram_256x32 u_mem (
+        .clk        (clk),
+        .enable     (memory_enable),
+        .write      (memory_write),
+        .address    (memory_address),
+        .write_data (memory_write_data),
+        .read_data  (memory_data)
+    );
+
+    // Read register, straight from the SRAM
+    logic reading;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            reading <= 1'b0;
+        end else begin
+            reading <= memory_enable & ~memory_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reading) begin
+            read_data <= memory_data;
+        end
+    end
+
+endmodule

@@ -1,0 +1,452 @@
+// Search control: dwells, searches, passes and the memory window
+//
+// A dwell captures its first segment, then runs coh_count * nc_count searches back to back, each on
+// the segment captured during the one before, and ends with the detector scan. A search is
+// ceil(256 / LAGS) passes. Each pass is a frame of 2 * LAGS cycles, in which the previous pass dumps
+// and the code delay lines preload, followed by 256 correlation cycles. The frame counter runs six
+// cycles ahead of the lags, which is the depth of the sample read path, and every command leaves a
+// register at the frame cycle that lines it up with the lags.
+module acq_search #(
+    parameter int LAGS = 32
+) (
+    input  logic        clk,
+    input  logic        reset_n,
+
+    input  logic        dwell_start,
+    input  logic        agc_capture_start,
+    input  logic        abort_request,
+    input  logic        lfsr_load,
+    input  logic [7:0]  work_coh_count,
+    input  logic [7:0]  work_nc_count,
+    input  logic [13:0] work_code_start,
+    input  logic [15:0] work_lfsr_seed,
+    output logic        engine_busy,
+    output logic        dwell_done,
+    output logic        dwell_aborted,
+    output logic        agc_capture_done,
+    output logic [13:0] search_time,
+    output logic [15:0] search_count,
+
+    output logic        capture_start,
+    output logic        capture_stop,
+    output logic        capture_bank,
+    output logic        capture_agc,
+    input  logic        capture_done,
+    input  logic [13:0] sample_count,
+    input  logic [13:0] ping_time,
+    input  logic [13:0] pong_time,
+
+    output logic        read_enable,
+    output logic        read_bank,
+    output logic        read_first,
+    output logic [7:0]  read_address,
+    output logic        dump_shift,
+    output logic        stream_start,
+    output logic [13:0] stream_phase,
+    output logic        dump_valid,
+    output logic [7:0]  dump_address,
+    output logic        dump_first_segment,
+    output logic        nc_enable,
+    output logic        nc_first,
+    output logic        scan_start,
+    input  logic        scan_done,
+
+    input  logic        mem_request,
+    input  logic        mem_write,
+    input  logic [2:0]  mem_select,
+    input  logic [7:0]  mem_address,
+    input  logic [31:0] mem_write_data,
+    output logic        mem_done,
+    output logic [31:0] mem_read_data,
+    output logic        window_read_code,
+    output logic        window_write_code,
+    output logic        window_read_sum,
+    output logic        window_read_az,
+    output logic        window_read_el,
+    output logic        window_read_nc,
+    output logic [7:0]  window_address,
+    output logic [31:0] window_write_data,
+    input  logic [31:0] code_data,
+    input  logic [31:0] sum_data,
+    input  logic [31:0] az_data,
+    input  logic [31:0] el_data,
+    input  logic [31:0] nc_data
+);
+
+    localparam int PASSES = (256 + LAGS - 1) / LAGS;
+    localparam int LAST_VALID = 256 - (PASSES - 1) * LAGS;
+    localparam int FRAME = 2 * LAGS + 256;
+    localparam int DRAIN = 16;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        AGC,
+        WAIT_SEGMENT,
+        FRAME_RUN,
+        DRAIN_RUN,
+        SCAN,
+        FINISH
+    } state_t;
+
+    state_t state;
+
+    // Frame position and what the frame does
+    logic [8:0]  frame_cycle;
+    logic        frame_correlates;
+    logic        frame_dumps;
+    logic [3:0]  pass;
+    logic [13:0] pass_phase;
+    logic [7:0]  dump_next;
+    logic [5:0]  dump_count;
+    logic        dump_pending;
+    logic [4:0]  drain_count;
+
+    // Search position in the dwell
+    logic [7:0]  coh_index;
+    logic [7:0]  block_index;
+    logic        first_search;
+    logic        search_bank;
+    logic        segment_ready;
+    logic        first_segment;
+    logic        last_segment;
+    logic        first_block;
+    logic        last_search;
+
+    assign first_segment = coh_index == 8'd0;
+    assign last_segment = coh_index == work_coh_count - 8'd1;
+    assign first_block = block_index == 8'd0;
+    assign last_search = last_segment && block_index == work_nc_count - 8'd1;
+
+    // Frame decode
+    logic       frame_end;
+    logic       last_pass;
+    logic [8:0] correlation_cycle;
+    logic [8:0] dump_cycle;
+    logic       read_now;
+    logic       shift_now;
+    logic       strobe_now;
+
+    assign last_pass = pass == 4'(PASSES - 1);
+    assign correlation_cycle = frame_cycle - 9'(2 * LAGS);
+    assign dump_cycle = frame_cycle - 9'd4;
+    assign read_now = frame_correlates && frame_cycle >= 9'(2 * LAGS);
+    assign shift_now = frame_dumps && !dump_cycle[0] && frame_cycle >= 9'd4
+                       && dump_cycle[8:1] < 8'(dump_count - 6'd1);
+    assign strobe_now = frame_dumps && dump_cycle[0] && frame_cycle >= 9'd5
+                        && dump_cycle[8:1] < 8'(dump_count);
+    assign frame_end = frame_correlates ? frame_cycle == 9'(FRAME - 1)
+                                        : frame_cycle == 9'(2 * dump_count + 3);
+
+    // Next frame
+    logic        start_frame;
+    logic        start_correlates;
+    logic        start_search;
+    logic        start_dumps;
+    logic        abort_now;
+    logic        next_bank;
+    logic [13:0] segment_time;
+
+    assign next_bank = first_search ? search_bank : ~search_bank;
+    assign segment_time = next_bank ? pong_time : ping_time;
+
+    always_comb begin
+        start_frame = 1'b0;
+        start_correlates = 1'b0;
+        start_search = 1'b0;
+        start_dumps = 1'b0;
+        abort_now = 1'b0;
+        if (state == WAIT_SEGMENT) begin
+            if (abort_request) begin
+                abort_now = 1'b1;
+            end else if (segment_ready) begin
+                start_frame = 1'b1;
+                start_correlates = 1'b1;
+                start_search = 1'b1;
+                start_dumps = dump_pending;
+            end
+        end else if (state == FRAME_RUN && frame_end && frame_correlates) begin
+            if (abort_request) begin
+                abort_now = 1'b1;
+            end else if (!last_pass) begin
+                start_frame = 1'b1;
+                start_correlates = 1'b1;
+                start_dumps = 1'b1;
+            end else if (last_search) begin
+                start_frame = 1'b1;
+                start_dumps = 1'b1;
+            end else if (segment_ready) begin
+                start_frame = 1'b1;
+                start_correlates = 1'b1;
+                start_search = 1'b1;
+                start_dumps = 1'b1;
+            end
+        end
+    end
+
+    // Sequencing
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            state <= IDLE;
+            frame_cycle <= 9'd0;
+            frame_correlates <= 1'b0;
+            frame_dumps <= 1'b0;
+            pass <= 4'd0;
+            pass_phase <= 14'd0;
+            dump_next <= 8'd0;
+            dump_count <= 6'd0;
+            dump_pending <= 1'b0;
+            drain_count <= 5'd0;
+            coh_index <= 8'd0;
+            block_index <= 8'd0;
+            first_search <= 1'b0;
+            search_bank <= 1'b0;
+            dump_first_segment <= 1'b0;
+            nc_enable <= 1'b0;
+            nc_first <= 1'b0;
+            dwell_done <= 1'b0;
+            dwell_aborted <= 1'b0;
+            agc_capture_done <= 1'b0;
+            scan_start <= 1'b0;
+        end else begin
+            dwell_done <= 1'b0;
+            agc_capture_done <= 1'b0;
+            scan_start <= 1'b0;
+            frame_cycle <= frame_cycle + 9'd1;
+
+            if (start_frame) begin
+                state <= FRAME_RUN;
+                frame_cycle <= 9'd0;
+                frame_correlates <= start_correlates;
+                frame_dumps <= start_dumps;
+                if (start_dumps) begin
+                    dump_next <= 8'(pass * LAGS);
+                    dump_count <= last_pass ? 6'(LAST_VALID) : 6'(LAGS);
+                    dump_first_segment <= first_segment;
+                    nc_enable <= last_segment;
+                    nc_first <= first_block;
+                end
+                if (start_search) begin
+                    pass <= 4'd0;
+                    pass_phase <= segment_time + work_code_start;
+                    first_search <= 1'b0;
+                    search_bank <= next_bank;
+                    if (!first_search) begin
+                        if (last_segment) begin
+                            coh_index <= 8'd0;
+                            block_index <= block_index + 8'd1;
+                        end else begin
+                            coh_index <= coh_index + 8'd1;
+                        end
+                    end
+                end else if (start_correlates) begin
+                    pass <= pass + 4'd1;
+                    pass_phase <= pass_phase + 14'(LAGS);
+                end
+            end else if (abort_now) begin
+                state <= FINISH;
+                dwell_aborted <= 1'b1;
+            end else begin
+                case (state)
+                    IDLE: begin
+                        if (dwell_start) begin
+                            state <= WAIT_SEGMENT;
+                            dump_pending <= 1'b0;
+                            coh_index <= 8'd0;
+                            block_index <= 8'd0;
+                            first_search <= 1'b1;
+                            search_bank <= 1'b0;
+                            dwell_aborted <= 1'b0;
+                        end else if (agc_capture_start) begin
+                            state <= AGC;
+                        end
+                    end
+                    AGC: begin
+                        if (capture_done) begin
+                            state <= IDLE;
+                            agc_capture_done <= 1'b1;
+                        end
+                    end
+                    FRAME_RUN: begin
+                        if (strobe_now) begin
+                            dump_next <= dump_next + 8'd1;
+                        end
+                        if (frame_end) begin
+                            if (frame_correlates) begin
+                                state <= WAIT_SEGMENT;
+                                dump_pending <= 1'b1;
+                            end else begin
+                                state <= DRAIN_RUN;
+                                drain_count <= 5'd0;
+                            end
+                        end
+                    end
+                    DRAIN_RUN: begin
+                        drain_count <= drain_count + 5'd1;
+                        if (drain_count == 5'(DRAIN - 1)) begin
+                            state <= SCAN;
+                            scan_start <= 1'b1;
+                        end
+                    end
+                    SCAN: begin
+                        if (scan_done) begin
+                            state <= FINISH;
+                            dwell_aborted <= dwell_aborted | abort_request;
+                        end
+                    end
+                    FINISH: begin
+                        state <= IDLE;
+                        dwell_done <= 1'b1;
+                    end
+                    default: begin
+                        state <= state;
+                    end
+                endcase
+            end
+        end
+    end
+
+    assign engine_busy = state != IDLE;
+
+    // Commands to the capture read port, lags, code generator and coherent buffers
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_enable <= 1'b0;
+            read_bank <= 1'b0;
+            read_first <= 1'b0;
+            read_address <= 8'd0;
+            dump_shift <= 1'b0;
+            stream_start <= 1'b0;
+            stream_phase <= 14'd0;
+            dump_valid <= 1'b0;
+            dump_address <= 8'd0;
+        end else begin
+            read_enable <= state == FRAME_RUN && read_now;
+            read_bank <= search_bank;
+            read_first <= correlation_cycle == 9'd0;
+            read_address <= correlation_cycle[7:0];
+            dump_shift <= state == FRAME_RUN && shift_now;
+            stream_start <= state == FRAME_RUN && frame_correlates
+                            && frame_cycle == 9'(LAGS - 2);
+            stream_phase <= pass_phase;
+            dump_valid <= state == FRAME_RUN && strobe_now;
+            dump_address <= dump_next;
+        end
+    end
+
+    // Search start time, one cycle of the first pass lined up with correlation cycle 0
+    logic search_begins;
+
+    assign search_begins = state == FRAME_RUN && frame_correlates && pass == 4'd0
+                           && frame_cycle == 9'(2 * LAGS + 6);
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            search_time <= 14'd0;
+            search_count <= 16'd0;
+        end else if (search_begins) begin
+            search_time <= sample_count;
+            search_count <= search_count + 16'd1;
+        end
+    end
+
+    // Capture requests and the offset of the next segment
+    logic [15:0] lfsr;
+    logic        offset_event;
+    logic        offset_armed;
+    logic [10:0] offset_count;
+
+    assign offset_event = state == FRAME_RUN && frame_correlates && pass == 4'd0
+                          && !last_search && frame_cycle == 9'(2 * LAGS + 4);
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            lfsr <= 16'hACE1;
+            offset_armed <= 1'b0;
+            offset_count <= 11'd0;
+            capture_start <= 1'b0;
+            capture_stop <= 1'b0;
+            capture_bank <= 1'b0;
+            capture_agc <= 1'b0;
+            segment_ready <= 1'b0;
+        end else begin
+            capture_start <= 1'b0;
+            capture_stop <= 1'b0;
+            if (lfsr_load) begin
+                lfsr <= work_lfsr_seed;
+            end else if (offset_event) begin
+                lfsr <= {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
+            end
+
+            if (start_search) begin
+                segment_ready <= 1'b0;
+            end else if (capture_done && state != AGC) begin
+                segment_ready <= 1'b1;
+            end
+
+            if (abort_now) begin
+                offset_armed <= 1'b0;
+                capture_stop <= 1'b1;
+            end else if (state == IDLE && dwell_start) begin
+                capture_start <= 1'b1;
+                capture_bank <= 1'b0;
+                capture_agc <= 1'b0;
+                segment_ready <= 1'b0;
+            end else if (state == IDLE && agc_capture_start) begin
+                capture_start <= 1'b1;
+                capture_bank <= 1'b0;
+                capture_agc <= 1'b1;
+            end else if (offset_event) begin
+                capture_bank <= ~search_bank;
+                capture_agc <= 1'b0;
+                if (lfsr[10:0] == 11'd0) begin
+                    capture_start <= 1'b1;
+                end else begin
+                    offset_armed <= 1'b1;
+                    offset_count <= lfsr[10:0] - 11'd1;
+                end
+            end else if (offset_armed) begin
+                if (offset_count == 11'd0) begin
+                    offset_armed <= 1'b0;
+                    capture_start <= 1'b1;
+                end else begin
+                    offset_count <= offset_count - 11'd1;
+                end
+            end
+        end
+    end
+
+    // Memory window: the selected unit reads or writes in the request's cycle, and the word
+    // returns four cycles after the request
+    logic [3:1] request_stage;
+
+    assign window_read_code = mem_request && !mem_write && mem_select == 3'd0;
+    assign window_write_code = mem_request && mem_write && mem_select == 3'd0;
+    assign window_read_sum = mem_request && !mem_write && mem_select == 3'd1;
+    assign window_read_az = mem_request && !mem_write && mem_select == 3'd2;
+    assign window_read_el = mem_request && !mem_write && mem_select == 3'd3;
+    assign window_read_nc = mem_request && !mem_write && mem_select == 3'd4;
+    assign window_address = mem_address;
+    assign window_write_data = mem_write_data;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            request_stage <= '0;
+            mem_done <= 1'b0;
+            mem_read_data <= 32'd0;
+        end else begin
+            request_stage <= {request_stage[2:1], mem_request};
+            mem_done <= request_stage[3];
+            if (request_stage[3]) begin
+                case (mem_select)
+                    3'd0: mem_read_data <= mem_write ? 32'd0 : code_data;
+                    3'd1: mem_read_data <= sum_data;
+                    3'd2: mem_read_data <= az_data;
+                    3'd3: mem_read_data <= el_data;
+                    3'd4: mem_read_data <= nc_data;
+                    default: mem_read_data <= 32'd0;
+                endcase
+            end
+        end
+    end
+
+endmodule
