@@ -1,6 +1,36 @@
 {
   "top": "acq_top",
-  "files": [],
+  "files": [
+    "rtl/acq_sram_256x16.sv",
+    "rtl/acq_sram_256x32.sv",
+    "rtl/acq_clock_gate.sv",
+    "rtl/acq_sync.sv",
+    "rtl/acq_reset_sync.sv",
+    "rtl/acq_frontend.sv",
+    "rtl/acq_calibration_axis.sv",
+    "rtl/acq_calibration.sv",
+    "rtl/acq_capture.sv",
+    "rtl/acq_code.sv",
+    "rtl/acq_accumulator.sv",
+    "rtl/acq_lag_group.sv",
+    "rtl/acq_lag_lane.sv",
+    "rtl/acq_lag_array.sv",
+    "rtl/acq_coherent.sv",
+    "rtl/acq_multiplier.sv",
+    "rtl/acq_noncoherent.sv",
+    "rtl/acq_detector.sv",
+    "rtl/acq_search.sv",
+    "rtl/acq_sequencer.sv",
+    "rtl/acq_divider.sv",
+    "rtl/acq_log_ratio.sv",
+    "rtl/acq_discriminator.sv",
+    "rtl/acq_outputs.sv",
+    "rtl/acq_registers.sv",
+    "rtl/acq_apb_bridge_pclk.sv",
+    "rtl/acq_apb_bridge_core.sv",
+    "rtl/acq_apb_bridge.sv",
+    "rtl/acq_top.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 7.299, "target_ns": 7.299},
