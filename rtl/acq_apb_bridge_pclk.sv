@@ -75,11 +75,11 @@ module acq_apb_bridge_pclk (
 
     assign pending_confirmed = pending_seen && pending_previous;
 
-    // Access control
-    assign accept = apb_psel && !apb_penable && !owed;
+    // Access control, answering only in the access phase
+    assign accept = apb_psel && !owed && !apb_pready;
     assign launch = owed && !request && !acknowledge_seen && ready_seen && !pending_seen;
-    assign complete = owed && request && acknowledge_seen;
-    assign refuse = owed && !complete && pending_confirmed;
+    assign complete = owed && apb_penable && request && acknowledge_seen;
+    assign refuse = owed && apb_penable && !complete && pending_confirmed;
 
     always_ff @(posedge pclk or negedge presetn) begin
         if (!presetn) begin

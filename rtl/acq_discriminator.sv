@@ -21,7 +21,8 @@ module acq_discriminator (
 
     // A detection loads both dividers and the sum power. The dividers then take 16 steps and
     // the result registers load in the cycle after, so pointing_valid is high 18 cycles after
-    // detect. The divider registers sit behind a clock gate that is open only for these cycles.
+    // detect. The divider registers sit behind a clock gate that is open only for these cycles,
+    // and during reset so that a simulation starting in reset applies it.
 
     logic        divider_clock;
     logic        running;
@@ -38,7 +39,7 @@ module acq_discriminator (
 
     acq_clock_gate u_divider_gate (
         .clk         (clk),
-        .enable      (detect || running),
+        .enable      (detect || running || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (divider_clock)
     );

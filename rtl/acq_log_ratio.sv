@@ -52,7 +52,7 @@ module acq_log_ratio (
             4'd11: fraction = 4'd12;
             4'd12: fraction = 4'd13;
             4'd13: fraction = 4'd14;
-            4'd14: fraction = 4'd14;
+            4'd14: fraction = 4'd15;
             default: fraction = 4'd15;
         endcase
         return {exponent, fraction};

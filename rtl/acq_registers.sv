@@ -109,6 +109,7 @@ module acq_registers #(
     localparam logic [10:0] IDENT = 11'h01A;
 
     logic        write_access;
+    logic        reset_active;
     logic        register_window;
     logic [2:0]  memory_window;
     logic        memory_start;
@@ -119,6 +120,10 @@ module acq_registers #(
     logic        memory_waiting;
 
     assign write_access = reg_request && reg_write;
+
+    // The gates are open during reset. Otherwise a simulation that starts with the reset already
+    // low would never apply it to the gated registers, because they see no clock edge.
+    assign reset_active = !rst_n;
 
     // Address decode
     assign register_window = (reg_address[10:8] == 3'd0);
@@ -156,7 +161,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_cal_az (
         .clk         (clk),
-        .enable      (write_access && (reg_address == CAL_AZ)),
+        .enable      ((write_access && (reg_address == CAL_AZ)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_cal_az)
     );
@@ -176,7 +181,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_cal_el (
         .clk         (clk),
-        .enable      (write_access && (reg_address == CAL_EL)),
+        .enable      ((write_access && (reg_address == CAL_EL)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_cal_el)
     );
@@ -196,7 +201,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_shifts (
         .clk         (clk),
-        .enable      (write_access && (reg_address == SHIFTS)),
+        .enable      ((write_access && (reg_address == SHIFTS)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_shifts)
     );
@@ -216,7 +221,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_counts (
         .clk         (clk),
-        .enable      (write_access && (reg_address == COUNTS)),
+        .enable      ((write_access && (reg_address == COUNTS)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_counts)
     );
@@ -238,7 +243,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_threshold (
         .clk         (clk),
-        .enable      (write_access && (reg_address == THRESHOLD)),
+        .enable      ((write_access && (reg_address == THRESHOLD)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_threshold)
     );
@@ -256,7 +261,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_noise_floor (
         .clk         (clk),
-        .enable      (write_access && (reg_address == NOISE_FLOOR)),
+        .enable      ((write_access && (reg_address == NOISE_FLOOR)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_noise_floor)
     );
@@ -274,7 +279,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_doppler_start (
         .clk         (clk),
-        .enable      (write_access && (reg_address == DOPPLER_START)),
+        .enable      ((write_access && (reg_address == DOPPLER_START)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_doppler_start)
     );
@@ -292,7 +297,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_doppler_step (
         .clk         (clk),
-        .enable      (write_access && (reg_address == DOPPLER_STEP)),
+        .enable      ((write_access && (reg_address == DOPPLER_STEP)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_doppler_step)
     );
@@ -310,7 +315,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_settle (
         .clk         (clk),
-        .enable      (write_access && (reg_address == SETTLE)),
+        .enable      ((write_access && (reg_address == SETTLE)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_settle)
     );
@@ -328,7 +333,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_agc (
         .clk         (clk),
-        .enable      (write_access && (reg_address == AGC)),
+        .enable      ((write_access && (reg_address == AGC)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_agc)
     );
@@ -352,7 +357,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_code_start (
         .clk         (clk),
-        .enable      (write_access && (reg_address == CODE_START)),
+        .enable      ((write_access && (reg_address == CODE_START)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_code_start)
     );
@@ -370,7 +375,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_lfsr_seed (
         .clk         (clk),
-        .enable      (write_access && (reg_address == LFSR_SEED)),
+        .enable      ((write_access && (reg_address == LFSR_SEED)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_lfsr_seed)
     );
@@ -388,7 +393,7 @@ module acq_registers #(
 
     acq_clock_gate u_gate_cn0_bias (
         .clk         (clk),
-        .enable      (write_access && (reg_address == CN0_BIAS)),
+        .enable      ((write_access && (reg_address == CN0_BIAS)) || reset_active),
         .test_enable (scan_en),
         .gated_clk   (clock_cn0_bias)
     );

@@ -163,10 +163,11 @@ module acq_sequencer (
     assign accept = (state == IDLE) && command_start && !command_abort;
     assign abort_seen = abort_pending || command_abort;
 
-    // Working copies load only at an accepted start
+    // Working copies load only at an accepted start. The gate is also open during reset, so that
+    // the reset reaches these registers in a simulation that starts with the reset already low.
     acq_clock_gate u_work_gate (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (accept || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (work_clock)
     );
@@ -431,7 +432,7 @@ module acq_sequencer (
                 end
 
                 DELIVER: begin
-                    if (!handoff_owed && !pointing_owed) begin
+                    if (!detect && !handoff_owed && !pointing_owed) begin
                         state <= IDLE;
                     end
                 end
