@@ -1,0 +1,124 @@
+# Libraries, corners, parasitics and checkpoints shared by every OpenROAD stage
+
+set design $::env(DESIGN_NAME)
+set platform $::env(PLATFORM_DIR)
+set stage_dir $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+proc read_physical_libraries {} {
+    read_lef $::platform/lef/sg13g2_tech.lef
+    read_lef $::platform/lef/sg13g2_stdcell.lef
+    foreach macro $::env(SRAM_MACROS) {
+        read_lef $::env(SRAM_DIR)/lef/$macro.lef
+    }
+}
+
+# Slow and fast corners; the SRAMs' fast view is characterized at -55 C.
+proc read_timing_libraries {} {
+    define_corners slow fast
+    read_liberty -corner slow $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach macro $::env(SRAM_MACROS) {
+        read_liberty -corner slow $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+        read_liberty -corner fast $::env(SRAM_DIR)/lib/${macro}_fast_1p32V_m55C.lib
+    }
+}
+
+# The flow is timed in functional mode.
+proc read_constraints {} {
+    set ::MODE func
+    read_sdc constraints/$::design.sdc
+}
+
+proc read_checkpoint {} {
+    read_db $::env(INPUT)
+    read_timing_libraries
+    source $::platform/setRC.tcl
+    read_constraints
+}
+
+proc write_checkpoint {} {
+    write_db $::stage_dir/$::design.odb
+}
+
+# fe_ west, dm_ and gc_ east, APB north, clock, reset and test south with clk at the middle
+proc constrain_pins {} {
+    set block [ord::get_db_block]
+    set sides {west {} east {} north {} south {}}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        switch -glob -- $name {
+            fe_* { dict lappend sides west $name }
+            dm_* - gc_* { dict lappend sides east $name }
+            apb_* - pclk - presetn { dict lappend sides north $name }
+            clk - rst_n - scan_* - test_mode { dict lappend sides south $name }
+            VDD - VSS { }
+            default { error "port $name has no edge" }
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set middle [expr {0.48 * round([[$block getDieArea] dx] / 2.0 / $dbu / 0.48)}]
+    place_pin -pin_name clk -layer $::env(PIN_LAYER_VERTICAL) -location [list $middle 0] \
+        -pin_size {0.26 0.52} -force_to_die_boundary
+    set_io_pin_constraint -region left:* -pin_names [dict get $sides west]
+    set_io_pin_constraint -region right:* -pin_names [dict get $sides east]
+    set_io_pin_constraint -region top:* -pin_names [dict get $sides north]
+    set_io_pin_constraint -region bottom:* -pin_names [lsearch -all -inline -not -exact [dict get $sides south] clk]
+}
+
+# Each SRAM lies inside the core, on the manufacturing grid, fixed, and clear of the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    set faults 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {![$inst isFixed]} {
+            puts "macro $name is not fixed"
+            incr faults
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "macro $name lies outside the core"
+            incr faults
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            puts "macro $name is off the manufacturing grid"
+            incr faults
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+                [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                puts "macro $name overlaps $other"
+                incr faults
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {$faults > 0} {
+        error "$faults macro placement faults"
+    }
+}
+
+# Every supply pin of every instance must sit on a supply net.
+proc check_supply_connections {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins are not connected"
+    }
+}

@@ -1,0 +1,43 @@
+# Flow settings for acq_top, by stage
+
+export DESIGN_NAME ?= acq_top
+export DESIGN_JSON ?= design.json
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS ?= RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export THREADS ?= 8
+
+# Synthesis
+export CLOCK_PERIOD_PS ?= 7299
+export ABC_SCRIPT ?= delay
+export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+	sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
+
+# Floorplan
+export CORE_UTILIZATION ?= 46
+export CORE_ASPECT ?= 1.5
+export CORE_MARGIN_X ?= 11.52
+export CORE_MARGIN_Y ?= 11.34
+export MACRO_HALO ?= 40
+export STRIP_DENSITY ?= 40
+export CHANNEL_DENSITY ?= 40
+export PIN_LAYER_HORIZONTAL ?= Metal3
+export PIN_LAYER_VERTICAL ?= Metal2
+
+# Scan
+export SCAN_CHAINS_CLK ?= 8
+export SCAN_CHAINS_PCLK ?= 1
+export SYNC_FIRST_STAGE ?= *first_stage*
+
+# Power grid
+export RAIL_WIDTH ?= 0.44
+export STRAP_METAL5_WIDTH ?= 1.6
+export STRAP_METAL5_PITCH ?= 98.28
+export STRAP_TOPMETAL1_WIDTH ?= 2.2
+export STRAP_TOPMETAL1_PITCH ?= 75.6
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export TIMING_DRIVEN ?= 0
+export MIN_ROUTING_LAYER ?= Metal2
+export MAX_ROUTING_LAYER ?= Metal5

@@ -1,0 +1,62 @@
+# Synthesis of acq_top at the slow corner
+yosys -import
+
+set output $::env(STAGE_DIR)
+set library $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set dont_use {}
+foreach cell $::env(DONT_USE_CELLS) { lappend dont_use -dont_use $cell }
+
+# Libraries
+read_liberty -lib $library
+foreach macro $::env(SRAM_MACROS) {
+    read_liberty -lib $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# Sources
+set include_args {}
+foreach folder $::env(RTL_INCLUDES) { lappend include_args -I $folder }
+read_slang --keep-hierarchy --top $::env(DESIGN_NAME) {*}$include_args {*}$::env(RTL_FILES)
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Generic synthesis, kept hierarchical for the report by unit
+synth -top $::env(DESIGN_NAME) -booth -noabc
+opt_clean -purge
+
+# Flip-flops keep the names of their outputs, which helps the equivalence proofs.
+splitnets
+yosys rename -wire t:*DFF*
+
+# Technology mapping
+dfflibmap -liberty $library {*}$dont_use
+opt -undriven -purge
+
+# The delay script maps for the clock period, and the area script (strash, dch, map -B)
+# is the alternative that gave faster logic on this kit in other blocks.
+set constraints $output/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell sg13g2_buf_4"
+puts $handle "set_load 0.006"
+close $handle
+if {$::env(ABC_SCRIPT) eq "area"} {
+    abc -liberty $library {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS) \
+        -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+} else {
+    abc -liberty $library {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+}
+
+# Constants and assignments
+setundef -zero
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+
+# Cells by unit, before flattening
+tee -o $output/cells_by_unit.txt stat -liberty $library -top $::env(DESIGN_NAME)
+
+# Flat netlist
+flatten
+opt_clean -purge
+check -assert
+tee -o $output/cells.txt stat -liberty $library
+write_verilog -noattr -noexpr -nohex -nodec $output/$::env(DESIGN_NAME).v
