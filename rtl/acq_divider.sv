@@ -19,18 +19,25 @@ module acq_divider (
     logic [15:0]        quotient_bits;
 
     logic [32:0]        magnitude;
-    logic signed [33:0] shifted;
+    logic [33:0]        shifted;
     logic               add_back;
     logic [33:0]        operand;
+    logic [17:0]        low_sum;
+    logic [16:0]        high_sum;
+    logic [16:0]        high_sum_carry;
     logic signed [33:0] remainder_next;
 
     assign magnitude = numerator[32] ? 33'(-numerator) : 33'(numerator);
 
-    // One add or subtract per step, with the carry-in folded into a single adder
+    // One add or subtract per step. The adder is split into two halves with the upper half
+    // computed for both carries, because a 34-bit ripple carry does not fit the cycle.
     assign add_back = remainder[33] && !first;
-    assign shifted = first ? remainder : remainder <<< 1;
+    assign shifted = first ? remainder : {remainder[32:0], 1'b0};
     assign operand = add_back ? {2'b00, denominator} : ~{2'b00, denominator};
-    assign remainder_next = 34'(({shifted, 1'b1} + {operand, !add_back}) >> 1);
+    assign low_sum = 18'(({1'b0, shifted[16:0], 1'b1} + {1'b0, operand[16:0], !add_back}) >> 1);
+    assign high_sum = shifted[33:17] + operand[33:17];
+    assign high_sum_carry = 17'(({shifted[33:17], 1'b1} + {operand[33:17], 1'b1}) >> 1);
+    assign remainder_next = {low_sum[17] ? high_sum_carry : high_sum, low_sum[16:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -99,6 +99,8 @@ module acq_sequencer (
         MEAN,
         UPDATE,
         PRODUCT,
+        SUM_PRODUCT,
+        COMPARE_HALVES,
         COMPARE,
         DECIDE,
         DELIVER
@@ -150,8 +152,20 @@ module acq_sequencer (
 
     // Detection test
     logic               first_dwell;
+    logic [31:0]        dwell_mean;
     logic signed [32:0] mean_difference;
+    logic [31:0]        mean_step;
+    logic [16:0]        mean_low;
+    logic [15:0]        mean_high;
+    logic [15:0]        mean_high_carry;
+    logic [31:0]        mean_next;
+    logic [23:0]        product_low;
+    logic [23:0]        product_high;
     logic [39:0]        product;
+    logic [39:0]        scaled_peak;
+    logic               greater_high;
+    logic               equal_high;
+    logic               greater_low;
     logic [7:0]         multiplier_bits;
     logic [2:0]         product_step;
     logic               floor_met;
@@ -266,6 +280,7 @@ module acq_sequencer (
             last_peak <= '0;
             last_peak_index <= '0;
             last_peak_bin <= '0;
+            dwell_mean <= '0;
         end else begin
             lfsr_load <= 1'b0;
             agc_capture_start <= 1'b0;
@@ -370,6 +385,7 @@ module acq_sequencer (
                             last_peak <= scan_peak;
                             last_peak_index <= scan_index;
                             last_peak_bin <= bin;
+                            dwell_mean <= scan_mean;
                             state <= MEAN;
                         end
                     end
@@ -385,8 +401,16 @@ module acq_sequencer (
 
                 PRODUCT: begin
                     if (product_step == 3'd7) begin
-                        state <= COMPARE;
+                        state <= SUM_PRODUCT;
                     end
+                end
+
+                SUM_PRODUCT: begin
+                    state <= COMPARE_HALVES;
+                end
+
+                COMPARE_HALVES: begin
+                    state <= COMPARE;
                 end
 
                 COMPARE: begin
@@ -411,7 +435,7 @@ module acq_sequencer (
                             best_valid <= 1'b1;
                             best_bin <= bin;
                             best_word <= nco_word;
-                            best_peak <= scan_peak;
+                            best_peak <= last_peak;
                         end
                         if (bin != work_bin_count - 8'd1) begin
                             bin <= bin + 8'd1;
@@ -442,17 +466,34 @@ module acq_sequencer (
         end
     end
 
-    // Running mean and detection test
+    // Running mean and detection test. The dwell's results are latched at dwell_done, so these
+    // stages work on local registers. The threshold product is formed as two 24-bit halves and
+    // compared in halves, because 40-bit carry chains do not fit the cycle.
+    assign scaled_peak = {4'd0, last_peak, 4'd0};
+
+    // Mean update as a carry-select sum of two halves. The result always lies between the old
+    // mean and the dwell mean, so 32 bits hold it.
+    assign mean_step = 32'(mean_difference >>> 3);
+    assign mean_low = {1'b0, noise_mean[15:0]} + {1'b0, mean_step[15:0]};
+    assign mean_high = noise_mean[31:16] + mean_step[31:16];
+    assign mean_high_carry = noise_mean[31:16] + mean_step[31:16] + 16'd1;
+    assign mean_next = {mean_low[16] ? mean_high_carry : mean_high, mean_low[15:0]};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_dwell <= 1'b0;
             noise_mean <= '0;
             mean_difference <= '0;
+            product_low <= '0;
+            product_high <= '0;
             product <= '0;
             multiplier_bits <= '0;
             product_step <= '0;
             floor_met <= 1'b0;
             peak_better <= 1'b0;
+            greater_high <= 1'b0;
+            equal_high <= 1'b0;
+            greater_low <= 1'b0;
             pass <= 1'b0;
             handoff_phase_base <= '0;
         end else begin
@@ -464,29 +505,39 @@ module acq_sequencer (
                 end
                 MEAN: begin
                     if (first_dwell) begin
-                        noise_mean <= scan_mean;
+                        noise_mean <= dwell_mean;
                     end
-                    mean_difference <= $signed({1'b0, scan_mean}) - $signed({1'b0, noise_mean});
-                    peak_better <= scan_peak > best_peak;
-                    handoff_phase_base <= work_code_start + 14'(scan_index) + 14'd3;
+                    mean_difference <= $signed({1'b0, dwell_mean}) - $signed({1'b0, noise_mean});
+                    peak_better <= last_peak > best_peak;
+                    handoff_phase_base <= work_code_start + 14'(last_peak_index) + 14'd3;
                 end
                 UPDATE: begin
                     if (!first_dwell) begin
-                        noise_mean <= 32'($signed({1'b0, noise_mean}) + (mean_difference >>> 3));
+                        noise_mean <= mean_next;
                     end
                     first_dwell <= 1'b0;
-                    product <= '0;
+                    product_low <= '0;
+                    product_high <= '0;
                     multiplier_bits <= work_threshold;
                     product_step <= '0;
                 end
                 PRODUCT: begin
-                    product <= (product << 1) + (multiplier_bits[7] ? 40'(noise_mean) : 40'd0);
+                    product_low <= (product_low << 1) + (multiplier_bits[7] ? 24'(noise_mean[15:0]) : 24'd0);
+                    product_high <= (product_high << 1) + (multiplier_bits[7] ? 24'(noise_mean[31:16]) : 24'd0);
                     multiplier_bits <= multiplier_bits << 1;
                     product_step <= product_step + 3'd1;
                     floor_met <= noise_mean >= work_noise_floor;
                 end
+                SUM_PRODUCT: begin
+                    product <= {product_high, 16'd0} + 40'(product_low);
+                end
+                COMPARE_HALVES: begin
+                    greater_high <= scaled_peak[39:20] > product[39:20];
+                    equal_high <= scaled_peak[39:20] == product[39:20];
+                    greater_low <= scaled_peak[19:0] > product[19:0];
+                end
                 COMPARE: begin
-                    pass <= floor_met && ({4'd0, scan_peak, 4'd0} > product);
+                    pass <= floor_met && (greater_high || (equal_high && greater_low));
                 end
                 default: begin
                 end
