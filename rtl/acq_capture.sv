@@ -226,7 +226,7 @@ module acq_capture (
         .read_data  (el_pong_data)
     );
 
-    // Read pipeline: SRAM access, then read registers
+    // Read pipeline: SRAM access, then read registers, whose SRAM outputs hold between reads
     logic access_valid;
     logic access_first;
     logic access_bank;
@@ -266,16 +266,12 @@ module acq_capture (
     end
 
     always_ff @(posedge clk) begin
-        if (data_valid && !data_bank) begin
-            sum_ping_word <= sum_ping_data;
-            az_ping_word <= az_ping_data;
-            el_ping_word <= el_ping_data;
-        end
-        if (data_valid && data_bank) begin
-            sum_pong_word <= sum_pong_data;
-            az_pong_word <= az_pong_data;
-            el_pong_word <= el_pong_data;
-        end
+        sum_ping_word <= sum_ping_data;
+        az_ping_word <= az_ping_data;
+        el_ping_word <= el_ping_data;
+        sum_pong_word <= sum_pong_data;
+        az_pong_word <= az_pong_data;
+        el_pong_word <= el_pong_data;
     end
 
     assign sample_sum_i = output_bank ? sum_pong_word[15:8] : sum_ping_word[15:8];

@@ -157,21 +157,9 @@ module acq_noncoherent (
         .read_data  (memory_data)
     );
 
-    // Read register, straight from the SRAM
-    logic reading;
-
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            reading <= 1'b0;
-        end else begin
-            reading <= memory_enable & ~memory_write;
-        end
-    end
-
+    // Read register, straight from the SRAM, whose output holds between reads
     always_ff @(posedge clk) begin
-        if (reading) begin
-            read_data <= memory_data;
-        end
+        read_data <= memory_data;
     end
 
 endmodule
