@@ -98,6 +98,7 @@ module acq_sequencer (
         DWELL_WAIT,
         MEAN,
         UPDATE,
+        UPDATE_HIGH,
         PRODUCT,
         SUM_PRODUCT,
         COMPARE_HALVES,
@@ -156,9 +157,6 @@ module acq_sequencer (
     logic signed [32:0] mean_difference;
     logic [31:0]        mean_step;
     logic [16:0]        mean_low;
-    logic [15:0]        mean_high;
-    logic [15:0]        mean_high_carry;
-    logic [31:0]        mean_next;
     logic [23:0]        product_low;
     logic [23:0]        product_high;
     logic [39:0]        product;
@@ -396,6 +394,10 @@ module acq_sequencer (
                 end
 
                 UPDATE: begin
+                    state <= UPDATE_HIGH;
+                end
+
+                UPDATE_HIGH: begin
                     state <= PRODUCT;
                 end
 
@@ -471,19 +473,16 @@ module acq_sequencer (
     // compared in halves, because 40-bit carry chains do not fit the cycle.
     assign scaled_peak = {4'd0, last_peak, 4'd0};
 
-    // Mean update as a carry-select sum of two halves. The result always lies between the old
+    // The mean update adds in two halves over two cycles. The result always lies between the old
     // mean and the dwell mean, so 32 bits hold it.
     assign mean_step = 32'(mean_difference >>> 3);
-    assign mean_low = {1'b0, noise_mean[15:0]} + {1'b0, mean_step[15:0]};
-    assign mean_high = noise_mean[31:16] + mean_step[31:16];
-    assign mean_high_carry = noise_mean[31:16] + mean_step[31:16] + 16'd1;
-    assign mean_next = {mean_low[16] ? mean_high_carry : mean_high, mean_low[15:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_dwell <= 1'b0;
             noise_mean <= '0;
             mean_difference <= '0;
+            mean_low <= '0;
             product_low <= '0;
             product_high <= '0;
             product <= '0;
@@ -512,8 +511,11 @@ module acq_sequencer (
                     handoff_phase_base <= work_code_start + 14'(last_peak_index) + 14'd3;
                 end
                 UPDATE: begin
+                    mean_low <= {1'b0, noise_mean[15:0]} + {1'b0, mean_step[15:0]};
+                end
+                UPDATE_HIGH: begin
                     if (!first_dwell) begin
-                        noise_mean <= mean_next;
+                        noise_mean <= {noise_mean[31:16] + mean_step[31:16] + 16'(mean_low[16]), mean_low[15:0]};
                     end
                     first_dwell <= 1'b0;
                     product_low <= '0;
