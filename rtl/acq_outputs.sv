@@ -36,6 +36,8 @@ module acq_outputs (
 );
 
     logic [13:0] count_east;
+    logic        handoff_offered;
+    logic        pointing_offered;
 
     // Sample count carried east
     always_ff @(posedge clk or negedge rst_n) begin
@@ -88,7 +90,17 @@ module acq_outputs (
         end
     end
 
-    // Copies for the result registers, taken after each transfer
+    // Copies for the result registers, taken in the first cycle of each offer
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            handoff_offered <= 1'b0;
+            pointing_offered <= 1'b0;
+        end else begin
+            handoff_offered <= detect;
+            pointing_offered <= pointing_valid;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_phase <= '0;
@@ -98,12 +110,12 @@ module acq_outputs (
             result_az_error <= '0;
             result_el_error <= '0;
         end else begin
-            if (handoff_done) begin
+            if (handoff_offered) begin
                 result_phase <= dm_code_phase;
                 result_doppler <= dm_doppler;
                 result_cn0 <= dm_cn0;
             end
-            if (pointing_done) begin
+            if (pointing_offered) begin
                 result_quality <= gc_quality;
                 result_az_error <= gc_az_error;
                 result_el_error <= gc_el_error;
