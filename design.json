@@ -38,7 +38,9 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "acq_tb", "files": [], "inc": [], "data": [], "seconds": 40, "plusargs": []},
+  "bench": {"top": "acq_tb", "files": ["tb/acq_tb_pkg.sv", "tb/acq_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=workload", "+test=surfaces", "+test=resets", "+test=stalls", "+test=errors", "+test=settings",
+                         "+test=code", "+test=notfound", "+test=alias", "+test=calibration", "+test=abort", "+test=gaps"]},
   "spec": "doc/spec.rst",
   "model": "model/acq_model.py",
   "macros": ["RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],

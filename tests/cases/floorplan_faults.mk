@@ -1,0 +1,10 @@
+# Flow settings with deliberate faults, for the floorplan check's own test
+export CORE_UTILIZATION ?= 46
+export CORE_ASPECT ?= 1.0
+export MACRO_HALO ?= 20
+export SCAN_CHAINS_CLK ?= 8
+export SCAN_CHAINS_PCLK ?= 1
+export MIN_ROUTING_LAYER ?= Metal2
+export MAX_ROUTING_LAYER ?= TopMetal2
+export PIN_LAYER_HORIZONTAL ?= Metal3
+export PIN_LAYER_VERTICAL ?= Metal2
