@@ -16,7 +16,7 @@ SCAN = $(BUILD)/scan/$(DESIGN_NAME).odb
 PDN = $(BUILD)/pdn/$(DESIGN_NAME).odb
 PLACE = $(BUILD)/place/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan scan pdn place ci ci-flow ci-signoff ci-early ci-floorplan test-check-floorplan clean
+.PHONY: synth floorplan scan pdn place ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -43,6 +43,46 @@ $(PDN): $(SCAN) flow/pdn.tcl flow/common.tcl
 $(PLACE): $(PDN) flow/place.tcl flow/stitch.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< QT_QPA_PLATFORM=offscreen /usr/bin/time -f "place %e s" $(OPENROAD) -log $(@D)/place.log flow/place.tcl
+
+# CI: sources and bench, the flow through placement, early sign-off, floorplan and scan targets
+CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
+UNMATCHED = \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
+
+ci:
+	$(MAKE) ci-signoff
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
+	$(MAKE) ci-floorplan
+	$(MAKE) test-check-floorplan
+	@echo "ci: 5 passed, 0 failed"
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# The place stage itself stops on an unconstrained endpoint, an illegal SRAM or an open
+# supply pin; a constraint that matches nothing shows only as a warning in the logs.
+ci-flow: $(PLACE)
+	@if grep -E '$(UNMATCHED)' $(BUILD)/*/*.log; then echo "a constraint matches nothing"; exit 1; fi
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE) --out $(BUILD)/signoff-early
+
+ci-floorplan: ci-flow
+	$(CHECK_FLOORPLAN) $(PLACE) --floorplan $(FLOORPLAN)
+
+# The floorplan check must find each fault planted in a copy of the placed database.
+PLANTED = settings/CORE_ASPECT settings/MACRO_HALO settings/MAX_ROUTING_LAYER halo/u_code.u_mem.u_mem \
+	facing/u_coherent_az.u_mem.u_mem pins/edges scan/connected scan/clk
+
+test-check-floorplan: ci-flow
+	mkdir -p $(BUILD)/tests
+	INPUT=$(PLACE) OUTPUT=$(BUILD)/tests/faulty.odb $(OPENROAD) -log $(BUILD)/tests/faults.log tests/cases/floorplan_faults.tcl
+	@if $(CHECK_FLOORPLAN) $(BUILD)/tests/faulty.odb --floorplan $(FLOORPLAN) \
+		--settings tests/cases/floorplan_faults.mk > $(BUILD)/tests/check.log 2>&1; then \
+		echo "check_floorplan passed a faulty database"; exit 1; fi
+	@for item in $(PLANTED); do \
+		grep -q "^FAIL $$item:" $(BUILD)/tests/check.log || { echo "check_floorplan missed $$item"; exit 1; }; done
+	@echo "check_floorplan found all $(words $(PLANTED)) planted faults"
 
 clean:
 	rm -rf $(BUILD)

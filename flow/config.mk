@@ -1,5 +1,7 @@
 # Flow settings for acq_top, by stage
 
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 export DESIGN_NAME ?= acq_top
 export DESIGN_JSON ?= design.json
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -10,6 +12,7 @@ export THREADS ?= 8
 # Synthesis
 export CLOCK_PERIOD_PS ?= 7299
 export ABC_SCRIPT ?= delay
+export ADDER_MAP ?= kogge-stone
 export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
 	sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
 

@@ -59,7 +59,7 @@ report_design_area
 write_checkpoint
 
 # Picture of the placed block
-save_image -width 1200 $stage_dir/$design.png
+save_image -width 1200 -display_option {Layers/TopMetal1 false} $stage_dir/$design.png
 
 if {!$constrained} {
     error "check_setup found unconstrained or unclocked paths, see $stage_dir/check_setup.rpt"

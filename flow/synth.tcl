@@ -18,8 +18,10 @@ foreach folder $::env(RTL_INCLUDES) { lappend include_args -I $folder }
 read_slang --keep-hierarchy --top $::env(DESIGN_NAME) {*}$include_args {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Generic synthesis, kept hierarchical for the report by unit
-synth -top $::env(DESIGN_NAME) -booth -noabc
+# Generic synthesis, kept hierarchical for the report by unit. ABC keeps the ripple carry
+# of a plain adder, which takes about 0.25 ns a bit at the slow corner, so carries are
+# mapped to a parallel prefix network first.
+synth -top $::env(DESIGN_NAME) -booth -noabc -extra-map +/choices/$::env(ADDER_MAP).v
 opt_clean -purge
 
 # Flip-flops keep the names of their outputs, which helps the equivalence proofs.
@@ -52,7 +54,7 @@ insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 
 # Cells by unit, before flattening
-tee -o $output/cells_by_unit.txt stat -liberty $library -top $::env(DESIGN_NAME)
+tee -o $output/cells_by_unit.txt stat -liberty $library -hierarchy -top $::env(DESIGN_NAME)
 
 # Flat netlist
 flatten

@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+"""Holds a placed acq_top database and the flow settings to the floorplan and scan targets.
+
+Run with: openroad -python -exit scripts/check_floorplan.py PLACED.odb [--floorplan FLOORPLAN.odb]
+"""
+
+import argparse
+import re
+import sys
+
+import odb
+
+# Targets of the specification and the plan
+UTILIZATION_PCT = 46.0
+ASPECT = 1.5
+HALO_UM = 40.0
+CHAINS = {"clk": 8, "pclk": 1}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_PIN_LAYER = "TopMetal1"
+EDGES = [
+    (re.compile(r"fe_"), "west"),
+    (re.compile(r"(dm|gc)_"), "east"),
+    (re.compile(r"(apb_|pclk$|presetn$)"), "north"),
+    (re.compile(r"(clk$|rst_n$|scan_|test_mode$)"), "south"),
+]
+SYNC_FIRST_STAGE = re.compile(r"first_stage")
+PAIR_GAP_UM = 200.0
+
+results = []
+
+
+def check(name, passed, detail):
+    results.append((name, passed))
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def read_settings(path):
+    settings = {}
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def load(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return tuple(microns(block, v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def area_um2(block, master):
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(outer, inner, slack=0.01):
+    return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack
+            and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
+
+
+def check_settings(settings):
+    wanted = {
+        "CORE_UTILIZATION": UTILIZATION_PCT,
+        "CORE_ASPECT": ASPECT,
+        "MACRO_HALO": HALO_UM,
+        "SCAN_CHAINS_CLK": CHAINS["clk"],
+        "SCAN_CHAINS_PCLK": CHAINS["pclk"],
+    }
+    for key, value in wanted.items():
+        found = settings.get(key)
+        passed = found is not None and abs(float(found) - value) < 1e-6
+        check(f"settings/{key}", passed, f"{found} (target {value:g})")
+    for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_LAYER_HORIZONTAL", "PIN_LAYER_VERTICAL"):
+        found = settings.get(key)
+        check(f"settings/{key}", found in SIGNAL_LAYERS, f"{found} (allowed {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]})")
+
+
+def check_outline(block, floorplan):
+    core = box_um(block, block.getCoreArea())
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    aspect = width / height
+    check("outline/aspect", abs(aspect - ASPECT) <= 0.01 * ASPECT,
+          f"core {width:.2f} x {height:.2f} um, {aspect:.3f} (target {ASPECT})")
+    if floorplan is None:
+        check("outline/utilization", False, "no floorplan database given")
+        return
+    start_core = box_um(floorplan, floorplan.getCoreArea())
+    if start_core != core:
+        check("outline/utilization", False, f"the floorplan's core {start_core} differs from {core}")
+        return
+    used = sum(area_um2(floorplan, inst.getMaster()) for inst in floorplan.getInsts())
+    percent = 100.0 * used / (width * height)
+    check("outline/utilization", abs(percent - UTILIZATION_PCT) <= 0.5,
+          f"{percent:.2f}% at the floorplan (target {UTILIZATION_PCT}%)")
+    placed = sum(area_um2(block, inst.getMaster()) for inst in block.getInsts())
+    print(f"note: {100.0 * placed / (width * height):.2f}% after placement")
+
+
+def macro_list(block):
+    return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+def pin_side_box(block, inst, halo):
+    """The keep-out on the three sides without pins, clipped to the core."""
+    core = box_um(block, block.getCoreArea())
+    x1, y1, x2, y2 = box_um(block, inst.getBBox())
+    if inst.getOrient() == "MX":
+        region = (x1 - halo, y1 - halo, x2 + halo, y2)
+    else:
+        region = (x1 - halo, y1, x2 + halo, y2 + halo)
+    return (max(region[0], core[0]), max(region[1], core[1]), min(region[2], core[2]), min(region[3], core[3]))
+
+
+def neighbour(block, inst, macros, above):
+    """The nearest SRAM straight above or below, with the gap to it in um."""
+    x1, y1, x2, y2 = box_um(block, inst.getBBox())
+    best = None
+    for other in macros:
+        if other is inst:
+            continue
+        ox1, oy1, ox2, oy2 = box_um(block, other.getBBox())
+        if ox1 >= x2 or x1 >= ox2:
+            continue
+        gap = oy1 - y2 if above else y1 - oy2
+        if gap >= 0 and (best is None or gap < best[1]):
+            best = (other, gap)
+    return best
+
+
+def check_macros(block):
+    macros = macro_list(block)
+    check("macros/count", len(macros) == 11, f"{len(macros)} SRAMs (target 11)")
+    blockages = [(box_um(block, b.getBBox()), b.getMaxDensity(), b.isSoft()) for b in block.getBlockages()]
+    cells = [(inst.getName(), box_um(block, inst.getBBox())) for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.isPlaced()]
+
+    core = box_um(block, block.getCoreArea())
+    for index, inst in enumerate(macros):
+        box = box_um(block, inst.getBBox())
+        clashes = [other.getName() for other in macros[index + 1:] if overlaps(box, box_um(block, other.getBBox()))]
+        check(f"legal/{inst.getName()}", inst.isFixed() and contains(core, box) and not clashes,
+              f"{'fixed' if inst.isFixed() else 'not fixed'}, {'inside' if contains(core, box) else 'outside'} the core"
+              + (f", overlaps {', '.join(clashes)}" if clashes else ""))
+
+    for inst in macros:
+        name = inst.getName()
+        orient = inst.getOrient()
+        check(f"orientation/{name}", orient in ("R0", "MX"), f"{orient}, pins on the {'top' if orient == 'MX' else 'bottom'} edge")
+
+        keep_out = pin_side_box(block, inst, HALO_UM)
+        hard = any(contains(box, keep_out) for box, density, soft in blockages if density == 0 and not soft)
+        intruders = [cell for cell, box in cells if overlaps(box, keep_out)]
+        check(f"halo/{name}", hard and not intruders,
+              f"{HALO_UM:g} um hard blockage {'present' if hard else 'missing'}, "
+              f"{len(intruders)} cells inside{': ' + ', '.join(intruders[:3]) if intruders else ''}")
+
+        # Pins face a strip: an upright SRAM's lower neighbour is flipped, and the reverse
+        below = neighbour(block, inst, macros, above=False)
+        above = neighbour(block, inst, macros, above=True)
+        facing = below if orient == "R0" else above
+        if facing is not None and facing[1] <= PAIR_GAP_UM:
+            other, gap = facing
+            wanted = "MX" if orient == "R0" else "R0"
+            check(f"facing/{name}", other.getOrient() == wanted,
+                  f"pins face {other.getName()} ({other.getOrient()}) across {gap:.1f} um")
+            if orient == "R0" and other.getOrient() == "MX":
+                strip = box_um(block, other.getBBox())[3]
+                region = (box_um(block, inst.getBBox())[0], strip, box_um(block, inst.getBBox())[2],
+                          box_um(block, inst.getBBox())[1])
+                partial = any(contains(box, region) and density > 0 for box, density, soft in blockages)
+                check(f"strip/{name}", partial, f"partial blockage over the {gap:.1f} um strip "
+                      f"{'present' if partial else 'missing'}")
+        else:
+            back = above if orient == "R0" else below
+            check(f"facing/{name}", back is None or back[1] > HALO_UM or back[0].getOrient() == orient,
+                  "pins face the lane logic")
+
+    # Lanes: azimuth north, sum middle, elevation south; capture west of the coherent column
+    def centre(pattern):
+        found = [inst for inst in macros if re.fullmatch(pattern, inst.getName())]
+        if len(found) != 1:
+            return None
+        x1, y1, x2, y2 = box_um(block, found[0].getBBox())
+        return ((x1 + x2) / 2, (y1 + y2) / 2)
+
+    for column, names in (
+        ("capture", [r"u_capture\.u_el_pong\..*", r"u_capture\.u_sum_pong\..*", r"u_capture\.u_az_pong\..*"]),
+        ("coherent", [r"u_coherent_el\..*", r"u_coherent_sum\..*", r"u_coherent_az\..*"]),
+    ):
+        centres = [centre(pattern) for pattern in names]
+        ordered = None not in centres and centres[0][1] < centres[1][1] < centres[2][1]
+        check(f"lanes/{column}", ordered, "elevation south, sum middle, azimuth north" if ordered else f"{centres}")
+    capture = centre(r"u_capture\.u_sum_ping\..*")
+    coherent = centre(r"u_coherent_sum\..*")
+    check("lanes/columns", capture is not None and coherent is not None and capture[0] < coherent[0],
+          "capture column west of the coherent column")
+
+
+def check_pins(block):
+    die = box_um(block, block.getDieArea())
+    wrong = []
+    layers = set()
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            pin_layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
+            check(f"supply_pins/{name}", pin_layers == {SUPPLY_PIN_LAYER}, f"on {sorted(pin_layers)}")
+            continue
+        expected = next((side for pattern, side in EDGES if pattern.match(name)), None)
+        pins = bterm.getBPins()
+        if expected is None or not pins:
+            wrong.append(f"{name} (no edge or unplaced)")
+            continue
+        x1, y1, x2, y2 = box_um(block, pins[0].getBBox())
+        sides = {"west": x1 <= die[0] + 0.01, "east": x2 >= die[2] - 0.01,
+                 "south": y1 <= die[1] + 0.01, "north": y2 >= die[3] - 0.01}
+        if not sides[expected]:
+            wrong.append(f"{name} not on the {expected} edge")
+        layers.update(box.getTechLayer().getName() for box in pins[0].getBoxes())
+        if name == "clk":
+            middle = (die[0] + die[2]) / 2
+            check("pins/clk", abs((x1 + x2) / 2 - middle) <= 0.02 * (die[2] - die[0]),
+                  f"at x = {(x1 + x2) / 2:.2f} um, the middle is {middle:.2f} um")
+    check("pins/edges", not wrong, "every port on its interface edge" if not wrong else "; ".join(wrong[:5]))
+    check("pins/layers", layers <= set(SIGNAL_LAYERS), f"on {sorted(layers)}")
+
+
+def check_layers(block):
+    tech = block.getDataBase().getTech()
+    routing = [layer for layer in tech.getLayers() if layer.getType() == "ROUTING"]
+    by_level = {layer.getRoutingLevel(): layer.getName() for layer in routing}
+    low = by_level.get(block.getMinRoutingLayer())
+    high = by_level.get(block.getMaxRoutingLayer())
+    check("layers/signal", low in SIGNAL_LAYERS and high in SIGNAL_LAYERS,
+          f"signals routed on {low} to {high}")
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        used = set()
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.isVia():
+                    continue
+                used.add(wire.getTechLayer().getName())
+        check(f"layers/{net.getName()}", "TopMetal2" not in used and SUPPLY_PIN_LAYER in used,
+              f"grid on {sorted(used)}")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_root(net):
+    for _ in range(32):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        source = driver(net)
+        if source is None:
+            return None
+        inst = source.getInst()
+        following = None
+        for pin in ("CLK", "A"):
+            iterm = inst.findITerm(pin)
+            if iterm is not None and iterm.getNet() is not None:
+                following = iterm.getNet()
+                break
+        if following is None:
+            return None
+        net = following
+    return None
+
+
+def scan_loads(net):
+    """SCD pins and scan_out ports reached from a net, through buffers only."""
+    found = []
+    nets = [net]
+    seen = set()
+    while nets:
+        current = nets.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                found.append(bterm)
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SCD":
+                found.append(iterm)
+            elif master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate"):
+                output = inst.findITerm("X")
+                if output is not None:
+                    nets.append(output.getNet())
+    return found
+
+
+def check_scan(block):
+    registers = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD") is not None}
+    chained = {}
+    lengths = {}
+    problems = []
+    index = 0
+    while block.findBTerm(f"scan_in[{index}]") is not None:
+        start = block.findBTerm(f"scan_in[{index}]")
+        end_name = f"scan_out[{index}]"
+        net = start.getNet()
+        chain = []
+        while True:
+            loads = scan_loads(net) if net is not None else []
+            if len(loads) != 1:
+                problems.append(f"chain {index} splits or stops after {len(chain)} registers ({len(loads)} scan loads)")
+                break
+            load = loads[0]
+            if isinstance(load, odb.dbBTerm):
+                if load.getName() != end_name:
+                    problems.append(f"chain {index} ends on {load.getName()}")
+                break
+            inst = load.getInst()
+            if inst.getName() in chained or len(chain) > len(registers):
+                problems.append(f"chain {index} loops at {inst.getName()}")
+                break
+            chained[inst.getName()] = index
+            chain.append(inst)
+            net = inst.findITerm("Q").getNet()
+        roots = {clock_root(inst.findITerm("CLK").getNet()) for inst in chain}
+        lengths.setdefault(tuple(sorted(str(root) for root in roots)), []).append(len(chain))
+        if len(roots) != 1:
+            problems.append(f"chain {index} mixes clocks {sorted(str(root) for root in roots)}")
+        if chain and SYNC_FIRST_STAGE.search(chain[-1].getName()):
+            problems.append(f"chain {index} ends on the synchronizer stage {chain[-1].getName()}")
+        for position, inst in enumerate(chain[:-1]):
+            if SYNC_FIRST_STAGE.search(inst.getName()):
+                successor = chain[position + 1]
+                d_net = successor.findITerm("D").getNet()
+                if d_net is None or d_net.getName() != inst.findITerm("Q").getNet().getName():
+                    problems.append(f"synchronizer stage {inst.getName()} shifts into {successor.getName()}")
+        index += 1
+
+    check("scan/connected", not problems, "every chain runs from scan_in to scan_out" if not problems
+          else "; ".join(problems[:4]))
+    missing = registers - set(chained)
+    check("scan/coverage", not missing, f"{len(chained)} of {len(registers)} scan registers on chains"
+          + (f", missing {sorted(missing)[:3]}" if missing else ""))
+    for clock, count in CHAINS.items():
+        found = lengths.get((clock,), [])
+        balanced = bool(found) and max(found) - min(found) <= 2
+        check(f"scan/{clock}", len(found) == count and balanced,
+              f"{len(found)} chains (target {count}), lengths {min(found) if found else 0} to {max(found) if found else 0}")
+    others = [key for key in lengths if key not in {(clock,) for clock in CHAINS}]
+    check("scan/domains", not others, "one clock a chain" if not others else f"chains on {others}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("placed")
+    parser.add_argument("--floorplan", help="the floorplan checkpoint, for the starting utilization")
+    parser.add_argument("--settings", default="flow/config.mk")
+    args = parser.parse_args()
+
+    check_settings(read_settings(args.settings))
+    block = load(args.placed)
+    check_outline(block, load(args.floorplan) if args.floorplan else None)
+    check_macros(block)
+    check_pins(block)
+    check_layers(block)
+    check_scan(block)
+
+    failed = sum(1 for _, passed in results if not passed)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+main()
