@@ -82,8 +82,10 @@ module acq_coherent (
         end
     end
 
-    assign old_i = held_first ? 16'sd0 : read_data[15:0];
-    assign old_q = held_first ? 16'sd0 : read_data[31:16];
+    // The first segment takes the new sum alone, selected after the adder to keep it off the
+    // read-to-write path.
+    assign old_i = read_data[15:0];
+    assign old_q = read_data[31:16];
     assign total_i = 17'(old_i) + 17'(held_i);
     assign total_q = 17'(old_q) + 17'(held_q);
 
@@ -92,9 +94,15 @@ module acq_coherent (
         if (total_i[16] != total_i[15]) begin
             new_i = total_i[16] ? -16'sd32768 : 16'sd32767;
         end
+        if (held_first) begin
+            new_i = held_i;
+        end
         new_q = total_q[15:0];
         if (total_q[16] != total_q[15]) begin
             new_q = total_q[16] ? -16'sd32768 : 16'sd32767;
+        end
+        if (held_first) begin
+            new_q = held_q;
         end
     end
 

@@ -86,34 +86,55 @@ module acq_detector (
         address_stage[3] <= address_stage[2];
     end
 
-    // Peak test and sum, in the first cycle of each hypothesis
+    // Peak test and sum, in the first cycle of each hypothesis. The sum's top byte takes the carry
+    // a cycle later, which the three-cycle spacing allows.
     logic        first_hypothesis;
     logic        new_peak;
     logic        peak_held;
-    logic [39:0] total;
+    logic [32:0] low_total;
+    logic [7:0]  high_total;
+    logic        carry_pending;
 
-    assign first_hypothesis = address_stage[3] == 8'd0;
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            first_hypothesis <= 1'b0;
+        end else begin
+            first_hypothesis <= address_stage[2] == 8'd0;
+        end
+    end
+
     assign new_peak = read_stage[3] && (first_hypothesis || nc_data > scan_peak);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             scan_peak <= 32'd0;
             scan_index <= 8'd0;
-            total <= 40'd0;
+            low_total <= 33'd0;
+            high_total <= 8'd0;
+            carry_pending <= 1'b0;
             peak_held <= 1'b0;
         end else begin
             if (new_peak) begin
                 scan_peak <= nc_data;
                 scan_index <= address_stage[3];
             end
+            carry_pending <= 1'b0;
             if (read_stage[3]) begin
                 peak_held <= new_peak;
-                total <= (first_hypothesis ? 40'd0 : total) + 40'(nc_data);
+                low_total <= {1'b0, first_hypothesis ? 32'd0 : low_total[31:0]} + {1'b0, nc_data};
+                if (first_hypothesis) begin
+                    high_total <= 8'd0;
+                end
+            end else if (read_stage[4]) begin
+                carry_pending <= low_total[32];
+            end
+            if (carry_pending) begin
+                high_total <= high_total + 8'd1;
             end
         end
     end
 
-    assign scan_mean = total[39:8];
+    assign scan_mean = {high_total, low_total[31:8]};
 
     // Operands for the borrowed multipliers
     logic [1:0] kind;

@@ -1,4 +1,5 @@
-// Signed 16x16 multiplier in two stages: carry-save tree, then the carry-propagate add
+// Signed 16x16 multiplier in two stages: radix-4 Booth rows into a carry-save tree, then the
+// carry-propagate add
 module acq_multiplier (
     input  logic               clk,
     input  logic signed [15:0] a,
@@ -6,8 +7,8 @@ module acq_multiplier (
     output logic signed [31:0] product
 );
 
-    localparam int ROWS = 17;
-    localparam int LEVELS = 6;
+    localparam int ROWS = 9;
+    localparam int LEVELS = 4;
 
     function automatic int rows_at(int level);
         int count;
@@ -18,24 +19,45 @@ module acq_multiplier (
         return count;
     endfunction
 
-    // Baugh-Wooley partial products, with the constant row last
+    // Booth digits of b, each selecting 0, a or 2a, inverted when negative
+    logic [16:0] b_extended;
     logic [31:0] partial [ROWS];
+    logic [15:0] negative_bits;
 
-    for (genvar j = 0; j < 16; j++) begin : g_row
-        for (genvar i = 0; i < 16; i++) begin : g_bit
-            if ((i == 15) != (j == 15)) begin : g_inverted
-                assign partial[j][i+j] = ~(a[i] & b[j]);
-            end else begin : g_plain
-                assign partial[j][i+j] = a[i] & b[j];
-            end
+    assign b_extended = {b, 1'b0};
+
+    for (genvar j = 0; j < 8; j++) begin : g_row
+        logic        negative;
+        logic        one;
+        logic        two;
+        logic [17:0] a_once;
+        logic [17:0] a_twice;
+        logic [17:0] selected;
+        logic [17:0] row;
+
+        assign negative = b_extended[2*j+2];
+        assign one = b_extended[2*j+1] ^ b_extended[2*j];
+        assign two = (b_extended[2*j+2] & ~b_extended[2*j+1] & ~b_extended[2*j])
+                     | (~b_extended[2*j+2] & b_extended[2*j+1] & b_extended[2*j]);
+        assign a_once = {{2{a[15]}}, a};
+        assign a_twice = {a[15], a, 1'b0};
+        assign selected = ({18{one}} & a_once) | ({18{two}} & a_twice);
+        assign row = selected ^ {18{negative}};
+
+        // The row's sign extension is replaced by its inverted sign bit and a constant below.
+        if (j < 7) begin : g_wide
+            assign partial[j] = 32'({~row[17], row[16:0]}) << (2 * j);
+        end else begin : g_top
+            assign partial[j] = {~row[17], row[16:0], 14'd0};
         end
-        if (j > 0) begin : g_low
-            assign partial[j][j-1:0] = '0;
-        end
-        assign partial[j][31:j+16] = '0;
+        assign negative_bits[2*j] = negative;
+        assign negative_bits[2*j+1] = 1'b0;
     end
 
-    assign partial[16] = 32'h8001_0000;
+    // Increments of the negative rows and the sign-extension constant, which do not overlap
+    localparam logic [31:0] SIGN_CONSTANT = 32'h5556_0000;
+
+    assign partial[8] = SIGN_CONSTANT | {16'd0, negative_bits};
 
     // Carry-save reduction, three rows into two per level
     for (genvar level = 0; level < LEVELS; level++) begin : g_level

@@ -2,10 +2,10 @@
 //
 // In the last segment of a coherent block, every sum-lane word written to the coherent buffer comes
 // here as an update. We square and add its components, shift right by nc_shift, and add the result
-// with 32-bit saturation to the old noncoherent word, which is read two cycles after the update
-// arrives so that it lands in the read register just in time. Updates come two cycles apart, so the
-// reads and writes alternate on the single port. While no dump runs, the detector borrows the
-// multipliers and reads the buffer.
+// with 32-bit saturation to the old noncoherent word. The old word is read one cycle after the update
+// arrives and the sum is written five cycles later, with the 32-bit add split over two cycles. Updates
+// come two cycles apart, so the reads and writes alternate on the single port. While no dump runs, the
+// detector borrows the multipliers and reads the buffer.
 module acq_noncoherent (
     input  logic               clk,
     input  logic               reset_n,
@@ -78,40 +78,44 @@ module acq_noncoherent (
     end
 
     // Update pipeline, one stage per cycle
-    logic [5:1] stage_valid;
-    logic [7:0] stage_address [5:1];
-    logic [5:1] stage_first;
+    logic [6:1] stage_valid;
+    logic [7:0] stage_address [6:1];
+    logic [4:1] stage_first;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             stage_valid <= '0;
         end else begin
-            stage_valid <= {stage_valid[4:1], accepted};
+            stage_valid <= {stage_valid[5:1], accepted};
         end
     end
 
     always_ff @(posedge clk) begin
         stage_address[1] <= update_address;
         stage_first[1] <= nc_first;
-        for (int k = 2; k <= 5; k++) begin
+        for (int k = 2; k <= 6; k++) begin
             stage_address[k] <= stage_address[k-1];
+        end
+        for (int k = 2; k <= 4; k++) begin
             stage_first[k] <= stage_first[k-1];
         end
     end
 
-    // Shift, then add with saturation
+    // Old word and shifted power, then the low half, then the high half with saturation
     logic [31:0] shifted;
     logic [31:0] old_value;
-    logic [32:0] total;
+    logic [16:0] low_total;
+    logic [16:0] high_total;
     logic [31:0] new_value;
 
     always_ff @(posedge clk) begin
         shifted <= product_sum[31:0] >> nc_shift;
+        old_value <= stage_first[4] ? 32'd0 : read_data;
+        low_total <= {1'b0, old_value[15:0]} + {1'b0, shifted[15:0]};
     end
 
-    assign old_value = stage_first[5] ? 32'd0 : read_data;
-    assign total = 33'(old_value) + 33'(shifted);
-    assign new_value = total[32] ? 32'hFFFF_FFFF : total[31:0];
+    assign high_total = {1'b0, old_value[31:16]} + {1'b0, shifted[31:16]} + 17'(low_total[16]);
+    assign new_value = high_total[16] ? 32'hFFFF_FFFF : {high_total[15:0], low_total[15:0]};
 
     // SRAM input registers
     logic        memory_enable;
@@ -128,14 +132,14 @@ module acq_noncoherent (
         end else begin
             memory_enable <= 1'b0;
             memory_write <= 1'b0;
-            if (stage_valid[5]) begin
+            if (stage_valid[6]) begin
                 memory_enable <= 1'b1;
                 memory_write <= 1'b1;
-                memory_address <= stage_address[5];
+                memory_address <= stage_address[6];
                 memory_write_data <= new_value;
-            end else if (stage_valid[2]) begin
+            end else if (stage_valid[1]) begin
                 memory_enable <= 1'b1;
-                memory_address <= stage_address[2];
+                memory_address <= stage_address[1];
             end else if (scan_read) begin
                 memory_enable <= 1'b1;
                 memory_address <= scan_address;
