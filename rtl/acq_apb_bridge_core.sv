@@ -26,10 +26,9 @@ module acq_apb_bridge_core (
 );
 
     // After a core reset the reset level stays up until the pclk side has acknowledged it and the
-    // request has then been seen low, and requests are taken only once the acknowledge has fallen
-    // again. The acknowledge and the response have no core reset: once an access has been carried
-    // out, its acknowledge stays up through a core reset until the request falls, so the pclk
-    // side reports it as done.
+    // request has then been seen low. Requests are taken only once that acknowledge has fallen
+    // again and core_ready is up, so a stale acknowledge from an earlier reset can never let a
+    // request through that the pclk side will answer with an error.
 
     typedef enum logic [2:0] {
         PENDING_ACKNOWLEDGE,
@@ -46,7 +45,7 @@ module acq_apb_bridge_core (
     logic   acknowledge_seen;
     logic   set_acknowledge;
 
-    // Synchronizers, left without reset so that the acknowledge can fall during a core reset
+    // Synchronizers, left without reset like those of the pclk side
     acq_sync #(.RESET_VALUE(0)) u_request_sync (
         .clk      (clk),
         .reset_n  (1'b1),
@@ -129,10 +128,15 @@ module acq_apb_bridge_core (
     // Acknowledge and response
     assign set_acknowledge = (state == EXECUTE) && reg_done;
 
-    always_ff @(posedge clk) begin
-        core_acknowledge <= set_acknowledge || (core_acknowledge && request_seen);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_acknowledge <= 1'b0;
+        end else begin
+            core_acknowledge <= set_acknowledge || (core_acknowledge && request_seen);
+        end
     end
 
+    // The response changes only when the acknowledge rises, so it needs no reset.
     always_ff @(posedge clk) begin
         if (set_acknowledge) begin
             response_data <= reg_read_data;

@@ -28,16 +28,15 @@ module acq_apb_bridge_pclk (
 );
 
     // An accepted access raises the request once the core is ready and the previous handshake
-    // has finished, and completes when the acknowledge is seen. While the core's reset level is
-    // seen the access completes with an error instead. The request and the held fields have no
-    // presetn reset, so an access that the core is carrying out finishes its handshake across an
-    // APB reset and the core never sees its fields change.
+    // has finished, and completes when the acknowledge is seen. Once the core's reset level is
+    // seen the access completes with an error instead, even if an acknowledge arrives with it.
+    // The request and the held fields have no presetn reset, so an access that the core is
+    // carrying out finishes its handshake across an APB reset and the core never sees its fields
+    // change, and the next access cannot start before that handshake has ended.
 
     logic acknowledge_seen;
     logic pending_seen;
     logic ready_seen;
-    logic pending_previous;
-    logic pending_confirmed;
     logic owed;
     logic accept;
     logic launch;
@@ -66,20 +65,11 @@ module acq_apb_bridge_pclk (
         .data_out (ready_seen)
     );
 
-    // The pending level is believed only on its second cycle. An acknowledge raised before the
-    // core reset can lag the level by one cycle through its own synchronizer, and such an access
-    // was carried out, so it must complete normally.
-    always_ff @(posedge pclk) begin
-        pending_previous <= pending_seen;
-    end
-
-    assign pending_confirmed = pending_seen && pending_previous;
-
     // Access control, answering only in the access phase
     assign accept = apb_psel && !owed && !apb_pready;
     assign launch = owed && !request && !acknowledge_seen && ready_seen && !pending_seen;
-    assign complete = owed && apb_penable && request && acknowledge_seen;
-    assign refuse = owed && apb_penable && !complete && pending_confirmed;
+    assign complete = owed && apb_penable && request && acknowledge_seen && !pending_seen;
+    assign refuse = owed && apb_penable && pending_seen;
 
     always_ff @(posedge pclk or negedge presetn) begin
         if (!presetn) begin
@@ -93,7 +83,7 @@ module acq_apb_bridge_pclk (
 
     // Request and held fields
     always_ff @(posedge pclk) begin
-        request <= !(acknowledge_seen || pending_confirmed) && (request || launch);
+        request <= !(acknowledge_seen || pending_seen) && (request || launch);
     end
 
     always_ff @(posedge pclk) begin
