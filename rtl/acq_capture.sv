@@ -31,10 +31,8 @@ module acq_capture (
 
     input  logic              read_enable,
     input  logic              read_bank,
-    input  logic              read_first,
     input  logic [7:0]        read_address,
     output logic              sample_valid,
-    output logic              sample_first,
     output logic signed [7:0] sample_sum_i,
     output logic signed [7:0] sample_sum_q,
     output logic signed [7:0] sample_az_i,
@@ -228,10 +226,8 @@ module acq_capture (
 
     // Read pipeline: SRAM access, then read registers, whose SRAM outputs hold between reads
     logic access_valid;
-    logic access_first;
     logic access_bank;
     logic data_valid;
-    logic data_first;
     logic data_bank;
     logic output_bank;
     logic [15:0] sum_ping_word;
@@ -244,23 +240,17 @@ module acq_capture (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             access_valid <= 1'b0;
-            access_first <= 1'b0;
             access_bank <= 1'b0;
             data_valid <= 1'b0;
-            data_first <= 1'b0;
             data_bank <= 1'b0;
             sample_valid <= 1'b0;
-            sample_first <= 1'b0;
             output_bank <= 1'b0;
         end else begin
             access_valid <= read_enable;
-            access_first <= read_first;
             access_bank <= read_bank;
             data_valid <= access_valid;
-            data_first <= access_first;
             data_bank <= access_bank;
             sample_valid <= data_valid;
-            sample_first <= data_first;
             output_bank <= data_bank;
         end
     end

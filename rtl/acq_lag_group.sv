@@ -8,7 +8,6 @@ module acq_lag_group #(
     input  logic signed [7:0]  sample_i,
     input  logic signed [7:0]  sample_q,
     input  logic               correlate,
-    input  logic               first,
     input  logic               shift,
     input  logic [SIZE-1:0]    code,
     input  logic signed [15:0] shift_in_i,
@@ -20,7 +19,6 @@ module acq_lag_group #(
     logic signed [7:0] group_sample_i;
     logic signed [7:0] group_sample_q;
     logic group_correlate;
-    logic group_first;
     logic group_shift;
     logic gated_clk;
 
@@ -33,11 +31,9 @@ module acq_lag_group #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             group_correlate <= 1'b0;
-            group_first <= 1'b0;
             group_shift <= 1'b0;
         end else begin
             group_correlate <= correlate;
-            group_first <= first;
             group_shift <= shift;
         end
     end
@@ -62,7 +58,6 @@ module acq_lag_group #(
             .clk      (gated_clk),
             .sample   (group_sample_i),
             .code     (code[j]),
-            .first    (group_first),
             .shift    (group_shift),
             .shift_in (value_i[j+1]),
             .value    (value_i[j])
@@ -72,7 +67,6 @@ module acq_lag_group #(
             .clk      (gated_clk),
             .sample   (group_sample_q),
             .code     (code[j]),
-            .first    (group_first),
             .shift    (group_shift),
             .shift_in (value_q[j+1]),
             .value    (value_q[j])

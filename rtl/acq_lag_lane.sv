@@ -8,7 +8,6 @@ module acq_lag_lane #(
     input  logic signed [7:0]  sample_i,
     input  logic signed [7:0]  sample_q,
     input  logic               sample_valid,
-    input  logic               sample_first,
     input  logic               dump_shift,
     input  logic               replica_valid,
     input  logic               replica,
@@ -22,7 +21,6 @@ module acq_lag_lane #(
     logic signed [7:0] lane_sample_i;
     logic signed [7:0] lane_sample_q;
     logic lane_correlate;
-    logic lane_first;
     logic lane_shift;
 
     always_ff @(posedge clk) begin
@@ -33,11 +31,9 @@ module acq_lag_lane #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             lane_correlate <= 1'b0;
-            lane_first <= 1'b0;
             lane_shift <= 1'b0;
         end else begin
             lane_correlate <= sample_valid;
-            lane_first <= sample_valid & sample_first;
             lane_shift <= dump_shift;
         end
     end
@@ -90,7 +86,6 @@ module acq_lag_lane #(
             .sample_i   (lane_sample_i),
             .sample_q   (lane_sample_q),
             .correlate  (lane_correlate),
-            .first      (lane_first),
             .shift      (lane_shift),
             .code       (group_code),
             .shift_in_i (chain_i[g+1]),

@@ -5,7 +5,8 @@
 // ceil(256 / LAGS) passes. Each pass is a frame of 2 * LAGS cycles, in which the previous pass dumps
 // and the code delay lines preload, followed by 256 correlation cycles. The frame counter runs six
 // cycles ahead of the lags, which is the depth of the sample read path, and every command leaves a
-// register at the frame cycle that lines it up with the lags.
+// register at the frame cycle that lines it up with the lags. Every frame before a correlation
+// shifts its lags LAGS times, which clears them for the pass.
 module acq_search #(
     parameter int LAGS = 32
 ) (
@@ -38,7 +39,6 @@ module acq_search #(
 
     output logic        read_enable,
     output logic        read_bank,
-    output logic        read_first,
     output logic [7:0]  read_address,
     output logic        dump_shift,
     output logic        stream_start,
@@ -120,18 +120,18 @@ module acq_search #(
     // Frame decode
     logic       frame_end;
     logic       last_pass;
-    logic [8:0] correlation_cycle;
+    logic [7:0] correlation_cycle;
     logic [8:0] dump_cycle;
     logic       read_now;
     logic       shift_now;
     logic       strobe_now;
 
     assign last_pass = pass == 4'(PASSES - 1);
-    assign correlation_cycle = frame_cycle - 9'(2 * LAGS);
+    assign correlation_cycle = frame_cycle[7:0] - 8'(2 * LAGS);
     assign dump_cycle = frame_cycle - 9'd4;
     assign read_now = frame_correlates && frame_cycle >= 9'(2 * LAGS);
-    assign shift_now = frame_dumps && !dump_cycle[0] && frame_cycle >= 9'd4
-                       && dump_cycle[8:1] < 8'(dump_count - 6'd1);
+    assign shift_now = (frame_dumps || frame_correlates) && !dump_cycle[0] && frame_cycle >= 9'd4
+                       && dump_cycle[8:1] < 8'(LAGS);
     assign strobe_now = frame_dumps && dump_cycle[0] && frame_cycle >= 9'd5
                         && dump_cycle[8:1] < 8'(dump_count);
     assign frame_end = frame_correlates ? frame_cycle == 9'(FRAME - 1)
@@ -312,7 +312,6 @@ module acq_search #(
         if (!reset_n) begin
             read_enable <= 1'b0;
             read_bank <= 1'b0;
-            read_first <= 1'b0;
             read_address <= 8'd0;
             dump_shift <= 1'b0;
             stream_start <= 1'b0;
@@ -322,8 +321,7 @@ module acq_search #(
         end else begin
             read_enable <= state == FRAME_RUN && read_now;
             read_bank <= search_bank;
-            read_first <= correlation_cycle == 9'd0;
-            read_address <= correlation_cycle[7:0];
+            read_address <= correlation_cycle;
             dump_shift <= state == FRAME_RUN && shift_now;
             stream_start <= state == FRAME_RUN && frame_correlates
                             && frame_cycle == 9'(LAGS - 2);

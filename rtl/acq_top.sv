@@ -161,10 +161,8 @@ module acq_top #(
     logic [15:0]       capture_count;
     logic              read_enable;
     logic              read_bank;
-    logic              read_first;
     logic [7:0]        read_address;
     logic              sample_valid;
-    logic              sample_first;
     logic signed [7:0] sample_sum_i;
     logic signed [7:0] sample_sum_q;
     logic signed [7:0] sample_az_i;
@@ -196,10 +194,8 @@ module acq_top #(
         .capture_count (capture_count),
         .read_enable   (read_enable),
         .read_bank     (read_bank),
-        .read_first    (read_first),
         .read_address  (read_address),
         .sample_valid  (sample_valid),
-        .sample_first  (sample_first),
         .sample_sum_i  (sample_sum_i),
         .sample_sum_q  (sample_sum_q),
         .sample_az_i   (sample_az_i),
@@ -251,7 +247,6 @@ module acq_top #(
         .reset_n       (core_reset_n),
         .scan_en       (scan_en),
         .sample_valid  (sample_valid),
-        .sample_first  (sample_first),
         .sample_sum_i  (sample_sum_i),
         .sample_sum_q  (sample_sum_q),
         .sample_az_i   (sample_az_i),
@@ -486,7 +481,6 @@ module acq_top #(
         .pong_time          (pong_time),
         .read_enable        (read_enable),
         .read_bank          (read_bank),
-        .read_first         (read_first),
         .read_address       (read_address),
         .dump_shift         (dump_shift),
         .stream_start       (stream_start),
