@@ -1,11 +1,10 @@
 // Noncoherent buffer, its update and the two shared multipliers
 //
-// In the last segment of a coherent block, every sum-lane word written to the coherent buffer comes
-// here as an update. We square and add its components, shift right by nc_shift, and add the result
-// with 32-bit saturation to the old noncoherent word. The old word is read one cycle after the update
-// arrives and the sum is written five cycles later, with the 32-bit add split over two cycles. Updates
-// come two cycles apart, so the reads and writes alternate on the single port. While no dump runs, the
-// detector borrows the multipliers and reads the buffer.
+// In the last segment of a coherent block, each sum-lane word written to the coherent buffer arrives
+// here, and we add (I*I + Q*Q) >> nc_shift to the old noncoherent word with 32-bit saturation. The old
+// word is read one cycle after the update and the sum is written five cycles later, with the add split
+// over two cycles, so reads and writes alternate on the single port in the dump's two-cycle rhythm.
+// While no dump runs, the detector borrows the two multipliers and reads the buffer.
 module acq_noncoherent (
     input  logic               clk,
     input  logic               reset_n,

@@ -1,12 +1,11 @@
 // Search control: dwells, searches, passes and the memory window
 //
-// A dwell captures its first segment, then runs coh_count * nc_count searches back to back, each on
-// the segment captured during the one before, and ends with the detector scan. A search is
-// ceil(256 / LAGS) passes. Each pass is a frame of 2 * LAGS cycles, in which the previous pass dumps
-// and the code delay lines preload, followed by 256 correlation cycles. The frame counter runs six
-// cycles ahead of the lags, which is the depth of the sample read path, and every command leaves a
-// register at the frame cycle that lines it up with the lags. Every frame before a correlation
-// shifts its lags LAGS times, which clears them for the pass.
+// A dwell captures its first segment, runs coh_count * nc_count searches back to back on segments
+// captured one search ahead, and ends with the detector scan. Each of a search's ceil(256 / LAGS)
+// passes is a frame of 2 * LAGS cycles, in which the lags shift out the previous pass and clear while
+// the code delay lines preload, followed by 256 correlation cycles. The frame counter runs six cycles
+// ahead of the lags, the depth of the sample read path, and each command leaves a register at the
+// frame cycle that lines it up with the lags.
 module acq_search #(
     parameter int LAGS = 32
 ) (
