@@ -155,7 +155,8 @@ bit   name                 meaning
 15:8  ``bin``              bin of the dwell now running, or of the last dwell
 ===== ==================== =======================================================================
 
-Bits 1 to 3 and 7 are cleared when a ``start`` is accepted.
+Bits 1 to 3 and 7 are cleared when a ``start`` is accepted. ``found`` is set in the cycle the detection is
+declared, while its results may still wait for ready. AGC rounds count as captures in ``CAPTURE_INFO``.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -192,8 +193,9 @@ An acquisition starts when ``start`` is written while ``busy`` is clear. The blo
 2. Sends ``agc_gain`` on ``fe_agc_*`` and the word of bin 0 on ``fe_nco_*``, then waits ``settle`` cycles.
 3. Runs up to ``agc_rounds`` AGC rounds. A round captures 256 samples and counts the sum-channel samples whose
    I or Q input is -128 or 127. Above ``clip_high`` the gain steps down by one, below ``clip_low`` up by one, each
-   within 0 to 63. A round that changes the gain sends it and waits ``settle`` cycles; a round that does not
-   ends the AGC as settled. The gain is then held to the end of the acquisition.
+   within 0 to 63. A round that changes the gain sends it and waits ``settle`` cycles. A round that does not,
+   including one held at 0 or 63, ends the AGC as settled. ``AGC_STATE`` keeps its last clip count when
+   ``agc_rounds`` is 0. The gain is then held to the end of the acquisition.
 4. Dwells at each bin in turn. A dwell sends the bin's NCO word, waits ``settle`` cycles, and captures its
    first segment. It then runs ``coh_count * nc_count`` searches, each on a new segment, captured during the
    search before, starting at an offset of 0 to 2,047 cycles from that search's start, taken from a 16-bit
@@ -206,7 +208,7 @@ An acquisition starts when ``start`` is written while ``busy`` is clear. The blo
    on a tie).
 6. After the last bin, if some dwell passed, the block repeats the dwell at the recorded bin. If that
    confirmation dwell passes too, the detection is declared from it. Otherwise the acquisition ends with
-   ``not_found``.
+   ``not_found``. The confirmation dwell updates the running mean like any other dwell.
 7. A detection raises ``dm_valid`` in the next cycle and ``gc_valid`` at most 23 cycles after that, so the
    pointing error follows the detection within 24 cycles. ``busy`` stays set until both have been accepted.
 
@@ -268,20 +270,29 @@ Resets
 ------
 
 A core reset (``rst_n`` alone) returns every register, the sequencer and the outputs to their reset values and
-ends any acquisition. SRAM contents are kept. The ``pclk`` side learns of the reset through a level that is held
-until it has been seen there, and the core side accepts no request until the ``pclk`` side has acknowledged
-that level and the request has then been seen low. So:
+ends any acquisition. SRAM contents are kept. ``fe_nco_freq`` and ``fe_agc_gain`` return to 0 without a valid
+pulse. After ``rst_n`` rises, ``fe_valid`` must stay low for 8 cycles, and the first valid sample after that is
+numbered 0.
 
-- an access that is under way when ``rst_n`` falls, or that starts while the core is in reset, completes with
-  ``apb_pslverr`` and is never carried out later (a code memory write that the core had already finished
-  when the reset came still stays in the SRAM, because SRAM contents are kept);
-- an access that starts in the first 16 ``pclk`` cycles after ``rst_n`` rises may complete either way;
+The ``pclk`` side learns of the reset through a level that is held until it has been seen there, and the core
+side accepts no request until the ``pclk`` side has acknowledged that level and the request has then been seen
+low. So:
+
+- an access that starts while the core is in reset completes with ``apb_pslverr`` and is never carried out
+  later;
+- an access during which ``rst_n`` falls completes with ``apb_pslverr`` and has no effect, unless ``rst_n``
+  fell in the last four ``pclk`` cycles before it would have completed. The core may then have carried it out
+  already, and it completes either way. A read that completes normally returns the value from before the
+  reset. A write that completes normally was carried out, and the reset then cleared its effect as it clears
+  any earlier write;
+- a code memory write that the core had finished when the reset came stays in the SRAM even when it completes
+  with ``apb_pslverr``, because SRAM contents are kept;
+- an access that starts in the first 16 ``pclk`` cycles after ``rst_n`` rises may complete either way, and has
+  taken effect exactly when it completes without ``apb_pslverr``;
 - any later access completes normally.
 
-Apart from that code memory write, an access has taken effect exactly when it completes without
-``apb_pslverr``.
-
-An APB reset (``presetn`` alone) resets only the ``pclk`` side of the bridge. An access that the core is
-carrying out completes in the core, so a write still takes effect, but no response is given for it. The
+An APB reset (``presetn`` alone) resets only the ``pclk`` side of the bridge. An access that has reached the
+core completes there, so a write still takes effect, but no response is given for it. A write that has not
+reached the core when ``presetn`` falls is not carried out. The
 acquisition and the registers are unchanged. Once ``presetn`` is released the next access completes
 normally.
