@@ -35,9 +35,12 @@ module acq_apb_bridge_pclk (
     // change, and the next access cannot start before that handshake has ended.
 
     logic acknowledge_seen;
+    logic acknowledge_previous;
+    logic acknowledged;
     logic pending_seen;
     logic ready_seen;
     logic owed;
+    logic launched;
     logic accept;
     logic launch;
     logic complete;
@@ -65,10 +68,19 @@ module acq_apb_bridge_pclk (
         .data_out (ready_seen)
     );
 
+    // The acknowledge is taken only on its second cycle. A core reset that falls while the
+    // acknowledge is crossing is then seen first, and the access completes with an error, because
+    // the reset has cleared whatever a register write did.
+    always_ff @(posedge pclk) begin
+        acknowledge_previous <= acknowledge_seen;
+    end
+
+    assign acknowledged = acknowledge_seen && acknowledge_previous;
+
     // Access control, answering only in the access phase
     assign accept = apb_psel && !owed && !apb_pready;
     assign launch = owed && !request && !acknowledge_seen && ready_seen && !pending_seen;
-    assign complete = owed && apb_penable && request && acknowledge_seen && !pending_seen;
+    assign complete = launched && apb_penable && request && acknowledged && !pending_seen;
     assign refuse = owed && apb_penable && pending_seen;
 
     always_ff @(posedge pclk or negedge presetn) begin
@@ -81,9 +93,21 @@ module acq_apb_bridge_pclk (
         end
     end
 
+    // A request left over from before an APB reset is not this access's own, so its
+    // acknowledge must not complete the access.
+    always_ff @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            launched <= 1'b0;
+        end else if (launch) begin
+            launched <= 1'b1;
+        end else if (complete || refuse) begin
+            launched <= 1'b0;
+        end
+    end
+
     // Request and held fields
     always_ff @(posedge pclk) begin
-        request <= !(acknowledge_seen || pending_seen) && (request || launch);
+        request <= !(acknowledged || pending_seen) && (request || launch);
     end
 
     always_ff @(posedge pclk) begin
