@@ -42,5 +42,6 @@ export STRAP_TOPMETAL1_PITCH ?= 75.6
 # Placement
 export PLACE_DENSITY ?= 0.60
 export TIMING_DRIVEN ?= 0
+export BUFFER_GAIN ?= 4
 export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5

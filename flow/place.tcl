@@ -17,9 +17,11 @@ global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven
 stitch_scan_chains $stage_dir/scan_chains.tsv
 
 # Electrical repair
+# Gain-based buffering sizes the fanout trees that the limit of 8 forces; the plain repair
+# chains sg13g2_buf_1 cells and cost up to 2 ns on the worst paths.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -buffer_gain $::env(BUFFER_GAIN)
 global_connect
 
 # Legal placement
