@@ -7,11 +7,17 @@ monopulse channels (sum, azimuth difference and elevation difference) as 8-bit c
 137 Msps, two samples per chip, and searches code phase and Doppler for the partner terminal's
 8,192-chip spreading code. A detection is handed to the demodulator as code phase, Doppler and C/N0, and
 the gimbal controller receives the pointing error on both axes. The block is one flat partition on IHP
-SG13G2 at 137 MHz, with about 31,000 standard cells and 11 single-port SRAMs.
+SG13G2 at 137 MHz, with 11 single-port SRAMs and about 44,200 standard cells by its first synthesis,
+against the 31,000 planned in the statement of work (see Cell budget).
 
 What is seen at the pins and registers is defined in the interface specification, including the
 arithmetic that a testbench checks. This document explains how the block is built to meet it, and does
 not repeat its tables.
+
+Cycle counts marked RTL are counted from the RTL of commit 1a10b8d. Figures from the bench come from the
+bench check of ``signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants`` on the
+same commit, in which all twelve runs passed. The mutant check of that command did not pass (23 of 30
+mutants caught, 85% required), which does not change the figures.
 
 ================================= ============================================================
 item                              name
@@ -62,10 +68,17 @@ Front end
 The input registers of ``fe_valid`` and the six sample buses sit at the west pins, and so do the
 registers that drive ``fe_nco_*`` and ``fe_agc_*``. The front end is across the die by the receiver
 inputs, and its interface takes 4.75 ns of each 7.299 ns cycle outside the block. Only a pin wire and a
-register fit in what remains. The sequencer's NCO and AGC commands travel to the west command registers
-through pipeline registers. The ``settle`` wait that follows every command counts from the cycle in
-which the command's valid pulse is at the pins, so the front end always gets at least ``settle`` cycles
-before the next capture begins.
+register fit in what remains. The west command registers load straight from the sequencer's own
+registers, so a command pulse is at the pins two cycles after the sequencer takes a ``start``.
+
+The ``settle`` wait that follows every command counts from the cycle in which the command's valid pulse is
+at the pins. If the first sample offered after that cycle is numbered ``N`` and ``fe_valid`` stays high,
+the capture that follows begins with sample ``N + settle``, so exactly ``settle`` samples pass between the
+command and the capture. Gaps in ``fe_valid`` only move the capture later. Inside the block the sequencer
+counts ``settle + 4`` cycles from the pulse at the pins before it starts the capture, and the engine then
+captures from the first calibrated sample two cycles later. Those six cycles, less the five of the
+sample path from the pins to ``cal_valid``, put the capture's first sample at the pins ``settle + 1``
+cycles after the pulse (RTL). The testbench checks the wait before every capture.
 
 The front end also counts the valid samples at its input registers (14 bits, modulo 16,384). This count
 is carried east for the code phase of the handoff.
@@ -83,6 +96,9 @@ imaginary parts and 256 as unity, in three register stages:
 1. the four products of the sample's I and Q with the coefficient's real and imaginary parts,
 2. the two sums, real and imaginary,
 3. a right shift by 8 with truncation toward minus infinity, followed by saturation to [-127, 127].
+
+With the pin register and the clip stage ahead of these three, ``cal_valid`` and the calibrated samples
+leave the unit five cycles after the sample was at the ``fe_`` pins (RTL).
 
 The saturation is needed because a coefficient above unity can otherwise turn an input of -127 into
 -128 (-127 x 257 / 256 = -127.5, which truncates to -128). The section on word widths explains why
@@ -102,18 +118,28 @@ fixed latency. The number of a segment's first sample is its timestamp ``T``, an
 of every hypothesis tested on that segment. ``CAPTURE_INFO`` shows the last timestamp and the number of
 captures.
 
-An AGC round captures 256 samples into either bank and counts the sum-channel samples whose clip flag is
-set (0 to 256).
+A capture begins with the first calibrated sample at or after the second cycle after its start
+request. An AGC round captures 256 samples into either bank and counts the sum-channel samples whose clip
+flag is set (0 to 256). With ``fe_valid`` high, ``agc_capture_done`` follows ``agc_capture_start`` by 259
+cycles (RTL).
 
-Within a dwell, segment ``k + 1`` is captured during search ``k``. The capture starts with the first
-sample at or after an offset of 0 to 2,047 cycles from the start of search ``k``. The offset is bits 10:0
-of a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1) that is loaded with ``lfsr_seed`` at the command and
-steps once per such capture. No segment is captured during the last search of a dwell. With ``fe_valid``
-high the capture has ended by about cycle 2,303 of the search (2,047 + 256, plus the write pipeline).
-That is before the last pass's dump begins at cycle 2,496 and fetches the first samples of the next
-search. If gaps in ``fe_valid`` hold the
-segment back beyond that point, the next search waits for it, and the interval between searches then
-exceeds 2,560 cycles.
+A dwell captures its first segment on ``dwell_start``, and its first search starts 330 cycles after
+``dwell_start`` with ``fe_valid`` high (RTL). The start ``S_k`` of search ``k`` is the first correlation
+cycle of its pass 0, in which sample 0 of the segment enters the accumulators. The engine's sample count
+in that cycle is the search's ``search_time``, shown in ``SEARCH_INFO``.
+
+Within a dwell, segment ``k + 1`` is captured during search ``k``. It starts with the first sample at or
+after cycle ``S_k + d``, where the offset ``d`` (0 to 2,047) is bits 10:0 of a 16-bit LFSR (x^16 + x^14 +
+x^13 + x^11 + 1). The LFSR is loaded with ``lfsr_seed`` at the command and steps once after each offset
+is taken, so the first offset of an acquisition is bits 10:0 of the seed. With ``fe_valid`` high the
+timestamps follow ``T(k + 1) = search_time(k) + d`` (mod 16,384), which the testbench checks for every
+capture. No segment is captured during the last search of a dwell.
+
+With ``fe_valid`` high, segment ``k + 1`` is complete and reported ready at most 2,304 cycles after
+``S_k`` (2,047 + 256 + 1). The search control looks for it when the last frame of search ``k`` ends,
+2,489 cycles after ``S_k``, so up to 185 cycles without ``fe_valid`` are absorbed in the worst case. If
+gaps hold the segment back beyond that point, the next search waits for it, and the interval between
+searches then exceeds 2,560 cycles.
 
 Doppler window and capture offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,34 +193,44 @@ Lag array
 ~~~~~~~~~
 
 Each lane has ``LAGS`` lags, and each lag has two 16-bit accumulators (I and Q), 192 accumulators at
-``LAGS`` = 32. In correlation cycle ``n`` (0 to 255) lag ``k`` multiplies the lane's sample ``n`` by
-``r(n + k)``. The replica reaches the lags through one single-bit delay line per lane. It enters at lag
-``LAGS - 1`` and moves one lag toward lag 0 each cycle, and it is preloaded with ``r(0)`` to
-``r(LAGS - 1)`` during the previous pass's dump.
+``LAGS`` = 32. The lags of a lane run from lag ``LAGS - 1`` at its west end to lag 0 at its east end,
+next to the coherent column, in groups of eight with lags 0 to 7 the easternmost group. A pass is a frame
+of 2 x ``LAGS`` cycles followed by 256 correlation cycles. In correlation cycle ``n`` (0 to 255) lag ``k``
+multiplies the lane's sample ``n`` by ``r(n + k)``. The replica reaches the lags through one single-bit
+delay line per lane. It enters at lag ``LAGS - 1`` and moves one lag east toward lag 0 each cycle, and it
+is preloaded with ``r(0)`` to ``r(LAGS - 1)`` in the frame ahead of the correlation.
 
-Every accumulator loads its first product in cycle 0 and adds or subtracts the sample in each of the
-following 255 cycles. This loop stays one cycle, because a new sample arrives every cycle. The add or
-subtract needs only a 16-bit adder, with the sign-extended sample conditionally inverted and the code bit
-as carry-in, and the load selects zero as the accumulator operand. Both fit well inside a 7.08 ns cycle.
+Every accumulator adds or subtracts the sample in each of the 256 correlation cycles, starting from zero.
+It is not loaded on the first sample. The zero comes from the dump shift instead: in every frame before a
+correlation the lags shift east ``LAGS`` times, one step every two cycles, and zeros enter behind lag
+``LAGS - 1``, so every accumulator holds zero when the correlation begins. The first frame of a dwell has
+nothing to dump and shifts all the same, so the accumulators need no reset. Dropping the load select from
+the 3,072 accumulator bits took the lag array from 27,342 to 24,317 cells in synthesis, about 3,000 fewer.
+The accumulator loop stays one cycle, because a new sample arrives every cycle. It needs only a 16-bit
+adder, with the sign-extended sample conditionally inverted and the code bit as carry-in, and a select
+between the sum and the shift input, which fits well inside a 7.08 ns cycle.
 
 A lane's sample reaches its lags through a registered tree with one register per group of eight lags,
 so no sample net spans a whole lane. The tree has equal depth to every group, so all lags of a lane see
 sample ``n`` in the same cycle. The lag array is clock-gated per group of eight lags, and a group's
-clock runs only during the correlation and dump cycles of a pass.
+clock runs only in the correlation cycles and the shift cycles.
 
 Dump and coherent update
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the 256th sample the accumulators shift toward the lane's coherent buffer, one hypothesis every two
-cycles, lag 0 first. Of each pair of cycles, one reads the old coherent word and the other writes
+A pass's sums leave in the frame that follows it, which is also the clearing frame of the next pass. The
+accumulators shift east toward the lane's coherent buffer, one hypothesis every two cycles, lag 0 first.
+Of each pair of cycles, one reads the old coherent word and the other writes
 ``sat16(old + (acc >>> coh_shift))`` for I and Q. The old word is taken as zero in the first segment of a
 coherent block, so the buffers never need clearing. The three lanes dump in parallel into their own
-256x32 buffers, with Q in bits 31:16 and I in bits 15:0.
+256x32 buffers, with Q in bits 31:16 and I in bits 15:0. The last pass of a dwell's last search is dumped
+in a frame of its own without a correlation, 2 x ``LAGS`` + 4 cycles long (68 at ``LAGS`` = 32).
 
 Hypotheses from 256 up, which exist only in the last pass when ``LAGS`` does not divide 256, are neither
 read nor written, so they can never wrap onto hypothesis 0 and up. The pass schedule keeps its fixed
 length all the same, so that searches stay on the same 2,560-cycle grid (at ``LAGS`` = 32 every pass is
-full). The fetch of the next pass's first samples and the replica preload run during the dump.
+full). The fetch of the next pass's first samples and the replica preload run in the same frame as the
+dump.
 
 Noncoherent update
 ~~~~~~~~~~~~~~~~~~
@@ -203,19 +239,22 @@ During the dumps of a coherent block's last segment, each new sum-channel cohere
 is written. Two pipelined 16x16 multipliers form ``C_I^2`` and ``C_Q^2``, and ``(C_I^2 + C_Q^2) >>
 nc_shift`` is added with 32-bit saturation into the 256x32 noncoherent buffer. The old value is taken as
 zero in the dwell's first block. The read and the write of the noncoherent buffer follow the dump's
-two-cycle rhythm a few cycles behind it, so the update adds no cycles to a search. The update of the last
-pass ends a few cycles after its dump, before the detector scan begins.
+two-cycle rhythm a few cycles behind it, so the update adds no cycles to a search. After the dwell's final
+dump the search control waits 16 drain cycles, in which the update of the last pass finishes, before it
+starts the detector scan.
 
 Detector
 ~~~~~~~~
 
 After the last search of a dwell the detector scans hypotheses 0 to 255 in order, at three cycles a
-hypothesis (768 cycles plus the pipeline). For each hypothesis it reads the noncoherent value and the
-three coherent words at the same address, and it borrows the two multipliers of the noncoherent update to
-form ``S_I^2 + S_Q^2``, ``A_I S_I + A_Q S_Q`` and ``E_I S_I + E_Q S_Q`` (sum ``S``, azimuth ``A``,
-elevation ``E``), one per cycle. Hypothesis 0 starts the peak, and a later value replaces it only when
-strictly greater, so the lowest hypothesis wins a tie. The three products are latched with each new
-peak, and the scan also adds all 256 values for the dwell mean.
+hypothesis. With the SRAM, read-register and multiplier pipeline the scan takes 777 cycles from its start
+to its result, and the search control reports the dwell as done two cycles later (RTL). For each
+hypothesis the scan reads the noncoherent value and the three coherent words at the same address, and it
+borrows the two multipliers of the noncoherent update to form ``S_I^2 + S_Q^2``, ``A_I S_I + A_Q S_Q``
+and ``E_I S_I + E_Q S_Q`` (sum ``S``, azimuth ``A``, elevation ``E``), one per cycle. Hypothesis 0 starts
+the peak, and a later value replaces it only when strictly greater, so the lowest hypothesis wins a tie.
+The three products are latched with each new peak, and the scan also adds all 256 values for the dwell
+mean.
 
 The running noise mean restarts from the first dwell's mean at every command and then follows
 ``mean += (dwell_mean - mean) >>> 3``. A dwell passes when the peak is strictly above the updated mean
@@ -263,10 +302,10 @@ with its own peak index and numerators. Otherwise, and when no bin passed, the a
 found. The confirmation dwell updates the running mean like every other dwell.
 
 A detection raises ``dm_valid`` in the next cycle and starts the discriminator, whose result raises
-``gc_valid`` 19 cycles after the detection. The two transfers are independent. ``busy`` stays set until
-both have been accepted, and while it is set a ``start`` is refused and sets ``STATUS.refused``, and an
-abort has no effect. Because the handoff and the pointing result are held in their output registers
-until they are accepted, a new detection can never meet one that is still waiting.
+``gc_valid`` 19 cycles after the detection (see Pointing latency). The two transfers are independent.
+``busy`` stays set until both have been accepted, and while it is set a ``start`` is refused and sets
+``STATUS.refused``, and an abort has no effect. Because the handoff and the pointing result are held in
+their output registers until they are accepted, a new detection can never meet one that is still waiting.
 
 ``dm_code_phase`` is the received code phase advanced to the first cycle of ``dm_valid``, as the
 interface specification defines it. The east strip adds ``code_start`` and the peak index to the
@@ -277,50 +316,101 @@ cycles leaves the value ahead by the number of missing samples. The value is hel
 payload, for as long as ``dm_ready`` stays low, because the demodulator counts samples from the rising
 edge of ``dm_valid``.
 
-An abort during a dwell raises a request to the search control, which stops at the next pass boundary
-and reports the dwell as aborted. The acquisition then ends with ``aborted`` set and without outputs. An
-abort during a settle wait, an AGC round, a dwell's first capture or a detector scan ends the
-acquisition no later than the end of that step. The NCO and AGC words stay as last sent, and the result
-registers keep the last completed dwell. An abort while idle, or while a handoff or pointing result is
-waiting, changes nothing.
+An abort during a dwell raises a request level to the search control. The search control checks it at
+every pass boundary, every 320 cycles, and reports the dwell as aborted two cycles later. While it waits
+for a segment (the dwell's first capture, or a segment held back by gaps) it acts at once. The final
+dump, drain and detector scan of a dwell have no pass boundary, so an abort there lets the dwell run to
+its end, up to about 860 cycles (68 + 16 + 777 + 2), before it is reported as aborted. An abort during a
+settle wait acts at once, one during an AGC round waits for the end of the round, and one during the
+detection test after a dwell acts at the test's decision step (RTL). The acquisition then ends with
+``aborted`` set and without outputs. The NCO and AGC words stay as last sent, and the result registers
+keep the last completed dwell. An abort while idle, or while a handoff or pointing result is waiting,
+changes nothing. In the abort run the testbench saw ``busy`` clear 320 cycles after the abort write
+completed, with ``STATUS`` polled over APB.
 
 APB bridge
 ~~~~~~~~~~
 
 The registers and the memory windows live in the core domain. The bridge crosses from ``pclk`` with a
-four-phase request and acknowledge, each through a two-flop synchronizer, and every access takes about
-eight ``pclk`` cycles with ``apb_pready`` low. On the ``pclk`` side the address, write data and direction
-are loaded into held registers, and the request rises. The core sees the request, carries out the
-access, loads the read data and the error flag into held registers and raises the acknowledge. The
-``pclk`` side then completes the access with ``apb_pready`` and lowers the request, and the core lowers
-the acknowledge once it sees the request low. The held registers change only while the bridge is idle,
-so they are stable whenever the other side reads them.
+four-phase request and acknowledge. The ``pclk`` side (``acq_apb_bridge_pclk``) accepts an access in its
+setup cycle. It raises the request once the previous handshake has ended (request low and acknowledge
+seen low), the core is seen ready and no core reset is pending, and in the same cycle it loads the
+address, write data and direction into held registers. The core side (``acq_apb_bridge_core``) takes the
+request in its ready state, copies the held fields, carries out the access, loads the read data and the
+error flag into its own held registers and raises the acknowledge. The ``pclk`` side takes the
+acknowledge once it has been high for two ``pclk`` cycles after its synchronizer, completes the access
+with ``apb_pready`` and lowers the request. The core lowers the acknowledge once it sees the request low.
+The held fields change only while no handshake is running, so they are stable whenever the other side
+reads them.
 
-Memory windows are served through the search control in at most four core cycles. They are open only
-while ``busy`` is clear, and an access while ``busy`` is set completes with ``apb_pslverr`` and no
-effect. The SRAMs keep their contents through both resets and are not initialized. The code memory reads
-undefined values until software has loaded it, and the coherent and noncoherent windows until the first
-dwell after power-up has written them.
+Five signals cross, each through a two-flop synchronizer (``acq_sync``): the request, the acknowledge,
+the core reset level, its acknowledge from the ``pclk`` side, and the core's ready level.
+
+Counted from the RTL, an access takes these ``pclk`` cycles from its setup cycle to ``apb_pready``
+inclusive. The spread comes from the phase of the two clocks.
+
+============================================ ================
+access                                       ``pclk`` cycles
+============================================ ================
+register                                     8
+code memory or buffer word                   9 to 11
+============================================ ================
+
+An access that follows at once also waits until the previous acknowledge has returned to zero on the
+``pclk`` side before its request rises. Memory windows are served through the search control, which
+answers a window request exactly four core cycles later. They are open only while ``busy`` is clear, and
+an access while ``busy`` is set completes with ``apb_pslverr`` and no effect. The SRAMs keep their
+contents through both resets and are not initialized. The code memory reads undefined values until
+software has loaded it, and the coherent and noncoherent windows until the first dwell after power-up has
+written them.
 
 A reset of one domain alone leaves the other consistent through these rules:
 
 - The core's reset state crosses to ``pclk`` as a level that is set by the core reset and held until the
-  ``pclk`` side has acknowledged it, so even a core reset shorter than a ``pclk`` period is seen.
-- While the ``pclk`` side sees that level it raises no request, and an access under way completes with
-  ``apb_pslverr``, read data 0 and its request lowered.
-- The core side accepts no request until the ``pclk`` side has acknowledged the reset level and the core
-  has then seen the request low. A request raised before the reset was seen can therefore never be
-  carried out late, and its acknowledge can never complete a later access.
-- The ``pclk`` side's held address, data and direction registers are not cleared by ``presetn`` and load
-  only while the bridge is idle, so an APB reset never changes what the core is executing.
-- The ``pclk`` side's acknowledge synchronizer resets to the high level. After ``presetn`` the bridge
-  raises no request until it has seen the acknowledge low, so a late acknowledge of the interrupted access
-  cannot complete the next one.
+  ``pclk`` side has acknowledged it and the core has then seen the request low, so even a core reset
+  shorter than a ``pclk`` period is seen.
+- While the ``pclk`` side sees that level it raises no request and lowers any request it has, and an
+  access under way completes with ``apb_pslverr`` and read data 0.
+- The core side takes a request only after the reset acknowledge has fallen again, and the ``pclk`` side
+  raises one only while it sees the core's ready level, which the core raises once it waits for a request.
+  So a reset acknowledge left over from an earlier core reset can never let a request through that the
+  ``pclk`` side would answer with an error, and a request raised before the reset was seen is never
+  carried out late.
+- The acknowledge is taken on its second cycle. The acknowledge and the core reset level cross through
+  synchronizers of the same depth, so a core reset that falls while the acknowledge is crossing is seen
+  first, and the access completes with ``apb_pslverr``. That outcome matches the reset, which has cleared
+  whatever a register write did.
+- The request and the held address, data and direction have no ``presetn`` reset. An access that the core
+  is carrying out therefore finishes its handshake across an APB reset, and the core never sees its
+  fields change. After ``presetn`` the next access raises its request only once that handshake has ended.
+- A launched flag, cleared by ``presetn``, marks that the request belongs to the access under way. An
+  access completes only when its own request is acknowledged, so the acknowledge of a request left over
+  from before an APB reset can never complete the next access.
 
-Note that a code memory write which the core completed in the last cycles before ``rst_n`` fell is
-answered with ``apb_pslverr`` although the SRAM holds the new word, because the acknowledge is cleared by
-the reset before it reaches ``pclk`` and the SRAM keeps its contents. Register writes in the same
-position are undone by the reset itself. Software reloads the code memory after a core reset.
+These flops of the bridge have no reset, and every other flop of it has one:
+
+============================================= ======== ==========================================================
+flop                                          side     reason
+============================================= ======== ==========================================================
+request                                       ``pclk`` carries a handshake that the core is executing across ``presetn``
+held address, write data and direction        ``pclk`` read by the core during that handshake, loaded only with the request
+acknowledge, reset and ready synchronizers    ``pclk`` follow the core through an APB reset
+acknowledge second-cycle register             ``pclk`` follows its synchronizer
+request and reset acknowledge synchronizers   core     follow the ``pclk`` side through a core reset
+response data and error flag                  core     loaded when the acknowledge rises and read only after it
+============================================= ======== ==========================================================
+
+At power-up these flops are unknown until the core reset level has crossed to ``pclk``, which lowers the
+request. The synchronizers are ``acq_sync`` instances with their reset input tied inactive.
+
+Note that a code memory write which the core completed in the last cycles before ``rst_n`` fell may be
+answered with ``apb_pslverr`` although the SRAM holds the new word, because the reset clears the
+acknowledge before the ``pclk`` side has taken it and the SRAM keeps its contents. Register writes in
+the same position are undone by the reset itself. Software reloads the code memory after a core reset.
+The interface specification allows either outcome for an access whose last four ``pclk`` cycles meet a
+core reset, and for an access that starts in the first 16 ``pclk`` cycles after ``rst_n`` rises. How many
+of those 16 cycles can still give ``apb_pslverr`` has not been measured. The resets run checks the rule
+over a sweep of the reset phase.
 
 Word widths and saturation
 --------------------------
@@ -367,16 +457,17 @@ A search checks one segment against all 256 hypotheses, in passes of ``LAGS`` hy
 ========================================= ======================= ==========================
 phase                                     cycles                  at ``LAGS`` = 32
 ========================================= ======================= ==========================
+frame: dump, clearing and replica preload 2 x LAGS                64
 correlation                               256                     256
-dump with coherent update                 2 x LAGS                64
-pass                                      256 + 2 x LAGS          320
+pass                                      2 x LAGS + 256          320
 search                                    ceil(256 / LAGS) passes 8 x 320 = 2,560
 ========================================= ======================= ==========================
 
 Consecutive searches within a dwell start exactly 2,560 cycles apart while ``fe_valid`` stays high,
 because the next segment is captured during the search and the next pass's sample fetch and replica
-preload run during the dump. The bench prints ``FIGURE search_cycles``, the interval between the starts
-of consecutive searches within one dwell, and its limit is 2,560.
+preload run in the frame with the dump. The bench prints ``FIGURE search_cycles``, the interval between
+the starts of consecutive searches within one dwell, and its limit is 2,560. The bench check gave 2,560
+for every pair of searches in every run without gaps.
 
 The search length ceil(256 / LAGS) x (256 + 2 x LAGS) decides which ``LAGS`` can be built.
 
@@ -402,52 +493,56 @@ LAGS   passes   pass   search   2,560
 40     7        336    2,352    met
 ====== ======== ====== ======== ==========
 
-Only 32 and 37 to 40 meet the search time. ``LAGS`` cannot go below 32, and 37 to 40 add 15% to 25% to
-the lag array, the largest unit. The block is built with ``LAGS`` = 32, and ``IDENT`` reports it. The
-larger values would be taken only if synthesis came out well below the statement's 31,000 cells, and
-they would also move the search interval and with it the Doppler alias spacing.
+Only 32 and 37 to 40 meet the search time. The block is built with ``LAGS`` = 32, and ``IDENT`` reports
+it. ``LAGS`` cannot go below 32 without missing the search time, and 40 would add a quarter to the lag
+array, about 6,000 cells, to a design that synthesis already puts above the statement's 31,000 cells
+(see Cell budget). A larger ``LAGS`` would also move the search interval and with it the Doppler alias
+spacing.
 
 Dwell turnaround
 ~~~~~~~~~~~~~~~~
 
-Between two dwells the detector scan, the detection test, the next NCO word, ``settle`` and a fresh
-capture at the new bin sit between the last search of one dwell and the first of the next. This
-turnaround is not a search, so it has no limit. It is printed as ``FIGURE dwell_turnaround``, counted
-from the end of a dwell's last search (its start plus 2,560) to the start of the next dwell's first
-search, with ``fe_valid`` high.
+Between two dwells the final dump, the detector scan, the detection test, the next NCO word, ``settle``
+and a fresh capture at the new bin sit between the last search of one dwell and the first of the next.
+This turnaround is not a search, so it has no limit. It is printed as ``FIGURE dwell_turnaround``, the
+interval from the start of a dwell's last search to the start of the next dwell's first search, minus
+2,560. The steps below are counted from the RTL, with ``fe_valid`` high, from the start of the last
+search, which comes 70 cycles into its first frame.
 
-============================================== ===================================
-step                                           cycles
-============================================== ===================================
-tail of the last noncoherent update            pipeline only
-detector scan, 3 x 256                         768 plus pipeline
-detection test and running mean                a few
-NCO word to the west pins                      pipeline only
-settle                                         ``settle``
-fresh capture of the first segment             256 plus pipeline
-fetch of the first samples and replica         pipeline only
-total                                          1,024 + ``settle`` + fixed overhead
-============================================== ===================================
+======================================================== ================== ======================
+step                                                     cycles             end of step
+======================================================== ================== ======================
+rest of the last search's eight frames                   2,490              2,490
+dump-only frame of the last pass                         68                 2,558
+drain of the noncoherent update                          16                 2,574
+detector scan                                            777                3,351
+``dwell_done``                                           2                  3,353
+detection test, running mean and NCO word to the pins    18                 3,371
+settle wait in the sequencer                             ``settle`` + 4     3,375 + ``settle``
+capture of the first segment, first frame to search 0    330                3,705 + ``settle``
+======================================================== ================== ======================
 
-We estimate the total at about 1,030 cycles plus ``settle``, so about 1,046 cycles at the reset value of
-``settle``. The fixed overhead is measured by the workload run.
+The turnaround is therefore 3,705 + ``settle`` - 2,560 = 1,145 + ``settle`` cycles. The bench check
+gave 1,185 in the workload run, whose ``settle`` is 40, and 1,150 to 1,185 over all runs, each
+matching 1,145 plus the run's ``settle``.
 
 Pointing latency
 ~~~~~~~~~~~~~~~~
 
 The gimbal loop's phase margin needs the pointing error within 24 cycles of a detection, with the gimbal
-controller ready. The discriminator needs 1 cycle for the detection register, 17 for the division (16
-iterations and the sign and saturation) and 1 for the output register, 19 cycles in all, which leaves 5.
-The bench prints ``FIGURE pointing_latency``, the cycles from the detection to ``gc_valid`` in runs where
-``gc_ready`` is high, and its limit is 24.
+controller ready. A detection raises ``dm_valid`` one cycle later. The discriminator needs 1 cycle for
+the detection register, 17 for the division (16 iterations and the sign and saturation) and 1 for the
+output register, so ``gc_valid`` rises 19 cycles after the detection, which leaves 5. The bench prints
+``FIGURE pointing_latency``, the cycles from the detection to ``gc_valid`` in runs where ``gc_ready`` is
+high, and its limit is 24. The bench check gave 19 in every run with a detection.
 
 Floorplan
 ---------
 
 The outline is a 3:2 rectangle with its long edges north and south, at 46% starting utilization. The
 neighbours' floorplan is already set, so the outline is fixed at RTL freeze from the real synthesis.
-The figures below are the estimate from the cell budget, and every coordinate scales with the final
-outline.
+The figures below rest on the plan's estimate of 35,400 cells, not on the measured count in the cell
+budget, and every coordinate scales with the final outline.
 
 ========================================= ===================================== ==================
 item                                      size                                  area (um2)
@@ -562,18 +657,23 @@ flop shifts in scan mode.
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
 
-The only crossings are in the APB bridge. The request, the acknowledge, the core reset level and its
-acknowledge each cross through a two-flop synchronizer (``acq_sync``). The held address, data, direction,
-read data and error flag are not synchronized, because they change only while the bridge is idle and are
-read only after a synchronized handshake. They are constrained with a maximum delay of one period of the
-receiving clock, which the synchronizer's second stage covers.
+The only crossings are in the APB bridge. The request, the acknowledge, the core reset level, its
+acknowledge and the core's ready level each cross through a two-flop synchronizer (``acq_sync``). The
+held address, data, direction, read data and error flag are not synchronized, because they change only
+while no handshake is running and are read only after a synchronized handshake. They are constrained with
+a maximum delay of one period of the receiving clock, which the synchronizer's second stage covers.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through reset synchronizers
 (``acq_reset_sync``) on their own clocks, ``u_core_reset`` and ``u_apb_reset``. Every control register is
-reset. A core reset alone returns every register, the sequencer and the outputs to their reset values and
-ends any acquisition. An APB reset alone resets only the ``pclk`` side of the bridge. The APB bridge
-section gives the rules that keep each side consistent when the other is reset, and the interface
-specification gives the outcome at the pins.
+reset, except the APB bridge's request, its synchronizers and the other bridge flops listed in the APB
+bridge section, which must carry a handshake across a reset of their own side. Datapath registers that
+are always written before they are read have no reset either: the accumulators (cleared by the dump
+shift), the sample trees and code delay lines, the SRAM write words, read registers and code word, and the
+pipelines of the coherent and noncoherent updates, the multipliers and the detector. A core reset alone
+returns every register, the sequencer and the outputs to their reset values and ends any acquisition. An
+APB reset alone resets only the ``pclk`` side of the bridge. The APB bridge section gives the rules that
+keep each side consistent when the other is reset, and the interface specification gives the outcome at
+the pins.
 
 Power grid
 ----------
@@ -602,6 +702,9 @@ straight through, so the tester controls the resets.
 No chain ends on a synchronizer's first stage. Each first stage is followed in its chain by its own
 second stage, so its output keeps a single short net and never drives a port.
 
+The chain lengths are set by scan insertion and checked by the scan shift simulation. They are not yet
+recorded here.
+
 Timing budgets
 --------------
 
@@ -626,9 +729,9 @@ synthesis shows the need.
 Cell budget
 -----------
 
-The library has no full-adder cell, so adders and multipliers cost four to five cells a bit. The estimate
-is 14% above the statement's 31,000 cells. About 5,400 of the cells are flops. The measured count from
-synthesis replaces this table.
+The plan's estimate was made before the RTL. The library has no full-adder cell, so adders and
+multipliers cost four to five cells a bit. The estimate was 14% above the statement's 31,000 cells, with
+about 5,400 flops.
 
 ================================================= ===========
 unit                                              estimate
@@ -648,9 +751,43 @@ SRAM input hold cells                             400
 total                                             35,400
 ================================================= ===========
 
-The sign-off ceiling is 62,000 cells, twice the statement's figure. If the measured count stays high,
-``LAGS`` stays at 32, because it cannot go lower without missing the search time, and this specification's
-planned size is corrected instead.
+The first synthesis of the RTL (Yosys with generic mapping to the IHP library at the typical corner,
+SRAMs as black boxes) gives these counts by unit. They are estimates too, because the flow's own
+synthesis, scan insertion and buffering change them.
+
+================================================= ===========
+unit                                              cells
+================================================= ===========
+lag array, with sample trees and code delay lines 24,317
+capture                                           637
+code generator                                    387
+coherent update, three lanes of 814               2,442
+noncoherent update, two multipliers of 1,151      3,525
+detector                                          977
+search control                                    1,064
+front end                                         156
+calibration                                       3,714
+sequencer                                         3,279
+discriminator                                     2,166
+handoff and pointing outputs                      480
+registers                                         986
+APB bridge                                        401
+whole block, synthesized as one                   about 44,200
+================================================= ===========
+
+The whole block synthesized as one gives 44,209 cells, 6,986 of them flops, which is fewer than the sum
+of the units because synthesis across the unit boundaries removes some logic. The flow's own synthesis,
+which maps adders to a parallel prefix network, gave 54,947 cells including buffers. The figure that
+counts against the limit is the ``logic_cells`` of sign-off, which has not been run yet.
+
+The count is well above the statement's 31,000 cells and the plan's 35,400. There are three reasons.
+The library has no full-adder cell, so every adder bit costs four to five cells, and the design has
+many adders. The lag array alone, with 192 16-bit accumulators and their dump shift, is 24,317 cells.
+Every flop of the library has a reset pin, so flops are large even where the RTL has no reset. ``LAGS``
+stays at 32, because it cannot go below 32 without missing the 2,560-cycle search, and 40 would add about
+6,000 cells. The planned size in this specification is therefore corrected to the measured one, about
+44,200 cells at synthesis. The sign-off limits set ``cells`` to 62,000, twice the statement's figure,
+and the size check allows 1.5 times that in ``logic_cells``, which leaves out buffers and ties.
 
 ECO readiness
 -------------
@@ -674,30 +811,3 @@ freeze.
 The detector and calibration regions (east strip and west strip) keep their local density below 60%, and
 their clock leaves keep at least two spare loads under the fanout limit of 8, for the new flops. The ECO
 scripts, patches and sign-off configurations are written while the base closes.
-
-Figures to be measured
-----------------------
-
-These figures depend on pipeline depths that are fixed only with the RTL. Each is taken from the run
-named, and the behaviour above does not depend on their exact values.
-
-==================================== ======================================================== ================================
-figure                               counted as                                               run
-==================================== ======================================================== ================================
-capture start after a command        ``clk`` cycles from the core taking ``start`` to the     workload run
-                                     first ``fe_agc_valid``, and from the end of ``settle``
-                                     to the first sample of the capture that follows
-detector scan length                 ``clk`` cycles from the end of a dwell's last search     workload run
-                                     to the detection decision
-dwell turnaround overhead            ``FIGURE dwell_turnaround`` minus 1,024 and              workload run
-                                     ``settle``
-APB access length                    ``pclk`` cycles from the setup phase to                  surfaces run
-                                     ``apb_pready``, for a register and a memory window
-access window after a core reset     ``pclk`` cycles after ``rst_n`` rises in which an        resets run (phase sweep)
-                                     access can still fail, at most 16 by the interface
-                                     specification
-abort to idle                        ``clk`` cycles from an abort reaching the core to        errors run
-                                     ``busy`` clearing, during a pass and outside one
-scan chain lengths                   flops in each of the nine chains                         scan insertion, checked by the
-                                                                                              scan shift simulation
-==================================== ======================================================== ================================
