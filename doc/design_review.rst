@@ -35,8 +35,10 @@ review and adds its rows here.
      - Each capture starts at a pseudo-random offset within the search, taken from an LFSR, which
        spreads the alias phases. The specification states the unambiguous Doppler window for
        ``coh_count`` above 1.
-     - alias run, carrier 53.5 kHz from the searched bin at ``coh_count`` = 4, with the noncoherent
-       peak compared with the reference model's suppressed value
+     - alias run, carrier 53.5 kHz from the searched bin at ``coh_count`` = 4, with the alias bin's
+       noncoherent peak equal to the testbench scoreboard's value from the capture times and below
+       half the value for segments 2,560 cycles apart, and the true bin handed off. Every run checks
+       the capture offsets against the LFSR.
    * - R3
      - A core reset shorter than a ``pclk`` period, during an APB write, was missed on the ``pclk``
        side. The access ended with ``apb_pslverr``, but its request was still high when the core left
@@ -44,8 +46,9 @@ review and adds its rows here.
      - serious
      - After its reset the core side accepts a request only once it has seen the request low. The core
        reset state crosses as a level that is held until the ``pclk`` side has seen it.
-     - resets run, core reset alone in mid-write, then an access in the first cycle after the reset,
-       with register readback
+     - resets run, core reset in a write and in a read giving ``apb_pslverr`` with the write never
+       carried out, swept short resets keeping the rule that an access took effect exactly when it
+       completed without ``apb_pslverr``, and an access in the first cycle after the reset
    * - R4
      - An APB reset alone, while the core was executing a write, cleared the held address and data, and
        the core wrote 0 to offset 0 during a search.
@@ -53,15 +56,16 @@ review and adds its rows here.
      - The ``pclk`` side's held address, data and direction registers are not cleared by ``presetn``
        and load only while the bridge is idle.
      - resets run, APB reset alone in mid-write and mid-read during an acquisition, with the result and
-       the registers unchanged
+       the registers unchanged and the first access after the reset completing normally
    * - R5
      - With all-zero samples every noncoherent value is 0, the test 0 >= 0 x ``threshold`` declared a
        detection, and the discriminator divided by zero and sent full-scale pointing errors.
      - serious
      - A dwell passes only when the peak is strictly above the threshold times the running mean and the
        mean is at least ``noise_floor``. A zero sum power gives zero errors.
-     - notfound run, with all-zero samples ending as not found, and a detection whose last coherent
-       block is all zero giving zero errors
+     - notfound run, with all-zero samples and a mean under ``noise_floor`` giving no detection. The
+       zero-power rule of the discriminator is checked in the reference model only, because the table
+       runs do not reach it at the pins.
    * - R6
      - Writing ``nc_shift``, ``coh_shift``, the threshold or the coefficients during an acquisition, or
        an AGC gain step between dwells, moved the noise power by a factor of 4 while the running mean
@@ -69,8 +73,8 @@ review and adds its rows here.
      - serious
      - The command copies every search setting into working registers. The AGC settles on the first bin
        and the gain is held for the sweep. The running mean restarts at each command.
-     - settings run, every setting written mid-acquisition and checked against the reference model,
-       and an AGC step ahead of the sweep
+     - settings run, every setting written mid-acquisition with the result taken from the command's
+       copies, AGC gains sent only before the first dwell's NCO word, and the running mean restarted
    * - R7
      - The pointing error needs six 16x16 products and a third quotient for the quality, not four and
        two. Six multipliers cost about 6,600 cells against 2,600 budgeted, and sharing four multipliers
@@ -79,8 +83,8 @@ review and adds its rows here.
      - The detector scan takes three cycles a hypothesis and borrows the two noncoherent multipliers to
        latch the peak's numerators and sum power. Only two divisions remain after a detection, 19
        cycles in all. Quality and C/N0 come from a log ratio. The cell budget is 35,400.
-     - ``FIGURE pointing_latency`` at most 24 in every run with ``gc_ready`` high, and the synthesized
-       cell count by unit
+     - every run, pointing latency at most 24 cycles at each detection (``FIGURE pointing_latency``),
+       and the synthesized cell count by unit in the specification
    * - R8
      - The code memory on the north edge sat inside the azimuth lane. The capture pair and the code
        memory needed 436 um of a 410 um lane, and that lane's logic would have run at 80% density
@@ -101,14 +105,16 @@ review and adds its rows here.
        wrapped onto hypotheses 0 to 23.
      - moderate
      - Hypotheses from 256 up are neither read nor written.
-     - code run, all 256 coherent sums compared with the reference model at the built ``LAGS``. At
-       ``LAGS`` = 32 no pass is partial, so the case needs a run at 37 to 40 only if that size is built.
+     - surfaces run, all 256 words of the four buffers compared with the reference model at the
+       ``LAGS`` read from ``IDENT``. At ``LAGS`` = 32 no pass is partial, so the case needs a run at 37
+       to 40 only if that size is built.
    * - R11
      - A coefficient above unity turned an input of -127 into -128. 256 samples of -128 against a code
        of -1 sum to +32,768, which wraps and flips the pointing error.
      - moderate
      - Calibration saturates its output to [-127, 127], after ECO B's rounding too.
-     - calibration run, full-scale inputs with coefficients of 257 and -512 against an all-ones code
+     - calibration run, full-scale inputs with coefficients of 257 and -512 against an all-ones code,
+       with no accumulator wrap and the pointing error signs checked
    * - R12
      - The SRAM inputs need 0.85 ns of hold at the slow corner and 0.34 ns at the fast corner, more
        than a scan flop's clock-to-output, and the strips where hold cells must go were to be fully
