@@ -258,6 +258,10 @@ case                                             outcome
 register write during an acquisition             the register changes at once, the acquisition keeps its copy
 ``start`` while ``busy``                          refused, ``STATUS.refused`` set, no error response
 ``abort`` during a dwell                         ends at the next pass boundary, ``aborted`` set, no outputs
+``abort`` while a capture is awaited             ends at once, ``aborted`` set, no outputs
+``abort`` during a dwell's last dump or its      ends after the scan, ``aborted`` set, no outputs
+detector scan
+``abort`` during an AGC round                    ends after the round, ``aborted`` set, no outputs
 ``abort`` while a handoff or pointing result     no effect: valid and payload stay until accepted
 waits
 ``abort`` while idle                             no effect

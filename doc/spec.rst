@@ -346,15 +346,10 @@ reads them.
 Five signals cross, each through a two-flop synchronizer (``acq_sync``): the request, the acknowledge,
 the core reset level, its acknowledge from the ``pclk`` side, and the core's ready level.
 
-Counted from the RTL, an access takes these ``pclk`` cycles from its setup cycle to ``apb_pready``
-inclusive. The spread comes from the phase of the two clocks.
-
-============================================ ================
-access                                       ``pclk`` cycles
-============================================ ================
-register                                     8
-code memory or buffer word                   9 to 11
-============================================ ================
+Counted from the RTL, a register access takes 8 ``pclk`` cycles from its setup cycle to ``apb_pready``
+inclusive. A memory window access adds the search control's four core cycles (29 ns), so it takes one
+or two ``pclk`` cycles more, depending on the phase of the two clocks. The bench does not measure access
+lengths.
 
 An access that follows at once also waits until the previous acknowledge has returned to zero on the
 ``pclk`` side before its request rises. Memory windows are served through the search control, which
