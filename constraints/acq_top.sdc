@@ -1,19 +1,21 @@
 # acq_top constraints for the func and shift modes (MODE as a Tcl or environment variable)
 
+# The flow times functional mode with scan_en and test_mode left free (MODE flow), so that
+# repair reaches the scan enable network and the shift paths as well.
 if {![info exists ::MODE]} {
     set ::MODE $::env(MODE)
 }
-if {$::MODE ni {func shift}} {
-    error "MODE must be func or shift, not $::MODE"
+if {$::MODE ni {func shift flow}} {
+    error "MODE must be func, shift or flow, not $::MODE"
 }
 
 # Clocks
-if {$::MODE eq "func"} {
-    set clk_period 7.299
-    set pclk_period 20.0
-} else {
+if {$::MODE eq "shift"} {
     set clk_period 50.0
     set pclk_period 50.0
+} else {
+    set clk_period 7.299
+    set pclk_period 20.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
@@ -35,7 +37,7 @@ if {$::MODE eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     # test_mode is low in functional operation, so the reset synchronizers are in use
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$::MODE eq "shift"} {
     # scan_en is high throughout shift, so the scan multiplexers pass SI
     set_case_analysis 1 [get_ports scan_en]
     # test_mode is high throughout shift, so the tester drives the resets directly
@@ -94,6 +96,13 @@ set_input_delay {*}$apb_clock -max [expr {0.4 * $pclk_period}] [get_ports {scan_
 set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_clock -max [expr {0.4 * $pclk_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
+
+# In the flow's own mode the test controls are timed like the scan inputs, so that the
+# scan enable network is buffered to the same budget.
+if {$::MODE eq "flow"} {
+    set_input_delay {*}$core_clock -max [expr {0.4 * $clk_period}] [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
+}
 
 # Asynchronous resets
 # rst_n is asserted asynchronously and released through u_core_reset, so its paths are

@@ -24,9 +24,9 @@ proc read_timing_libraries {} {
     }
 }
 
-# The flow is timed in functional mode.
+# The flow is timed at the functional clocks with the test controls free.
 proc read_constraints {} {
-    set ::MODE func
+    set ::MODE flow
     read_sdc constraints/$::design.sdc
 }
 

@@ -39,7 +39,7 @@ proc output_net {inst} {
     return $net
 }
 
-proc port_net {name} {
+proc find_port {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
         error "port $name is missing"
@@ -119,7 +119,6 @@ proc stitch_scan_chains {report} {
     }
     set followers [lmap inst [dict values $follower] {$inst getName}]
 
-    set scan_enable [[port_net scan_en] getNet]
     set handle [open $report w]
     puts $handle "chain\tclock\tposition\tregister"
     set index 0
@@ -150,13 +149,13 @@ proc stitch_scan_chains {report} {
             incr filled [llength $unit]
             set target [expr {round(double($total) * ($done + 1) / $count)}]
             if {$filled >= $target && $done < $count - 1} {
-                connect_chain $index $chain $scan_enable $handle $root
+                connect_chain $index $chain $handle $root
                 incr index
                 incr done
                 set chain {}
             }
         }
-        connect_chain $index $chain $scan_enable $handle $root
+        connect_chain $index $chain $handle $root
         incr index
         incr done
         if {$done != $count} {
@@ -167,12 +166,12 @@ proc stitch_scan_chains {report} {
     return $index
 }
 
-proc connect_chain {index chain scan_enable handle root} {
+proc connect_chain {index chain handle root} {
     set block [ord::get_db_block]
-    set in_net [[port_net "scan_in\[$index\]"] getNet]
+    set in_net [[find_port "scan_in\[$index\]"] getNet]
     if {$in_net eq "NULL"} {
         set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
-        [port_net "scan_in\[$index\]"] connect $in_net
+        [find_port "scan_in\[$index\]"] connect $in_net
     }
     set previous $in_net
     set position 0
@@ -186,7 +185,7 @@ proc connect_chain {index chain scan_enable handle root} {
         puts $handle "$index\t$root\t$position\t[$inst getName]"
         incr position
     }
-    set out_port [port_net "scan_out\[$index\]"]
+    set out_port [find_port "scan_out\[$index\]"]
     set old [$out_port getNet]
     if {$old ne "NULL"} {
         $out_port disconnect

@@ -32,8 +32,8 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $library {*}$dont_use
 opt -undriven -purge
 
-# The delay script maps for the clock period, and the area script (strash, dch, map -B)
-# is the alternative that gave faster logic on this kit in other blocks.
+# The delay script maps for the clock period. The area script (strash, dch, map -B) gave
+# acq_top 1.2 ns more placed slack but 60% more cells and a larger core, so it is the option.
 set constraints $output/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
