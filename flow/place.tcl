@@ -16,6 +16,11 @@ global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven
 # Scan chains by location
 stitch_scan_chains $stage_dir/scan_chains.tsv
 
+# Every IHP register has a reset pin, so one tie cell can hold hundreds of them high: each
+# tied pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+
 # Electrical repair
 # Gain-based buffering sizes the fanout trees that the limit of 8 forces; the plain repair
 # chains sg13g2_buf_1 cells and cost up to 2 ns on the worst paths.
