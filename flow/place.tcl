@@ -54,7 +54,7 @@ report_tns -digits 3 > $stage_dir/summary.rpt
 report_wns -digits 3 >> $stage_dir/summary.rpt
 report_worst_slack -max -digits 3 >> $stage_dir/summary.rpt
 report_worst_slack -min -digits 3 >> $stage_dir/summary.rpt
-report_design_area >> $stage_dir/summary.rpt
+tee -file $stage_dir/summary.rpt -append -quiet {report_design_area}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 # Asynchronous reset inputs carry a maximum delay and no input delay, so that check is left out.
 set constrained [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_output_delay \
