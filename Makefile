@@ -84,5 +84,31 @@ test-check-floorplan: ci-flow
 		grep -q "^FAIL $$item:" $(BUILD)/tests/check.log || { echo "check_floorplan missed $$item"; exit 1; }; done
 	@echo "check_floorplan found all $(words $(PLANTED)) planted faults"
 
+.PHONY: four-state scan-shift
+
+# Four-state reset simulation of the RTL and the synthesized netlist, and the register
+# without reset that it must find
+four-state: $(SYNTH)
+	python3 scripts/four_state_sim.py --out $(BUILD)/four-state/rtl
+	python3 scripts/four_state_sim.py --netlist $(SYNTH) --out $(BUILD)/four-state/synth
+	mkdir -p $(BUILD)/four-state
+	-python3 scripts/four_state_sim.py --drop-reset u_outputs.dm_valid --out $(BUILD)/four-state/fault \
+		> $(BUILD)/four-state/fault.log 2>&1
+	@grep -q "^X or Z: dm_valid " $(BUILD)/four-state/fault.log || { echo "four_state_sim missed a register without reset"; exit 1; }
+	@echo "four_state_sim found the register without reset"
+
+# Scan shift through every chain of the stitched netlist, and the broken chain that it must find
+SCAN_NETLIST = $(BUILD)/place/$(DESIGN_NAME).v
+
+scan-shift: $(PLACE)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/place/scan_chains.tsv \
+		--out $(BUILD)/scan-shift/netlist
+	mkdir -p $(BUILD)/scan-shift
+	-python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/place/scan_chains.tsv \
+		--break-chain 3 --out $(BUILD)/scan-shift/fault > $(BUILD)/scan-shift/fault.log 2>&1
+	@grep -q "^CHAIN 3 clk length [0-9]*: [1-9][0-9]* of" $(BUILD)/scan-shift/fault.log || \
+		{ echo "scan_shift_sim missed a broken chain"; exit 1; }
+	@echo "scan_shift_sim found the broken chain"
+
 clean:
 	rm -rf $(BUILD)
