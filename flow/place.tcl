@@ -64,6 +64,7 @@ report_wns -digits 3
 report_design_area
 
 write_checkpoint
+write_verilog $stage_dir/$design.v
 
 # Picture of the placed block
 save_image -width 1200 -display_option {Layers/TopMetal1 false} $stage_dir/$design.png
