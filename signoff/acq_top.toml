@@ -103,3 +103,37 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# APB addresses are word addresses: bits 1:0 are ignored by the interface
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "accesses are 32 bits wide, so the byte offset within a word is ignored"
+
+# Clock-domain crossings of the APB bridge and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_core_side.core_acknowledge", "u_apb.u_core_side.core_ready", "u_apb.u_core_side.core_reset_pending", "u_apb.u_pclk_side.request", "u_apb.u_pclk_side.reset_acknowledge"]
+reason = "four-phase request and acknowledge, the core reset level and its acknowledge, and the core's ready level, each a level held until the other side has seen it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through u_apb_reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_core_side.response_data", "u_apb.u_core_side.response_error"]
+reason = "read data and error are held in the core until the pclk side has seen the acknowledge through its synchronizer, which enables their capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_pclk_side.request_data", "u_apb.u_pclk_side.request_write", "u_apb.u_pclk_side.request_address"]
+reason = "write data, direction and address are held on the pclk side from before the request rises until the handshake ends, and the core takes them when its request synchronizer shows the request"
