@@ -148,6 +148,20 @@ module acq_search #(
     assign next_bank = first_search ? search_bank : ~search_bank;
     assign segment_time = next_bank ? pong_time : ping_time;
 
+    // The phase of the next search is registered a cycle ahead of start_search, because the bank
+    // select, the time select and the add do not fit one cycle with the wire from the capture
+    // column. Its inputs change only at a dwell start or at a capture's first sample, at least 256
+    // cycles before the search that uses them starts.
+    logic [13:0] search_phase;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            search_phase <= 14'd0;
+        end else begin
+            search_phase <= segment_time + work_code_start;
+        end
+    end
+
     always_comb begin
         start_frame = 1'b0;
         start_correlates = 1'b0;
@@ -226,7 +240,7 @@ module acq_search #(
                 end
                 if (start_search) begin
                     pass <= 4'd0;
-                    pass_phase <= segment_time + work_code_start;
+                    pass_phase <= search_phase;
                     first_search <= 1'b0;
                     search_bank <= next_bank;
                     if (!first_search) begin
