@@ -44,26 +44,32 @@ module acq_discriminator (
         .gated_clk   (divider_clock)
     );
 
-    assign step = running && !step_count[4];
-    assign first = running && (step_count == 5'd0);
     assign finish = running && step_count[4];
 
-    // Step control
+    // Step control, with step and first registered a cycle ahead of the step they mark
     always_ff @(posedge divider_clock or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             step_count <= '0;
+            step <= 1'b0;
+            first <= 1'b0;
             power <= '0;
             power_zero <= 1'b0;
         end else if (detect) begin
             running <= 1'b1;
             step_count <= '0;
+            step <= 1'b1;
+            first <= 1'b1;
             power <= scan_power;
             power_zero <= (scan_power == 32'd0);
         end else if (finish) begin
             running <= 1'b0;
+            step <= 1'b0;
+            first <= 1'b0;
         end else begin
             step_count <= step_count + 5'd1;
+            step <= running && step_count != 5'd15;
+            first <= 1'b0;
         end
     end
 

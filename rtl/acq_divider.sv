@@ -13,43 +13,39 @@ module acq_divider (
     // We divide magnitudes and apply the sign at the end. The first step subtracts the
     // denominator without a shift and gives the integer bit, so a set integer bit means
     // |N| >= P and the result saturates. The other 15 steps give the fraction bits.
+    // The step and first controls come registered from the step counter, and the add or
+    // subtract choice is registered with the remainder, so no decode sits ahead of the adder.
 
     logic               negative;
     logic signed [33:0] remainder;
+    logic               add_back;
     logic [15:0]        quotient_bits;
 
     logic [32:0]        magnitude;
     logic [33:0]        shifted;
-    logic               add_back;
-    logic [33:0]        operand;
-    logic [17:0]        low_sum;
-    logic [16:0]        high_sum;
-    logic [16:0]        high_sum_carry;
     logic signed [33:0] remainder_next;
 
     assign magnitude = numerator[32] ? 33'(-numerator) : 33'(numerator);
 
-    // One add or subtract per step. The adder is split into two halves with the upper half
-    // computed for both carries, because a 34-bit ripple carry does not fit the cycle.
-    assign add_back = remainder[33] && !first;
+    // One add or subtract per step
     assign shifted = first ? remainder : {remainder[32:0], 1'b0};
-    assign operand = add_back ? {2'b00, denominator} : ~{2'b00, denominator};
-    assign low_sum = 18'(({1'b0, shifted[16:0], 1'b1} + {1'b0, operand[16:0], !add_back}) >> 1);
-    assign high_sum = shifted[33:17] + operand[33:17];
-    assign high_sum_carry = 17'(({shifted[33:17], 1'b1} + {operand[33:17], 1'b1}) >> 1);
-    assign remainder_next = {low_sum[17] ? high_sum_carry : high_sum, low_sum[16:0]};
+    assign remainder_next = add_back ? shifted + {2'b00, denominator}
+                                     : shifted - {2'b00, denominator};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             negative <= 1'b0;
             remainder <= '0;
+            add_back <= 1'b0;
             quotient_bits <= '0;
         end else if (load) begin
             negative <= numerator[32];
             remainder <= {1'b0, magnitude};
+            add_back <= 1'b0;
             quotient_bits <= '0;
         end else if (step) begin
             remainder <= remainder_next;
+            add_back <= remainder_next[33];
             quotient_bits <= {quotient_bits[14:0], !remainder_next[33]};
         end
     end
