@@ -43,6 +43,12 @@ module acq_calibration (
     logic signed [7:0] delay_sum_q [2];
     logic [1:0]        delay_clip;
 
+    // Local copy of the coefficients
+    logic signed [9:0] coefficient_az_real;
+    logic signed [9:0] coefficient_az_imag;
+    logic signed [9:0] coefficient_el_real;
+    logic signed [9:0] coefficient_el_imag;
+
     function automatic logic signed [7:0] clip127(input logic signed [7:0] value);
         return (value == -8'sd128) ? -8'sd127 : value;
     endfunction
@@ -68,6 +74,23 @@ module acq_calibration (
             clip_el_q <= clip127(pin_el_q);
             clip_flag <= (pin_sum_i == -8'sd128) || (pin_sum_i == 8'sd127)
                 || (pin_sum_q == -8'sd128) || (pin_sum_q == 8'sd127);
+        end
+    end
+
+    // The working coefficients come from the sequencer across the block, so we take a copy here
+    // to keep that wire off the products. They are static during an acquisition, and the copy
+    // follows a new command a cycle later, several cycles before the first capture.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coefficient_az_real <= 10'sd256;
+            coefficient_az_imag <= 10'sd0;
+            coefficient_el_real <= 10'sd256;
+            coefficient_el_imag <= 10'sd0;
+        end else begin
+            coefficient_az_real <= work_coefficient_az_real;
+            coefficient_az_imag <= work_coefficient_az_imag;
+            coefficient_el_real <= work_coefficient_el_real;
+            coefficient_el_imag <= work_coefficient_el_imag;
         end
     end
 
@@ -104,8 +127,8 @@ module acq_calibration (
         .rst_n            (rst_n),
         .sample_i         (clip_az_i),
         .sample_q         (clip_az_q),
-        .coefficient_real (work_coefficient_az_real),
-        .coefficient_imag (work_coefficient_az_imag),
+        .coefficient_real (coefficient_az_real),
+        .coefficient_imag (coefficient_az_imag),
         .corrected_i      (cal_az_i),
         .corrected_q      (cal_az_q)
     );
@@ -115,8 +138,8 @@ module acq_calibration (
         .rst_n            (rst_n),
         .sample_i         (clip_el_i),
         .sample_q         (clip_el_q),
-        .coefficient_real (work_coefficient_el_real),
-        .coefficient_imag (work_coefficient_el_imag),
+        .coefficient_real (coefficient_el_real),
+        .coefficient_imag (coefficient_el_imag),
         .corrected_i      (cal_el_i),
         .corrected_q      (cal_el_q)
     );
