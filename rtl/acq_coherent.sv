@@ -1,8 +1,8 @@
 // Coherent buffer of one lane, with its read-modify-write update
 //
 // Every dump strobe brings one hypothesis from the lane, two cycles apart. We read the old sum in the
-// strobe's cycle and write sat16(old + (accumulator >>> coh_shift)) per component three cycles later,
-// so reads and writes alternate on the single port. The written words also leave on the update
+// strobe's cycle and write sat16(old + (accumulator >>> coh_shift)) per component five cycles later,
+// with the add and the saturation in separate cycles, so reads and writes alternate on the single port. The written words also leave on the update
 // outputs, where the noncoherent update picks up the sum lane. Scan and window reads share the port
 // while no dump runs.
 module acq_coherent (
@@ -65,14 +65,13 @@ module acq_coherent (
         end
     end
 
-    // Add and saturate against the old sum
+    // Add against the old sum
     logic               adding;
     logic signed [15:0] old_i;
     logic signed [15:0] old_q;
     logic signed [16:0] total_i;
     logic signed [16:0] total_q;
-    logic signed [15:0] new_i;
-    logic signed [15:0] new_q;
+    logic [7:0]         total_address;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -83,26 +82,43 @@ module acq_coherent (
     end
 
     // The first segment takes the new sum alone, selected after the adder to keep it off the
-    // read-to-write path.
+    // read-to-register path.
     assign old_i = read_data[15:0];
     assign old_q = read_data[31:16];
-    assign total_i = 17'(old_i) + 17'(held_i);
-    assign total_q = 17'(old_q) + 17'(held_q);
+
+    always_ff @(posedge clk) begin
+        if (adding) begin
+            total_address <= held_address;
+            total_i <= held_first ? 17'(held_i) : 17'(old_i) + 17'(held_i);
+            total_q <= held_first ? 17'(held_q) : 17'(old_q) + 17'(held_q);
+        end
+    end
+
+    // Saturate and write two cycles after the add, not one, because the cycle after the add is a
+    // read slot of the port.
+    logic               saturating;
+    logic               writing;
+    logic signed [15:0] new_i;
+    logic signed [15:0] new_q;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            saturating <= 1'b0;
+            writing <= 1'b0;
+        end else begin
+            saturating <= adding;
+            writing <= saturating;
+        end
+    end
 
     always_comb begin
         new_i = total_i[15:0];
         if (total_i[16] != total_i[15]) begin
             new_i = total_i[16] ? -16'sd32768 : 16'sd32767;
         end
-        if (held_first) begin
-            new_i = held_i;
-        end
         new_q = total_q[15:0];
         if (total_q[16] != total_q[15]) begin
             new_q = total_q[16] ? -16'sd32768 : 16'sd32767;
-        end
-        if (held_first) begin
-            new_q = held_q;
         end
     end
 
@@ -121,10 +137,10 @@ module acq_coherent (
         end else begin
             memory_enable <= 1'b0;
             memory_write <= 1'b0;
-            if (adding) begin
+            if (writing) begin
                 memory_enable <= 1'b1;
                 memory_write <= 1'b1;
-                memory_address <= held_address;
+                memory_address <= total_address;
                 memory_write_data <= {new_q, new_i};
             end else if (dump_valid) begin
                 memory_enable <= 1'b1;
