@@ -608,9 +608,9 @@ edge    ports                                                        count   lay
 west    ``fe_*``, each channel's inputs level with its own lane,      81      Metal3
         ``fe_valid`` and the command outputs by the sum lane
 east    ``dm_*`` and ``gc_*``, beside the east strip                  90      Metal3
-north   ``apb_*``, ``pclk``, ``presetn``, in the middle above the     84      Metal4
+north   ``apb_*``, ``pclk``, ``presetn``, in the middle above the     84      Metal2
         bridge
-south   ``clk`` and ``rst_n`` in the middle, ``scan_*``,              22      Metal4
+south   ``clk`` and ``rst_n`` in the middle, ``scan_*``,              22      Metal2
         ``test_mode``
 ======= ============================================================ ======= ========================
 
