@@ -181,7 +181,7 @@ def main():
     table = signal_table(rng, code, 71, 118.0, 0.0, 6.0, 0.3 - 0.2j, -0.25 + 0.4j)
     table[:, 1] = np.clip(table[:, 0] * 1, -128, 127)
     scenarios.append(Scenario("surfaces", {
-        "CAL_AZ": (0x3C4 << 16) | 200, "CAL_EL": (300 << 16) | 0x36A,
+        "CAL_AZ": (0x3C4 << 16) | 201, "CAL_EL": (301 << 16) | 0x36B,
         "SHIFTS": 0x0101, "COUNTS": 0x010503, "NOISE_FLOOR": 0xFFFFFFFF,
         "DOPPLER_START": 0x012345, "CODE_START": 9}, code, [(0x012345, table)]))
 
