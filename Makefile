@@ -1,4 +1,4 @@
-# Arranmore-ACQ build: synthesis through placement, and the CI checks
+# Arranmore-ACQ build: synthesis to GDS and the hand-off views, sign-off, and the CI checks
 
 include flow/config.mk
 
@@ -15,14 +15,16 @@ FLOORPLAN = $(BUILD)/floorplan/$(DESIGN_NAME).odb
 SCAN = $(BUILD)/scan/$(DESIGN_NAME).odb
 PDN = $(BUILD)/pdn/$(DESIGN_NAME).odb
 PLACE = $(BUILD)/place/$(DESIGN_NAME).odb
+CTS = $(BUILD)/cts/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan scan pdn place ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
+.PHONY: synth floorplan scan pdn place cts ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
 scan: $(SCAN)
 pdn: $(PDN)
 place: $(PLACE)
+cts: $(CTS)
 
 $(SYNTH): $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.mk
 	mkdir -p $(@D)
@@ -43,6 +45,10 @@ $(PDN): $(SCAN) flow/pdn.tcl flow/common.tcl
 $(PLACE): $(PDN) flow/place.tcl flow/stitch.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< QT_QPA_PLATFORM=offscreen /usr/bin/time -f "place %e s" $(OPENROAD) -log $(@D)/place.log flow/place.tcl
+
+$(CTS): $(PLACE) flow/cts.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "cts %e s" $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
 
 # CI: sources and bench, the flow through placement, early sign-off, floorplan and scan targets
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py

@@ -13,14 +13,16 @@ proc read_physical_libraries {} {
     }
 }
 
-# Slow and fast corners; the SRAMs' fast view is characterized at -55 C.
-proc read_timing_libraries {} {
-    define_corners slow fast
-    read_liberty -corner slow $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -corner fast $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    foreach macro $::env(SRAM_MACROS) {
-        read_liberty -corner slow $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
-        read_liberty -corner fast $::env(SRAM_DIR)/lib/${macro}_fast_1p32V_m55C.lib
+# Slow and fast corners, or one of them; the SRAMs' fast view is characterized at -55 C.
+proc read_timing_libraries {{corners {slow fast}}} {
+    define_corners {*}$corners
+    set views {slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
+    foreach corner $corners {
+        lassign [dict get $views $corner] cells memories
+        read_liberty -corner $corner $::platform/lib/$cells.lib
+        foreach macro $::env(SRAM_MACROS) {
+            read_liberty -corner $corner $::env(SRAM_DIR)/lib/${macro}_$memories.lib
+        }
     }
 }
 
@@ -121,4 +123,20 @@ proc check_supply_connections {} {
     if {$open > 0} {
         error "$open supply pins are not connected"
     }
+}
+
+# Worst setup and hold slack and the setup TNS at each corner, with the area
+proc report_slack_summary {file} {
+    set handle [open $file w]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set line [format "%s: setup worst %.3f ns, tns %.3f ns, hold worst %.3f ns" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+        puts $line
+        puts $handle $line
+    }
+    close $handle
+    tee -file $file -append {report_design_area}
 }

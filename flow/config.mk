@@ -45,3 +45,15 @@ export TIMING_DRIVEN ?= 0
 export BUFFER_GAIN ?= 4
 export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
+
+# Clock tree
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_CLUSTER_DIAMETER ?= 60
+export CTS_BUF_DISTANCE ?= 200
+export SRAM_CLOCK_LEAD ?= 0.5
+export SRAM_CLOCK_BUFFER ?= sg13g2_buf_4
+export SRAM_TAP_RADIUS ?= 300
+export REPAIR_DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export SETUP_MARGIN ?= 0.05
+export HOLD_MARGIN ?= 0.05
+export MAX_UTILIZATION ?= 70

@@ -1,0 +1,223 @@
+# Clock tree: clk and pclk trees, the SRAM clock branch, timing repair at both corners
+source flow/common.tcl
+read_checkpoint
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(REPAIR_DONT_USE_CELLS)
+
+# SRAM clock pins off the tree
+# The tree builder would balance the SRAMs against the flops on a macro tree of its own. They
+# must be clocked early instead, so their clock pins come off before the tree is built and go
+# back on a branch of their own afterwards.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clock_pins $iterm
+    }
+}
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# Trees
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold 8 sinks at most.
+# The clock gates are sinks of the upper tree and roots of their own subtrees. Non-default
+# rules stay off, because repair_timing stops with ODB-0445 on nets that carry them.
+clock_tree_synthesis -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+report_clock_properties
+
+# Port budgets from here on count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# SRAM clock branch
+# Each SRAM clock pin gets a buffer of its own at the pin, fed from the tree net near the SRAM
+# whose arrival, with that buffer, comes closest to the flops' mean arrival less the lead.
+proc clock_arrival {pin corner} {
+    sta::worst_slack_cmd max
+    set arrival ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> path_corner]} continue
+        if {$path_corner ne $corner} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$arrival eq "" || $time > $arrival} {
+            set arrival $time
+        }
+    }
+    $paths finish
+    return $arrival
+}
+
+proc distance {iterm x y} {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+# Nets of the clk tree above the clock gates, driven by its buffers
+set tree_nets {}
+set frontier [list $clock_net]
+while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend tree_nets $output
+                lappend next $output
+            }
+        }
+    }
+    set frontier $next
+}
+puts "clk tree nets above the gates: [llength $tree_nets]"
+
+set dbu [$block getDbUnitsPerMicron]
+set flop_arrival [mean_clock_arrival clk slow]
+set target [expr {$flop_arrival - $::env(SRAM_CLOCK_LEAD)}]
+set radius [expr {$::env(SRAM_TAP_RADIUS) * $dbu}]
+puts [format "flop mean arrival %.3f ns, SRAM target %.3f ns" $flop_arrival $target]
+
+# Buffers at the pins, first on the nearest tree net
+proc tree_loads {net} {
+    lmap load [$net getITerms] {
+        if {[[$load getMTerm] getIoType] ne "INPUT" || [string match *_clock [[$load getInst] getName]]} continue
+        set load
+    }
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set branch {}
+foreach iterm $sram_clock_pins {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set nearest ""
+    foreach net $tree_nets {
+        if {[llength [tree_loads $net]] >= 8} continue
+        set reach [distance [$net getFirstOutput] $pin_x $pin_y]
+        if {$nearest eq "" || $reach < [lindex $nearest 0]} {
+            set nearest [list $reach $net]
+        }
+    }
+    set tap [lindex $nearest 1]
+    set name [string map {. _} [$inst getName]]_clock
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    [$buffer findITerm A] connect $tap
+    # The SRAM's pin edge faces its strip, so the buffer stands just outside that edge.
+    set offset [expr {round(([$inst getOrient] eq "MX" ? 4.0 : -8.0) * $dbu)}]
+    $buffer setLocation $pin_x [expr {$pin_y + $offset}]
+    $buffer setPlacementStatus PLACED
+    dict set branch $name [list $iterm $pin_x $pin_y]
+}
+global_connect
+estimate_parasitics -placement
+
+# Each buffer then moves to the tree net whose arrival, at its load nearest the SRAM, best
+# matches the target with the buffer's own delay. A net that already drives 8 loads is left
+# alone, because the fanout limit binds the clock too. A buffer already within 80 ps of the
+# target stays, and three rounds settle the wire delays.
+proc pin_of {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set taps {}
+    foreach net $tree_nets {
+        set loads [tree_loads $net]
+        if {[llength $loads] >= 8} continue
+        foreach load $loads {
+            lassign [$load getAvgXY] - x y
+            lappend taps [list $net $x $y [clock_arrival [pin_of $load] slow] [llength $loads]]
+        }
+    }
+    set moves {}
+    set added {}
+    dict for {name entry} $branch {
+        lassign $entry iterm pin_x pin_y
+        set buffer_input [[$block findInst $name] findITerm A]
+        set arrival [clock_arrival [pin_of $iterm] slow]
+        if {abs($arrival - $target) < 0.08} {
+            dict incr added [$buffer_input getNet]
+            continue
+        }
+        set stage [expr {$arrival - [clock_arrival [pin_of $buffer_input] slow]}]
+        # The search widens where no net near the SRAM is early enough.
+        foreach reach_limit [list $radius [expr {2 * $radius}] [expr {4 * $radius}]] {
+            set best ""
+            foreach tap $taps {
+                lassign $tap net x y arrival loads
+                set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$reach > $reach_limit || $arrival eq ""} continue
+                if {$loads + [expr {[dict exists $added $net] ? [dict get $added $net] : 0}] >= 8} continue
+                set miss [expr {abs($arrival + $stage - $target)}]
+                set cost [expr {$miss + 0.0002 * $reach / $dbu}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $net $miss]
+                }
+            }
+            if {$best ne "" && [lindex $best 2] < 0.1} break
+        }
+        if {$best eq ""} {
+            error "no tree net within reach of [[$iterm getInst] getName]"
+        }
+        dict incr added [lindex $best 1]
+        dict set moves $name [lindex $best 1]
+    }
+    set moved 0
+    dict for {name net} $moves {
+        set buffer_input [[$block findInst $name] findITerm A]
+        if {[$buffer_input getNet] eq $net} continue
+        $buffer_input disconnect
+        $buffer_input connect $net
+        incr moved
+    }
+    estimate_parasitics -placement
+    puts "SRAM clock branch round $round: $moved buffers moved"
+}
+read_constraints
+
+foreach iterm $sram_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts [format "SRAM clock %s: slow %.3f ns, fast %.3f ns" [[$iterm getInst] getName] \
+        [clock_arrival $pin slow] [clock_arrival $pin fast]]
+}
+puts [format "flop mean arrival: slow %.3f ns, fast %.3f ns" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+
+# Timing repair at both corners
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_connections
+
+# Reports at both corners
+estimate_parasitics -placement
+report_slack_summary $stage_dir/summary.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 3 > $stage_dir/setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -digits 3 > $stage_dir/hold_paths.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -digits 3 >> $stage_dir/hold_paths.rpt
+report_clock_skew -digits 3 > $stage_dir/clock_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+
+write_checkpoint
