@@ -16,8 +16,9 @@ SCAN = $(BUILD)/scan/$(DESIGN_NAME).odb
 PDN = $(BUILD)/pdn/$(DESIGN_NAME).odb
 PLACE = $(BUILD)/place/$(DESIGN_NAME).odb
 CTS = $(BUILD)/cts/$(DESIGN_NAME).odb
+ROUTE = $(BUILD)/route/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan scan pdn place cts ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
+.PHONY: synth floorplan scan pdn place cts route ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -25,6 +26,7 @@ scan: $(SCAN)
 pdn: $(PDN)
 place: $(PLACE)
 cts: $(CTS)
+route: $(ROUTE)
 
 $(SYNTH): $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.mk
 	mkdir -p $(@D)
@@ -49,6 +51,10 @@ $(PLACE): $(PDN) flow/place.tcl flow/stitch.tcl flow/common.tcl constraints/$(DE
 $(CTS): $(PLACE) flow/cts.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "cts %e s" $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+
+$(ROUTE): $(CTS) flow/route.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "route %e s" $(OPENROAD) -log $(@D)/route.log flow/route.tcl
 
 # CI: sources and bench, the flow through placement, early sign-off, floorplan and scan targets
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py

@@ -57,3 +57,9 @@ export REPAIR_DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13
 export SETUP_MARGIN ?= 0.05
 export HOLD_MARGIN ?= 0.05
 export MAX_UTILIZATION ?= 70
+
+# Routing
+export GRT_ADJUST_METAL2 ?= 0.65
+export GRT_ADJUST_METAL3 ?= 0.5
+export GRT_ADJUST_UPPER ?= 0.15
+export ANTENNA_MARGIN ?= 20

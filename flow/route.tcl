@@ -1,0 +1,76 @@
+# Routing: global route and its checks, repair, antennas, detailed route
+source flow/common.tcl
+set ::clock_tree_built 1
+read_checkpoint
+set_dont_use $::env(REPAIR_DONT_USE_CELLS)
+
+# Layers
+# TopMetal1 carries the grid and TopMetal2 is left to the chip.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Crowding Metal2, which carries the cell pins, slows the detailed router most, so global
+# routing keeps most of its tracks free and uses Metal4 and Metal5 nearly in full.
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+
+# Global route
+# The router stops on any overflow that its congestion iterations leave, and the database
+# is kept for the congestion map.
+pin_access
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose} message]} {
+    write_db $stage_dir/${design}_congested.odb
+    error "global route: $message"
+}
+write_guides $stage_dir/$design.guide
+
+# Timing at global route
+estimate_parasitics -global_routing
+report_slack_summary $stage_dir/global_route.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 3 > $stage_dir/global_route_setup_paths.rpt
+
+# Repair with global route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack_summary $stage_dir/global_route_repaired.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+global_connect
+write_db $stage_dir/${design}_global.odb
+
+# Detailed route
+detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log \
+    -drc_report_iter_step 5 -verbose 1
+
+# Antennas that detailed routing made get diodes and a further detailed route.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp
+    global_connect
+    detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log -verbose 1
+}
+check_antennas -report_file $stage_dir/antennas.rpt
+
+# Reports
+set violations 0
+if {[file exists $stage_dir/route_drc.rpt]} {
+    set handle [open $stage_dir/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+puts "router violations: $violations"
+estimate_parasitics -global_routing
+report_slack_summary $stage_dir/summary.rpt
+set handle [open $stage_dir/summary.rpt a]
+puts $handle "router violations: $violations"
+close $handle
+
+write_checkpoint
