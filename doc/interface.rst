@@ -275,7 +275,7 @@ Resets
 
 A core reset (``rst_n`` alone) returns every register, the sequencer and the outputs to their reset values and
 ends any acquisition. SRAM contents are kept. ``fe_nco_freq`` and ``fe_agc_gain`` return to 0 without a valid
-pulse. After ``rst_n`` rises, ``fe_valid`` must stay low for 8 cycles, and the first valid sample after that is
+pulse, and the ``dm_`` and ``gc_`` payloads to 0. After ``rst_n`` rises, ``fe_valid`` must stay low for 8 cycles, and the first valid sample after that is
 numbered 0.
 
 The ``pclk`` side learns of the reset through a level that is held until it has been seen there, and the core
