@@ -59,11 +59,6 @@ proc clock_arrival {pin corner} {
     return $arrival
 }
 
-proc distance {iterm x y} {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    expr {abs($inst_x - $x) + abs($inst_y - $y)}
-}
-
 # Nets of the clk tree above the clock gates, driven by its buffers
 set tree_nets {}
 set frontier [list $clock_net]
@@ -71,7 +66,7 @@ while {[llength $frontier] > 0} {
     set next {}
     foreach net $frontier {
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
             set output [[$inst findITerm X] getNet]
@@ -107,7 +102,8 @@ foreach iterm $sram_clock_pins {
     set nearest ""
     foreach net $tree_nets {
         if {[llength [tree_loads $net]] >= 8} continue
-        set reach [distance [$net getFirstOutput] $pin_x $pin_y]
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $reach < [lindex $nearest 0]} {
             set nearest [list $reach $net]
         }
@@ -201,8 +197,8 @@ foreach iterm $sram_clock_pins {
 puts [format "flop mean arrival: slow %.3f ns, fast %.3f ns" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 
 # Timing repair at both corners
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -max_utilization $::env(MAX_UTILIZATION)
+repair_setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 check_placement -verbose
 global_connect
