@@ -14,10 +14,14 @@ P2      1720e3c      placement        -3.740    -557.6     -0.524    not run    
 P3      50d71f0      placement        -2.183    -21.9      -0.534    not run    not run 1,411,661 (54%)
 G0      50d71f0      global route     -2.12     -45.9      not run   0          not run not recorded
 P5      5027ef2      placement        -2.183    -22.1      -0.534    not run    not run 1,474,639 (56%)
+P6      f82d659      placement        -0.880    -6.4       -0.548    not run    not run 1,490,696 (57%)
+C6      f82d659      clock tree       -0.920    -1.7       0.040     not run    not run 1,570,862 (60%)
+C7      81ac6b9      clock tree       -0.162    -0.6       0.040     not run    not run 1,570,251 (60%)
 ======= ============ ================ ========= ========== ========= ========== ======= ==================
 
-The core is 1,979.04 x 1,319.22 um in every run above, sized by the floorplan script from the
-synthesized cell area (782,001 um2) and the SRAM area (416,205 um2) at 46%.
+The floorplan script sizes the core from the synthesized cell area and the SRAM area (416,205 um2) at
+46%: 1,979.04 x 1,319.22 um up to P5 (782,001 um2 of cells) and 1,984.32 x 1,323.00 um from P6 on
+(794,580 um2). P6 and C6 ran with 4 threads beside other work, C7 with 8.
 
 P1: first placement
 -------------------
@@ -68,3 +72,24 @@ path                                             slack     change
 sequencer coefficients to calibration products   -0.26     a local copy of the coefficients in the calibration
 ``u_coherent_az.read_data`` to ``update_i``      -0.16     saturation moved to the next stage
 ================================================ ========= ======================================================
+
+P6 and C6: the RTL fixes, and rebuffer chains
+---------------------------------------------
+
+With the four RTL changes, placement (which repairs only slew, capacitance and fanout) came to -0.88 ns.
+The worst paths were the 10 x 8 calibration products, built from single-drive cells at that stage::
+
+    u_calibration.coefficient_az_real[3]  ->  u_calibration.u_azimuth.product_imag_real[17]   -0.880
+
+After the clock tree and setup repair (C6), the products met timing, but the divider's remainder path
+failed by 0.92 ns on two endpoints. Setup repair had strung more than forty ``rebuffer`` cells in a row on
+a side branch of the path and then failed on it::
+
+    _50824_/Y (sg13g2_a221oi_1)        0.206    4.884
+    rebuffer13440/X (sg13g2_buf_1)     0.112    4.996
+    ...                                (40 more sg13g2_buf_1)
+    u_discriminator.u_azimuth.remainder[7]                         -0.920
+
+The clock tree stage now removes such chains after setup repair and repairs hold on its own afterwards
+(commit 81ac6b9). That took 90 cells out and the worst slack to -0.162 ns (C7), with TNS -0.63 ns, and
+hold met at both corners.
