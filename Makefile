@@ -17,8 +17,14 @@ PDN = $(BUILD)/pdn/$(DESIGN_NAME).odb
 PLACE = $(BUILD)/place/$(DESIGN_NAME).odb
 CTS = $(BUILD)/cts/$(DESIGN_NAME).odb
 ROUTE = $(BUILD)/route/$(DESIGN_NAME).odb
+ROUTE_SPEF = $(BUILD)/route/$(DESIGN_NAME).slow.spef
+ECO = $(BUILD)/eco/$(DESIGN_NAME).odb
+FINAL = $(BUILD)/final/$(DESIGN_NAME).odb
+GDS = $(BUILD)/final/$(DESIGN_NAME).gds
+VIEWS_DIR = $(BUILD)/views
+VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
 
-.PHONY: synth floorplan scan pdn place cts route ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
+.PHONY: synth floorplan scan pdn place cts route eco finish gds views signoff ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -27,6 +33,10 @@ pdn: $(PDN)
 place: $(PLACE)
 cts: $(CTS)
 route: $(ROUTE)
+eco: $(ECO)
+finish: $(FINAL)
+gds: $(GDS)
+views: $(VIEWS)
 
 $(SYNTH): $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.mk
 	mkdir -p $(@D)
@@ -55,6 +65,53 @@ $(CTS): $(PLACE) flow/cts.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 $(ROUTE): $(CTS) flow/route.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "route %e s" $(OPENROAD) -log $(@D)/route.log flow/route.tcl
+
+# Parasitics of the routed database for the ECO
+$(ROUTE_SPEF): $(ROUTE) flow/extract.tcl flow/common.tcl
+	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "route extraction %e s" $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+
+$(ECO): $(ROUTE) $(ROUTE_SPEF) flow/eco.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT=$< SPEF_DIR=$(BUILD)/route /usr/bin/time -f "eco %e s" $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+
+$(FINAL): $(ECO) flow/finish.tcl flow/common.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT=$< QT_QPA_PLATFORM=offscreen /usr/bin/time -f "finish %e s" $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts
+PYTHON_EXE ?= python3
+
+$(GDS): $(FINAL) flow/stream_gds.py
+	/usr/bin/time -f "gds %e s" $(PYTHON_EXE) flow/stream_gds.py --def $(@D)/$(DESIGN_NAME).def --top $(DESIGN_NAME) \
+		--tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MACROS:%=$(SRAM_DIR)/lef/%.lef) \
+		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_MACROS:%=$(SRAM_DIR)/gds/%.gds) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+
+# Hand-off views: abstract, slow and fast timing models (each in a session of its own),
+# netlist, parasitics and constraints. The views' SDC leaves out set_driving_cell.
+$(VIEWS_DIR)/$(DESIGN_NAME).slow.spef: $(FINAL) flow/extract.tcl flow/common.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "extraction %e s" $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc: constraints/$(DESIGN_NAME).sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc flow/views.tcl flow/common.tcl
+	STAGE_DIR=$(@D) INPUT=$< CORNER=$* SPEF_DIR=$(@D) VIEW_SDC=$(@D)/$(DESIGN_NAME)_views.sdc \
+		/usr/bin/time -f "views $* %e s" $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl
+
+# Sign-off from a clean checkout: the whole flow to GDS and the views, the sign-off command,
+# and the project's own scan shift and four-state simulations
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	exit $$status
 
 # CI: sources and bench, the flow through placement, early sign-off, floorplan and scan targets
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py

@@ -140,25 +140,3 @@ proc report_slack_summary {file} {
     close $handle
     tee -file $file -append {report_design_area}
 }
-
-# Setup repair, and the chains of rebuffer cells that repair_timing can string along one net
-# and then fail on, taken out again before a second pass without buffering. remove_buffers
-# with no names strips every buffer, clock tree included, so it runs only on a full list.
-proc repair_setup {} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-    set chained {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-            dict set chained [$inst getName] 1
-            dict set chained [[$driver getInst] getName] 1
-        }
-    }
-    puts "rebuffer cells in chains: [dict size $chained]"
-    if {[dict size $chained] > 0} {
-        remove_buffers {*}[dict keys $chained]
-        repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_MARGIN) \
-            -max_utilization $::env(MAX_UTILIZATION)
-    }
-}

@@ -63,3 +63,9 @@ export GRT_ADJUST_METAL2 ?= 0.65
 export GRT_ADJUST_METAL3 ?= 0.5
 export GRT_ADJUST_UPPER ?= 0.15
 export ANTENNA_MARGIN ?= 20
+export DETAILED_ROUTE_END_ITER ?= 20
+export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# Finish
+export FILL_CELLS ?= sg13g2_fill_*
+export GDS_ALLOW_EMPTY ?= RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

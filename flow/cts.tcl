@@ -197,7 +197,25 @@ foreach iterm $sram_clock_pins {
 puts [format "flop mean arrival: slow %.3f ns, fast %.3f ns" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 
 # Timing repair at both corners
-repair_setup
+# Setup repair can string dozens of rebuffer cells along one net and then fail on that path.
+# Those chains come out again before a second pass without buffering. remove_buffers with
+# no names strips every buffer, clock tree included, so it runs only on a full list.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+        dict set chained [$inst getName] 1
+        dict set chained [[$driver getInst] getName] 1
+    }
+}
+puts "rebuffer cells in chains: [dict size $chained]"
+if {[dict size $chained] > 0} {
+    remove_buffers {*}[dict keys $chained]
+    repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_MARGIN) \
+        -max_utilization $::env(MAX_UTILIZATION)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 check_placement -verbose

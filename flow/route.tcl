@@ -32,10 +32,12 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
     -fields {fanout cap slew} -digits 3 > $stage_dir/global_route_setup_paths.rpt
 
 # Repair with global route parasitics
+# Rebuffering here strung chains of rebuffer cells, and remove_buffers crashed inside the
+# incremental global route, so setup repair only sizes, swaps, clones and splits.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -48,14 +50,18 @@ global_connect
 write_db $stage_dir/${design}_global.odb
 
 # Detailed route
-detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log \
-    -drc_report_iter_step 5 -verbose 1
+# A marker or two can survive the router's iterations, and from the twentieth on each
+# iteration took up to two and a half minutes over a single marker, so the count is capped
+# and what is left is reported.
+set route_args [list -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITER) -verbose 1]
+detailed_route {*}$route_args -drc_report_iter_step 5
 
 # Antennas that detailed routing made get diodes and a further detailed route.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
     global_connect
-    detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log -verbose 1
+    detailed_route {*}$route_args
 }
 check_antennas -report_file $stage_dir/antennas.rpt
 

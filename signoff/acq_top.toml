@@ -7,6 +7,65 @@ synth = "build/acq_top/synth/acq_top.v"
 odb = "build/acq_top/final/acq_top.odb"
 gds = "build/acq_top/final/acq_top.gds"
 
+# The chip feeds the block only where its TopMetal2 straps (one VDD and one VSS every 300 um) cross the block's TopMetal1 pins; points from flow/power_sources.py
+[power]
+sources.VDD = [
+    ["TopMetal1", 77.58, 150.0], ["TopMetal1", 77.58, 450.0], ["TopMetal1", 77.58, 750.0], ["TopMetal1", 77.58, 1050.0],
+    ["TopMetal1", 153.18, 150.0], ["TopMetal1", 153.18, 450.0], ["TopMetal1", 153.18, 750.0], ["TopMetal1", 153.18, 1050.0],
+    ["TopMetal1", 228.78, 150.0], ["TopMetal1", 228.78, 450.0], ["TopMetal1", 228.78, 750.0], ["TopMetal1", 228.78, 1050.0],
+    ["TopMetal1", 304.38, 150.0], ["TopMetal1", 304.38, 450.0], ["TopMetal1", 304.38, 750.0], ["TopMetal1", 304.38, 1050.0],
+    ["TopMetal1", 379.98, 150.0], ["TopMetal1", 379.98, 450.0], ["TopMetal1", 379.98, 750.0], ["TopMetal1", 379.98, 1050.0],
+    ["TopMetal1", 455.58, 150.0], ["TopMetal1", 455.58, 450.0], ["TopMetal1", 455.58, 750.0], ["TopMetal1", 455.58, 1050.0],
+    ["TopMetal1", 531.18, 150.0], ["TopMetal1", 531.18, 450.0], ["TopMetal1", 531.18, 750.0], ["TopMetal1", 531.18, 1050.0],
+    ["TopMetal1", 606.78, 150.0], ["TopMetal1", 606.78, 450.0], ["TopMetal1", 606.78, 750.0], ["TopMetal1", 606.78, 1050.0],
+    ["TopMetal1", 682.38, 150.0], ["TopMetal1", 682.38, 450.0], ["TopMetal1", 682.38, 750.0], ["TopMetal1", 682.38, 1050.0],
+    ["TopMetal1", 757.98, 150.0], ["TopMetal1", 757.98, 450.0], ["TopMetal1", 757.98, 750.0], ["TopMetal1", 757.98, 1050.0],
+    ["TopMetal1", 833.58, 150.0], ["TopMetal1", 833.58, 450.0], ["TopMetal1", 833.58, 750.0], ["TopMetal1", 833.58, 1050.0],
+    ["TopMetal1", 909.18, 150.0], ["TopMetal1", 909.18, 450.0], ["TopMetal1", 909.18, 750.0], ["TopMetal1", 909.18, 1050.0],
+    ["TopMetal1", 984.78, 150.0], ["TopMetal1", 984.78, 450.0], ["TopMetal1", 984.78, 750.0], ["TopMetal1", 984.78, 1050.0],
+    ["TopMetal1", 1060.38, 150.0], ["TopMetal1", 1060.38, 450.0], ["TopMetal1", 1060.38, 750.0], ["TopMetal1", 1060.38, 1050.0],
+    ["TopMetal1", 1135.98, 150.0], ["TopMetal1", 1135.98, 450.0], ["TopMetal1", 1135.98, 750.0], ["TopMetal1", 1135.98, 1050.0],
+    ["TopMetal1", 1211.58, 150.0], ["TopMetal1", 1211.58, 450.0], ["TopMetal1", 1211.58, 750.0], ["TopMetal1", 1211.58, 1050.0],
+    ["TopMetal1", 1287.18, 150.0], ["TopMetal1", 1287.18, 450.0], ["TopMetal1", 1287.18, 750.0], ["TopMetal1", 1287.18, 1050.0],
+    ["TopMetal1", 1362.78, 150.0], ["TopMetal1", 1362.78, 450.0], ["TopMetal1", 1362.78, 750.0], ["TopMetal1", 1362.78, 1050.0],
+    ["TopMetal1", 1438.38, 150.0], ["TopMetal1", 1438.38, 450.0], ["TopMetal1", 1438.38, 750.0], ["TopMetal1", 1438.38, 1050.0],
+    ["TopMetal1", 1513.98, 150.0], ["TopMetal1", 1513.98, 450.0], ["TopMetal1", 1513.98, 750.0], ["TopMetal1", 1513.98, 1050.0],
+    ["TopMetal1", 1589.58, 150.0], ["TopMetal1", 1589.58, 450.0], ["TopMetal1", 1589.58, 750.0], ["TopMetal1", 1589.58, 1050.0],
+    ["TopMetal1", 1665.18, 150.0], ["TopMetal1", 1665.18, 450.0], ["TopMetal1", 1665.18, 750.0], ["TopMetal1", 1665.18, 1050.0],
+    ["TopMetal1", 1740.78, 150.0], ["TopMetal1", 1740.78, 450.0], ["TopMetal1", 1740.78, 750.0], ["TopMetal1", 1740.78, 1050.0],
+    ["TopMetal1", 1816.38, 150.0], ["TopMetal1", 1816.38, 450.0], ["TopMetal1", 1816.38, 750.0], ["TopMetal1", 1816.38, 1050.0],
+    ["TopMetal1", 1891.98, 150.0], ["TopMetal1", 1891.98, 450.0], ["TopMetal1", 1891.98, 750.0], ["TopMetal1", 1891.98, 1050.0],
+    ["TopMetal1", 1967.58, 150.0], ["TopMetal1", 1967.58, 450.0], ["TopMetal1", 1967.58, 750.0], ["TopMetal1", 1967.58, 1050.0],
+]
+sources.VSS = [
+    ["TopMetal1", 39.78, 300.0], ["TopMetal1", 39.78, 600.0], ["TopMetal1", 39.78, 900.0], ["TopMetal1", 39.78, 1200.0],
+    ["TopMetal1", 115.38, 300.0], ["TopMetal1", 115.38, 600.0], ["TopMetal1", 115.38, 900.0], ["TopMetal1", 115.38, 1200.0],
+    ["TopMetal1", 190.98, 300.0], ["TopMetal1", 190.98, 600.0], ["TopMetal1", 190.98, 900.0], ["TopMetal1", 190.98, 1200.0],
+    ["TopMetal1", 266.58, 300.0], ["TopMetal1", 266.58, 600.0], ["TopMetal1", 266.58, 900.0], ["TopMetal1", 266.58, 1200.0],
+    ["TopMetal1", 342.18, 300.0], ["TopMetal1", 342.18, 600.0], ["TopMetal1", 342.18, 900.0], ["TopMetal1", 342.18, 1200.0],
+    ["TopMetal1", 417.78, 300.0], ["TopMetal1", 417.78, 600.0], ["TopMetal1", 417.78, 900.0], ["TopMetal1", 417.78, 1200.0],
+    ["TopMetal1", 493.38, 300.0], ["TopMetal1", 493.38, 600.0], ["TopMetal1", 493.38, 900.0], ["TopMetal1", 493.38, 1200.0],
+    ["TopMetal1", 568.98, 300.0], ["TopMetal1", 568.98, 600.0], ["TopMetal1", 568.98, 900.0], ["TopMetal1", 568.98, 1200.0],
+    ["TopMetal1", 644.58, 300.0], ["TopMetal1", 644.58, 600.0], ["TopMetal1", 644.58, 900.0], ["TopMetal1", 644.58, 1200.0],
+    ["TopMetal1", 720.18, 300.0], ["TopMetal1", 720.18, 600.0], ["TopMetal1", 720.18, 900.0], ["TopMetal1", 720.18, 1200.0],
+    ["TopMetal1", 795.78, 300.0], ["TopMetal1", 795.78, 600.0], ["TopMetal1", 795.78, 900.0], ["TopMetal1", 795.78, 1200.0],
+    ["TopMetal1", 871.38, 300.0], ["TopMetal1", 871.38, 600.0], ["TopMetal1", 871.38, 900.0], ["TopMetal1", 871.38, 1200.0],
+    ["TopMetal1", 946.98, 300.0], ["TopMetal1", 946.98, 600.0], ["TopMetal1", 946.98, 900.0], ["TopMetal1", 946.98, 1200.0],
+    ["TopMetal1", 1022.58, 300.0], ["TopMetal1", 1022.58, 600.0], ["TopMetal1", 1022.58, 900.0], ["TopMetal1", 1022.58, 1200.0],
+    ["TopMetal1", 1098.18, 300.0], ["TopMetal1", 1098.18, 600.0], ["TopMetal1", 1098.18, 900.0], ["TopMetal1", 1098.18, 1200.0],
+    ["TopMetal1", 1173.78, 300.0], ["TopMetal1", 1173.78, 600.0], ["TopMetal1", 1173.78, 900.0], ["TopMetal1", 1173.78, 1200.0],
+    ["TopMetal1", 1249.38, 300.0], ["TopMetal1", 1249.38, 600.0], ["TopMetal1", 1249.38, 900.0], ["TopMetal1", 1249.38, 1200.0],
+    ["TopMetal1", 1324.98, 300.0], ["TopMetal1", 1324.98, 600.0], ["TopMetal1", 1324.98, 900.0], ["TopMetal1", 1324.98, 1200.0],
+    ["TopMetal1", 1400.58, 300.0], ["TopMetal1", 1400.58, 600.0], ["TopMetal1", 1400.58, 900.0], ["TopMetal1", 1400.58, 1200.0],
+    ["TopMetal1", 1476.18, 300.0], ["TopMetal1", 1476.18, 600.0], ["TopMetal1", 1476.18, 900.0], ["TopMetal1", 1476.18, 1200.0],
+    ["TopMetal1", 1551.78, 300.0], ["TopMetal1", 1551.78, 600.0], ["TopMetal1", 1551.78, 900.0], ["TopMetal1", 1551.78, 1200.0],
+    ["TopMetal1", 1627.38, 300.0], ["TopMetal1", 1627.38, 600.0], ["TopMetal1", 1627.38, 900.0], ["TopMetal1", 1627.38, 1200.0],
+    ["TopMetal1", 1702.98, 300.0], ["TopMetal1", 1702.98, 600.0], ["TopMetal1", 1702.98, 900.0], ["TopMetal1", 1702.98, 1200.0],
+    ["TopMetal1", 1778.58, 300.0], ["TopMetal1", 1778.58, 600.0], ["TopMetal1", 1778.58, 900.0], ["TopMetal1", 1778.58, 1200.0],
+    ["TopMetal1", 1854.18, 300.0], ["TopMetal1", 1854.18, 600.0], ["TopMetal1", 1854.18, 900.0], ["TopMetal1", 1854.18, 1200.0],
+    ["TopMetal1", 1929.78, 300.0], ["TopMetal1", 1929.78, 600.0], ["TopMetal1", 1929.78, 900.0], ["TopMetal1", 1929.78, 1200.0],
+]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
