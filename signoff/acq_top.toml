@@ -2,6 +2,9 @@
 include = "signoff/acq_top.limits.toml"
 design = "design.json"
 
+# Timeouts of every tool doubled for a 50,000-cell flat block
+patience = 2
+
 [files]
 synth = "build/acq_top/synth/acq_top.v"
 odb = "build/acq_top/final/acq_top.odb"
@@ -196,3 +199,8 @@ reason = "read data and error are held in the core until the pclk side has seen 
 scheme = "qualified"
 from = ["u_apb.u_pclk_side.request_data", "u_apb.u_pclk_side.request_write", "u_apb.u_pclk_side.request_address"]
 reason = "write data, direction and address are held on the pclk side from before the request rises until the handshake ends, and the core takes them when its request synchronizer shows the request"
+
+# The kit's extra DRC rules run on one core for over an hour at this size; a release leaves them
+# out above 10,000 cells too, and the run prints that they were left out
+[decks]
+extra_rules = false
