@@ -126,7 +126,7 @@ ci:
 	@echo "ci: 5 passed, 0 failed"
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(THREADS)
 
 # The place stage itself stops on an unconstrained endpoint, an illegal SRAM or an open
 # supply pin; a constraint that matches nothing shows only as a warning in the logs.
