@@ -19,8 +19,12 @@ export DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # Floorplan
 export CORE_UTILIZATION ?= 46
 export CORE_ASPECT ?= 1.5
-export CORE_MARGIN_X ?= 11.52
-export CORE_MARGIN_Y ?= 11.34
+# Frozen outline: 46% of the core holds 794,580 um2 of cells and 416,205 um2 of SRAM. The margins
+# keep the cells on the track grid (0.48 x 0.42 um) and make the die exactly 3:2, 2016.00 x 1344.00 um.
+export CORE_WIDTH ?= 1984.32
+export CORE_HEIGHT ?= 1323.00
+export CORE_MARGIN_X ?= 15.84
+export CORE_MARGIN_Y ?= 10.50
 export MACRO_HALO ?= 40
 export STRIP_DENSITY ?= 40
 export CHANNEL_DENSITY ?= 40

@@ -35,6 +35,13 @@ set site_width 0.48
 set row_height 3.78
 set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
 set core_width [expr {$site_width * round($::env(CORE_ASPECT) * $core_height / $site_width)}]
+
+# The outline was fixed at RTL freeze from the synthesis of f82d659, because the neighbours'
+# floorplan depends on it. Later netlists keep it.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+}
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" \

@@ -10,63 +10,64 @@ synth = "build/acq_top/synth/acq_top.v"
 odb = "build/acq_top/final/acq_top.odb"
 gds = "build/acq_top/final/acq_top.gds"
 
-# The chip feeds the block only where its TopMetal2 straps (one VDD and one VSS every 300 um) cross the block's TopMetal1 pins; points from flow/power_sources.py
+# The chip feeds the block only where its TopMetal2 straps (one VDD and one VSS every 300 um) cross the
+# block's TopMetal1 pins. Points generated for the frozen outline by flow/power_sources.py.
 [power]
 sources.VDD = [
-    ["TopMetal1", 77.58, 150.0], ["TopMetal1", 77.58, 450.0], ["TopMetal1", 77.58, 750.0], ["TopMetal1", 77.58, 1050.0],
-    ["TopMetal1", 153.18, 150.0], ["TopMetal1", 153.18, 450.0], ["TopMetal1", 153.18, 750.0], ["TopMetal1", 153.18, 1050.0],
-    ["TopMetal1", 228.78, 150.0], ["TopMetal1", 228.78, 450.0], ["TopMetal1", 228.78, 750.0], ["TopMetal1", 228.78, 1050.0],
-    ["TopMetal1", 304.38, 150.0], ["TopMetal1", 304.38, 450.0], ["TopMetal1", 304.38, 750.0], ["TopMetal1", 304.38, 1050.0],
-    ["TopMetal1", 379.98, 150.0], ["TopMetal1", 379.98, 450.0], ["TopMetal1", 379.98, 750.0], ["TopMetal1", 379.98, 1050.0],
-    ["TopMetal1", 455.58, 150.0], ["TopMetal1", 455.58, 450.0], ["TopMetal1", 455.58, 750.0], ["TopMetal1", 455.58, 1050.0],
-    ["TopMetal1", 531.18, 150.0], ["TopMetal1", 531.18, 450.0], ["TopMetal1", 531.18, 750.0], ["TopMetal1", 531.18, 1050.0],
-    ["TopMetal1", 606.78, 150.0], ["TopMetal1", 606.78, 450.0], ["TopMetal1", 606.78, 750.0], ["TopMetal1", 606.78, 1050.0],
-    ["TopMetal1", 682.38, 150.0], ["TopMetal1", 682.38, 450.0], ["TopMetal1", 682.38, 750.0], ["TopMetal1", 682.38, 1050.0],
-    ["TopMetal1", 757.98, 150.0], ["TopMetal1", 757.98, 450.0], ["TopMetal1", 757.98, 750.0], ["TopMetal1", 757.98, 1050.0],
-    ["TopMetal1", 833.58, 150.0], ["TopMetal1", 833.58, 450.0], ["TopMetal1", 833.58, 750.0], ["TopMetal1", 833.58, 1050.0],
-    ["TopMetal1", 909.18, 150.0], ["TopMetal1", 909.18, 450.0], ["TopMetal1", 909.18, 750.0], ["TopMetal1", 909.18, 1050.0],
-    ["TopMetal1", 984.78, 150.0], ["TopMetal1", 984.78, 450.0], ["TopMetal1", 984.78, 750.0], ["TopMetal1", 984.78, 1050.0],
-    ["TopMetal1", 1060.38, 150.0], ["TopMetal1", 1060.38, 450.0], ["TopMetal1", 1060.38, 750.0], ["TopMetal1", 1060.38, 1050.0],
-    ["TopMetal1", 1135.98, 150.0], ["TopMetal1", 1135.98, 450.0], ["TopMetal1", 1135.98, 750.0], ["TopMetal1", 1135.98, 1050.0],
-    ["TopMetal1", 1211.58, 150.0], ["TopMetal1", 1211.58, 450.0], ["TopMetal1", 1211.58, 750.0], ["TopMetal1", 1211.58, 1050.0],
-    ["TopMetal1", 1287.18, 150.0], ["TopMetal1", 1287.18, 450.0], ["TopMetal1", 1287.18, 750.0], ["TopMetal1", 1287.18, 1050.0],
-    ["TopMetal1", 1362.78, 150.0], ["TopMetal1", 1362.78, 450.0], ["TopMetal1", 1362.78, 750.0], ["TopMetal1", 1362.78, 1050.0],
-    ["TopMetal1", 1438.38, 150.0], ["TopMetal1", 1438.38, 450.0], ["TopMetal1", 1438.38, 750.0], ["TopMetal1", 1438.38, 1050.0],
-    ["TopMetal1", 1513.98, 150.0], ["TopMetal1", 1513.98, 450.0], ["TopMetal1", 1513.98, 750.0], ["TopMetal1", 1513.98, 1050.0],
-    ["TopMetal1", 1589.58, 150.0], ["TopMetal1", 1589.58, 450.0], ["TopMetal1", 1589.58, 750.0], ["TopMetal1", 1589.58, 1050.0],
-    ["TopMetal1", 1665.18, 150.0], ["TopMetal1", 1665.18, 450.0], ["TopMetal1", 1665.18, 750.0], ["TopMetal1", 1665.18, 1050.0],
-    ["TopMetal1", 1740.78, 150.0], ["TopMetal1", 1740.78, 450.0], ["TopMetal1", 1740.78, 750.0], ["TopMetal1", 1740.78, 1050.0],
-    ["TopMetal1", 1816.38, 150.0], ["TopMetal1", 1816.38, 450.0], ["TopMetal1", 1816.38, 750.0], ["TopMetal1", 1816.38, 1050.0],
-    ["TopMetal1", 1891.98, 150.0], ["TopMetal1", 1891.98, 450.0], ["TopMetal1", 1891.98, 750.0], ["TopMetal1", 1891.98, 1050.0],
-    ["TopMetal1", 1967.58, 150.0], ["TopMetal1", 1967.58, 450.0], ["TopMetal1", 1967.58, 750.0], ["TopMetal1", 1967.58, 1050.0],
+    ["TopMetal1", 81.90, 150.0], ["TopMetal1", 81.90, 450.0], ["TopMetal1", 81.90, 750.0], ["TopMetal1", 81.90, 1050.0],
+    ["TopMetal1", 157.50, 150.0], ["TopMetal1", 157.50, 450.0], ["TopMetal1", 157.50, 750.0], ["TopMetal1", 157.50, 1050.0],
+    ["TopMetal1", 233.10, 150.0], ["TopMetal1", 233.10, 450.0], ["TopMetal1", 233.10, 750.0], ["TopMetal1", 233.10, 1050.0],
+    ["TopMetal1", 308.70, 150.0], ["TopMetal1", 308.70, 450.0], ["TopMetal1", 308.70, 750.0], ["TopMetal1", 308.70, 1050.0],
+    ["TopMetal1", 384.30, 150.0], ["TopMetal1", 384.30, 450.0], ["TopMetal1", 384.30, 750.0], ["TopMetal1", 384.30, 1050.0],
+    ["TopMetal1", 459.90, 150.0], ["TopMetal1", 459.90, 450.0], ["TopMetal1", 459.90, 750.0], ["TopMetal1", 459.90, 1050.0],
+    ["TopMetal1", 535.50, 150.0], ["TopMetal1", 535.50, 450.0], ["TopMetal1", 535.50, 750.0], ["TopMetal1", 535.50, 1050.0],
+    ["TopMetal1", 611.10, 150.0], ["TopMetal1", 611.10, 450.0], ["TopMetal1", 611.10, 750.0], ["TopMetal1", 611.10, 1050.0],
+    ["TopMetal1", 686.70, 150.0], ["TopMetal1", 686.70, 450.0], ["TopMetal1", 686.70, 750.0], ["TopMetal1", 686.70, 1050.0],
+    ["TopMetal1", 762.30, 150.0], ["TopMetal1", 762.30, 450.0], ["TopMetal1", 762.30, 750.0], ["TopMetal1", 762.30, 1050.0],
+    ["TopMetal1", 837.90, 150.0], ["TopMetal1", 837.90, 450.0], ["TopMetal1", 837.90, 750.0], ["TopMetal1", 837.90, 1050.0],
+    ["TopMetal1", 913.50, 150.0], ["TopMetal1", 913.50, 450.0], ["TopMetal1", 913.50, 750.0], ["TopMetal1", 913.50, 1050.0],
+    ["TopMetal1", 989.10, 150.0], ["TopMetal1", 989.10, 450.0], ["TopMetal1", 989.10, 750.0], ["TopMetal1", 989.10, 1050.0],
+    ["TopMetal1", 1064.70, 150.0], ["TopMetal1", 1064.70, 450.0], ["TopMetal1", 1064.70, 750.0], ["TopMetal1", 1064.70, 1050.0],
+    ["TopMetal1", 1140.30, 150.0], ["TopMetal1", 1140.30, 450.0], ["TopMetal1", 1140.30, 750.0], ["TopMetal1", 1140.30, 1050.0],
+    ["TopMetal1", 1215.90, 150.0], ["TopMetal1", 1215.90, 450.0], ["TopMetal1", 1215.90, 750.0], ["TopMetal1", 1215.90, 1050.0],
+    ["TopMetal1", 1291.50, 150.0], ["TopMetal1", 1291.50, 450.0], ["TopMetal1", 1291.50, 750.0], ["TopMetal1", 1291.50, 1050.0],
+    ["TopMetal1", 1367.10, 150.0], ["TopMetal1", 1367.10, 450.0], ["TopMetal1", 1367.10, 750.0], ["TopMetal1", 1367.10, 1050.0],
+    ["TopMetal1", 1442.70, 150.0], ["TopMetal1", 1442.70, 450.0], ["TopMetal1", 1442.70, 750.0], ["TopMetal1", 1442.70, 1050.0],
+    ["TopMetal1", 1518.30, 150.0], ["TopMetal1", 1518.30, 450.0], ["TopMetal1", 1518.30, 750.0], ["TopMetal1", 1518.30, 1050.0],
+    ["TopMetal1", 1593.90, 150.0], ["TopMetal1", 1593.90, 450.0], ["TopMetal1", 1593.90, 750.0], ["TopMetal1", 1593.90, 1050.0],
+    ["TopMetal1", 1669.50, 150.0], ["TopMetal1", 1669.50, 450.0], ["TopMetal1", 1669.50, 750.0], ["TopMetal1", 1669.50, 1050.0],
+    ["TopMetal1", 1745.10, 150.0], ["TopMetal1", 1745.10, 450.0], ["TopMetal1", 1745.10, 750.0], ["TopMetal1", 1745.10, 1050.0],
+    ["TopMetal1", 1820.70, 150.0], ["TopMetal1", 1820.70, 450.0], ["TopMetal1", 1820.70, 750.0], ["TopMetal1", 1820.70, 1050.0],
+    ["TopMetal1", 1896.30, 150.0], ["TopMetal1", 1896.30, 450.0], ["TopMetal1", 1896.30, 750.0], ["TopMetal1", 1896.30, 1050.0],
+    ["TopMetal1", 1971.90, 150.0], ["TopMetal1", 1971.90, 450.0], ["TopMetal1", 1971.90, 750.0], ["TopMetal1", 1971.90, 1050.0],
 ]
 sources.VSS = [
-    ["TopMetal1", 39.78, 300.0], ["TopMetal1", 39.78, 600.0], ["TopMetal1", 39.78, 900.0], ["TopMetal1", 39.78, 1200.0],
-    ["TopMetal1", 115.38, 300.0], ["TopMetal1", 115.38, 600.0], ["TopMetal1", 115.38, 900.0], ["TopMetal1", 115.38, 1200.0],
-    ["TopMetal1", 190.98, 300.0], ["TopMetal1", 190.98, 600.0], ["TopMetal1", 190.98, 900.0], ["TopMetal1", 190.98, 1200.0],
-    ["TopMetal1", 266.58, 300.0], ["TopMetal1", 266.58, 600.0], ["TopMetal1", 266.58, 900.0], ["TopMetal1", 266.58, 1200.0],
-    ["TopMetal1", 342.18, 300.0], ["TopMetal1", 342.18, 600.0], ["TopMetal1", 342.18, 900.0], ["TopMetal1", 342.18, 1200.0],
-    ["TopMetal1", 417.78, 300.0], ["TopMetal1", 417.78, 600.0], ["TopMetal1", 417.78, 900.0], ["TopMetal1", 417.78, 1200.0],
-    ["TopMetal1", 493.38, 300.0], ["TopMetal1", 493.38, 600.0], ["TopMetal1", 493.38, 900.0], ["TopMetal1", 493.38, 1200.0],
-    ["TopMetal1", 568.98, 300.0], ["TopMetal1", 568.98, 600.0], ["TopMetal1", 568.98, 900.0], ["TopMetal1", 568.98, 1200.0],
-    ["TopMetal1", 644.58, 300.0], ["TopMetal1", 644.58, 600.0], ["TopMetal1", 644.58, 900.0], ["TopMetal1", 644.58, 1200.0],
-    ["TopMetal1", 720.18, 300.0], ["TopMetal1", 720.18, 600.0], ["TopMetal1", 720.18, 900.0], ["TopMetal1", 720.18, 1200.0],
-    ["TopMetal1", 795.78, 300.0], ["TopMetal1", 795.78, 600.0], ["TopMetal1", 795.78, 900.0], ["TopMetal1", 795.78, 1200.0],
-    ["TopMetal1", 871.38, 300.0], ["TopMetal1", 871.38, 600.0], ["TopMetal1", 871.38, 900.0], ["TopMetal1", 871.38, 1200.0],
-    ["TopMetal1", 946.98, 300.0], ["TopMetal1", 946.98, 600.0], ["TopMetal1", 946.98, 900.0], ["TopMetal1", 946.98, 1200.0],
-    ["TopMetal1", 1022.58, 300.0], ["TopMetal1", 1022.58, 600.0], ["TopMetal1", 1022.58, 900.0], ["TopMetal1", 1022.58, 1200.0],
-    ["TopMetal1", 1098.18, 300.0], ["TopMetal1", 1098.18, 600.0], ["TopMetal1", 1098.18, 900.0], ["TopMetal1", 1098.18, 1200.0],
-    ["TopMetal1", 1173.78, 300.0], ["TopMetal1", 1173.78, 600.0], ["TopMetal1", 1173.78, 900.0], ["TopMetal1", 1173.78, 1200.0],
-    ["TopMetal1", 1249.38, 300.0], ["TopMetal1", 1249.38, 600.0], ["TopMetal1", 1249.38, 900.0], ["TopMetal1", 1249.38, 1200.0],
-    ["TopMetal1", 1324.98, 300.0], ["TopMetal1", 1324.98, 600.0], ["TopMetal1", 1324.98, 900.0], ["TopMetal1", 1324.98, 1200.0],
-    ["TopMetal1", 1400.58, 300.0], ["TopMetal1", 1400.58, 600.0], ["TopMetal1", 1400.58, 900.0], ["TopMetal1", 1400.58, 1200.0],
-    ["TopMetal1", 1476.18, 300.0], ["TopMetal1", 1476.18, 600.0], ["TopMetal1", 1476.18, 900.0], ["TopMetal1", 1476.18, 1200.0],
-    ["TopMetal1", 1551.78, 300.0], ["TopMetal1", 1551.78, 600.0], ["TopMetal1", 1551.78, 900.0], ["TopMetal1", 1551.78, 1200.0],
-    ["TopMetal1", 1627.38, 300.0], ["TopMetal1", 1627.38, 600.0], ["TopMetal1", 1627.38, 900.0], ["TopMetal1", 1627.38, 1200.0],
-    ["TopMetal1", 1702.98, 300.0], ["TopMetal1", 1702.98, 600.0], ["TopMetal1", 1702.98, 900.0], ["TopMetal1", 1702.98, 1200.0],
-    ["TopMetal1", 1778.58, 300.0], ["TopMetal1", 1778.58, 600.0], ["TopMetal1", 1778.58, 900.0], ["TopMetal1", 1778.58, 1200.0],
-    ["TopMetal1", 1854.18, 300.0], ["TopMetal1", 1854.18, 600.0], ["TopMetal1", 1854.18, 900.0], ["TopMetal1", 1854.18, 1200.0],
-    ["TopMetal1", 1929.78, 300.0], ["TopMetal1", 1929.78, 600.0], ["TopMetal1", 1929.78, 900.0], ["TopMetal1", 1929.78, 1200.0],
+    ["TopMetal1", 44.10, 300.0], ["TopMetal1", 44.10, 600.0], ["TopMetal1", 44.10, 900.0], ["TopMetal1", 44.10, 1200.0],
+    ["TopMetal1", 119.70, 300.0], ["TopMetal1", 119.70, 600.0], ["TopMetal1", 119.70, 900.0], ["TopMetal1", 119.70, 1200.0],
+    ["TopMetal1", 195.30, 300.0], ["TopMetal1", 195.30, 600.0], ["TopMetal1", 195.30, 900.0], ["TopMetal1", 195.30, 1200.0],
+    ["TopMetal1", 270.90, 300.0], ["TopMetal1", 270.90, 600.0], ["TopMetal1", 270.90, 900.0], ["TopMetal1", 270.90, 1200.0],
+    ["TopMetal1", 346.50, 300.0], ["TopMetal1", 346.50, 600.0], ["TopMetal1", 346.50, 900.0], ["TopMetal1", 346.50, 1200.0],
+    ["TopMetal1", 422.10, 300.0], ["TopMetal1", 422.10, 600.0], ["TopMetal1", 422.10, 900.0], ["TopMetal1", 422.10, 1200.0],
+    ["TopMetal1", 497.70, 300.0], ["TopMetal1", 497.70, 600.0], ["TopMetal1", 497.70, 900.0], ["TopMetal1", 497.70, 1200.0],
+    ["TopMetal1", 573.30, 300.0], ["TopMetal1", 573.30, 600.0], ["TopMetal1", 573.30, 900.0], ["TopMetal1", 573.30, 1200.0],
+    ["TopMetal1", 648.90, 300.0], ["TopMetal1", 648.90, 600.0], ["TopMetal1", 648.90, 900.0], ["TopMetal1", 648.90, 1200.0],
+    ["TopMetal1", 724.50, 300.0], ["TopMetal1", 724.50, 600.0], ["TopMetal1", 724.50, 900.0], ["TopMetal1", 724.50, 1200.0],
+    ["TopMetal1", 800.10, 300.0], ["TopMetal1", 800.10, 600.0], ["TopMetal1", 800.10, 900.0], ["TopMetal1", 800.10, 1200.0],
+    ["TopMetal1", 875.70, 300.0], ["TopMetal1", 875.70, 600.0], ["TopMetal1", 875.70, 900.0], ["TopMetal1", 875.70, 1200.0],
+    ["TopMetal1", 951.30, 300.0], ["TopMetal1", 951.30, 600.0], ["TopMetal1", 951.30, 900.0], ["TopMetal1", 951.30, 1200.0],
+    ["TopMetal1", 1026.90, 300.0], ["TopMetal1", 1026.90, 600.0], ["TopMetal1", 1026.90, 900.0], ["TopMetal1", 1026.90, 1200.0],
+    ["TopMetal1", 1102.50, 300.0], ["TopMetal1", 1102.50, 600.0], ["TopMetal1", 1102.50, 900.0], ["TopMetal1", 1102.50, 1200.0],
+    ["TopMetal1", 1178.10, 300.0], ["TopMetal1", 1178.10, 600.0], ["TopMetal1", 1178.10, 900.0], ["TopMetal1", 1178.10, 1200.0],
+    ["TopMetal1", 1253.70, 300.0], ["TopMetal1", 1253.70, 600.0], ["TopMetal1", 1253.70, 900.0], ["TopMetal1", 1253.70, 1200.0],
+    ["TopMetal1", 1329.30, 300.0], ["TopMetal1", 1329.30, 600.0], ["TopMetal1", 1329.30, 900.0], ["TopMetal1", 1329.30, 1200.0],
+    ["TopMetal1", 1404.90, 300.0], ["TopMetal1", 1404.90, 600.0], ["TopMetal1", 1404.90, 900.0], ["TopMetal1", 1404.90, 1200.0],
+    ["TopMetal1", 1480.50, 300.0], ["TopMetal1", 1480.50, 600.0], ["TopMetal1", 1480.50, 900.0], ["TopMetal1", 1480.50, 1200.0],
+    ["TopMetal1", 1556.10, 300.0], ["TopMetal1", 1556.10, 600.0], ["TopMetal1", 1556.10, 900.0], ["TopMetal1", 1556.10, 1200.0],
+    ["TopMetal1", 1631.70, 300.0], ["TopMetal1", 1631.70, 600.0], ["TopMetal1", 1631.70, 900.0], ["TopMetal1", 1631.70, 1200.0],
+    ["TopMetal1", 1707.30, 300.0], ["TopMetal1", 1707.30, 600.0], ["TopMetal1", 1707.30, 900.0], ["TopMetal1", 1707.30, 1200.0],
+    ["TopMetal1", 1782.90, 300.0], ["TopMetal1", 1782.90, 600.0], ["TopMetal1", 1782.90, 900.0], ["TopMetal1", 1782.90, 1200.0],
+    ["TopMetal1", 1858.50, 300.0], ["TopMetal1", 1858.50, 600.0], ["TopMetal1", 1858.50, 900.0], ["TopMetal1", 1858.50, 1200.0],
+    ["TopMetal1", 1934.10, 300.0], ["TopMetal1", 1934.10, 600.0], ["TopMetal1", 1934.10, 900.0], ["TopMetal1", 1934.10, 1200.0],
 ]
 
 [[macro]]
