@@ -535,22 +535,27 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle with its long edges north and south, at 46% starting utilization. The
-neighbours' floorplan is already set, so the outline is fixed at RTL freeze from the real synthesis.
-The figures below rest on the plan's estimate of 35,400 cells, not on the measured count in the cell
-budget, and every coordinate scales with the final outline.
+neighbours' floorplan is already set, so the outline was fixed at RTL freeze (commit f82d659) from the
+synthesis of the frozen RTL, and later netlists keep it.
 
 ========================================= ===================================== ==================
 item                                      size                                  area (um2)
 ========================================= ===================================== ==================
-standard cells at synthesis (35,400)      estimate                              640,000
+standard cells at synthesis               50,345 cells                          794,580
 six 256x16 SRAMs                          236.8 x 118.78 um each                168,763
 five 256x32 SRAMs                         416.64 x 118.78 um each               247,442
-total                                                                           1,056,205
-core at 46%                                                                     2,296,098
+total                                                                           1,210,785
+core at 46%                                                                     2,632,141
 ========================================= ===================================== ==================
 
-A 3:2 core of 2,296,098 um2 is 1,856 x 1,237 um, and we take 1,850 x 1,235 um (46.2%) for the
-coordinates below.
+A 3:2 core of 2,632,141 um2 is 1,987 x 1,325 um. The core snaps to whole rows (3.78 um) and sites
+(0.48 um), which gives 1,984.32 x 1,323.00 um at 46.1%. The margins of 15.84 um east and west and
+10.50 um north and south keep the cells on the routing grid (0.48 x 0.42 um) and make the die exactly
+3:2, 2,016.00 x 1,344.00 um, or 2.7095 mm2.
+
+The plan sized the outline from its estimate of 35,400 cells (640,000 um2) as 1,850 x 1,235 um. The
+region coordinates below are the plan's, and the floorplan script scales them with the real core, by
+about 1.07 in both directions.
 
 Regions
 ~~~~~~~
@@ -592,7 +597,7 @@ Keep-outs
 ~~~~~~~~~
 
 Every SRAM has a 40 um hard halo on its three edges without pins. The strip that a pair's pin edges
-face, and the channels between pairs, are partial placement blockages capped at 60% density, so that
+face, and the channels between pairs, are partial placement blockages capped at 40% density, so that
 the read registers and hold cells can sit next to the pins while general logic cannot fill the strips.
 The floorplan script finds the SRAMs by instance name and places them with these orientations, halos and
 blockages.
