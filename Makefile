@@ -111,6 +111,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) kept-registers || status=1; \
 	exit $$status
 
 # CI: sources and bench, the flow through placement, early sign-off, floorplan and scan targets
@@ -153,7 +154,7 @@ test-check-floorplan: ci-flow
 		grep -q "^FAIL $$item:" $(BUILD)/tests/check.log || { echo "check_floorplan missed $$item"; exit 1; }; done
 	@echo "check_floorplan found all $(words $(PLANTED)) planted faults"
 
-.PHONY: four-state scan-shift
+.PHONY: four-state scan-shift kept-registers
 
 # Four-state reset simulation of the RTL and the synthesized netlist, and the register
 # without reset that it must find
@@ -181,3 +182,14 @@ scan-shift: $(PLACE)
 
 clean:
 	rm -rf $(BUILD)
+
+# The calibration fraction registers that ECO B rounds from, in the synthesized and final netlists,
+# and a netlist without one of them, which the check must refuse
+FINAL_NETLIST = $(BUILD)/final/$(DESIGN_NAME).v
+
+kept-registers: $(SYNTH)
+	python3 scripts/check_kept_registers.py $(SYNTH)
+	if [ -f $(FINAL_NETLIST) ]; then python3 scripts/check_kept_registers.py $(FINAL_NETLIST); fi
+	@if python3 scripts/check_kept_registers.py $(SYNTH) --drop "u_azimuth.sum_q_fraction[3]"; then \
+		echo "check_kept_registers passed a netlist without a kept register"; exit 1; fi
+	@echo "check_kept_registers refused the netlist without a kept register"
