@@ -2,7 +2,8 @@ Arranmore-ACQ runs
 ==================
 
 Every figure below is the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty at
-7.299 ns, from the flow's own reports unless the row says signoff. Hold is the fast corner. Before the
+7.299 ns, from the flow's own reports unless the row says signoff. The DRC column counts the detailed
+router's markers. Hold is the fast corner. Before the
 clock tree, clocks are ideal. Area is the standard-cell area reported by OpenROAD, SRAMs included, with
 the utilization of the core in brackets.
 
@@ -17,6 +18,7 @@ P5      5027ef2      placement        -2.183    -22.1      -0.534    not run    
 P6      f82d659      placement        -0.880    -6.4       -0.548    not run    not run 1,490,696 (57%)
 C6      f82d659      clock tree       -0.920    -1.7       0.040     not run    not run 1,570,862 (60%)
 C7      81ac6b9      clock tree       -0.162    -0.6       0.040     not run    not run 1,570,251 (60%)
+F1      d9e4387      GDS (signoff)    -1.108    -18.07     -0.079    0          13      1,575,151 (60%)
 ======= ============ ================ ========= ========== ========= ========== ======= ==================
 
 The floorplan script sizes the core from the synthesized cell area and the SRAM area (416,205 um2) at
@@ -93,3 +95,83 @@ a side branch of the path and then failed on it::
 The clock tree stage now removes such chains after setup repair and repairs hold on its own afterwards
 (commit 81ac6b9). That took 90 cells out and the worst slack to -0.162 ns (C7), with TNS -0.63 ns, and
 hold met at both corners.
+
+F1: first run to GDS, and its sign-off
+---------------------------------------
+
+F1 took the RTL of f82d659 (RTL freeze) through the whole flow at 8 threads: synthesis 99 s, placement
+350 s, clock tree 236 s, routing 73 minutes and finishing 32 s. Global routing had no overflow (about 40%
+of the derated tracks). Setup repair at global route had to run without rebuffering, because
+``remove_buffers`` crashed (signal 11) inside the incremental global route, so it only took the worst
+slack from -0.855 to -0.833 ns. Detailed routing was capped at 20 iterations, because the last
+iterations spent up to 2.5 minutes each on one marker, and two antenna rounds followed it. Thirteen
+Metal2 spacing markers were left, all at the pins of ``u_coherent_sum.u_mem`` (x 1,596 to 1,598 um,
+y 736 to 737 um), on ``sum_update_valid`` and ``sum_update_address[4]``. The ECO stage was not run on
+F1. Its outline predates the freeze of the outline (die 2,007.36 x 1,345.68 um).
+
+``signoff run`` judged every check on F1's database and GDS, in groups run side by side
+(``--only``, each with its own ``--out``), from commit 9103c9a. The items that failed::
+
+    FAIL  slack        setup/func/slow_1p08V_125C: -1.108 ns, u_registers.mem_select[2]$_DFFE_PN0P_/Q to
+                       u_search.mem_read_data[13]$_DFFE_PN0P_/D; 54 of 15320 endpoints miss, by 18.07 ns in all
+                       hold/func/fast_1p32V_m40C: -0.078742 ns, u_apb.u_core_side.reg_write_data[12] to
+                       u_registers.code_start[12]; 20 of 15313 endpoints miss
+    FAIL  electrical   slew/func/slow_1p08V_125C: 104 pins over; capacitance: 16 pins over;
+                       fanout: clkbuf_0_pclk/X 16 (at most 8)
+    FAIL  clocks       slew/func/typ_1p20V_25C: 151.54 ps (at most 150), one pin
+
+    FAIL  routing      rules/Metal_Spacing/Metal2: 4 markers by u_coherent_sum.u_mem, nets sum_update_valid,
+                       net5418 and net13365
+    FAIL  drc          rule/M1.b: 1853, rule/M1.e: 588, rule/M2.b: 2, rule/NW.b1: 11
+    FAIL  lvs          macro/RM_IHPSG13_1P_256x16_c2_bm_bist: 3 faults at the macro's edge: a wire touches its
+                       inner Metal1 at (280.16, 1145.45) ...
+                       macro/RM_IHPSG13_1P_256x32_c2_bm_bist: 2 faults at the macro's edge
+
+Every other check passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained,
+exceptions and goals. ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, and
+``record`` failed because ``runs/signoff.csv`` has no row yet. The DRC ran without the kit's extra rules
+(``decks.extra_rules = false``, as a release leaves them out at this size) and without density.
+
+================================ ===========================
+figure                           F1
+================================ ===========================
+logic cells (signoff size)       47,802 (50,334 in all)
+registers                        7,458
+die area                         2,701,300 um2
+standard-cell area               1,158,900 um2
+wire length                      4.707 m
+power, ``workload`` run          100.96 mW (clock 38.9 mW)
+static IR drop                   0.34% (4.04 mV)
+clock latency, skew              2.012 ns, 0.996 ns
+port skew                        0.272 ns
+================================ ===========================
+
+The own scripts on F1's final netlist: ``scripts/check_kept_registers.py`` passed (all 32 registers).
+``make four-state`` failed, because ``scan_out`` is X after reset on the chains that end on a flop
+without a reset (the RTL and the synthesized netlist pass). ``make scan-shift`` failed on 8 of 9 chains
+(the ``pclk`` chain passed), while all nine passed on the placed netlist without a clock tree. Both stand
+in ``signoff/pending``.
+
+The DRC and LVS misses come from the grid and the rows beside the SRAMs. The Metal1 rails touch the
+SRAMs' own Metal1 at their edges, which LVS sees as a connection to the macro, and the rows that end
+beside an SRAM leave Metal1 and n-well spacing faults there.
+
+The worst setup paths and their causes:
+
+====================================================================== ========= =======================================
+path                                                                   slack     cause
+====================================================================== ========= =======================================
+``u_registers.mem_select`` to ``u_search.mem_read_data``               -1.108    window select crosses the die into the
+                                                                                 read multiplexer of eleven SRAM read
+                                                                                 registers
+``u_calibration.coefficient_az_real`` to ``product_imag_real``         -1.084    10 x 8 product in one stage, with
+                                                                                 extracted wires
+``u_registers.mem_select`` to ``u_coherent_el.update_address``         -0.964    the same select into the address mux
+====================================================================== ========= =======================================
+
+The next run registers the window select inside the search control and splits the read multiplexer over
+two of the four cycles that a window access already takes, and gives the calibration product a second
+pipeline stage or a faster partial-product tree. Hold and the electrical misses need a repair pass after
+detailed routing (the ECO stage), and the ``pclk`` tree needs its root split to stay within the fanout
+limit.
