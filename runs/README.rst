@@ -19,11 +19,14 @@ P6      f82d659      placement        -0.880    -6.4       -0.548    not run    
 C6      f82d659      clock tree       -0.920    -1.7       0.040     not run    not run 1,570,862 (60%)
 C7      81ac6b9      clock tree       -0.162    -0.6       0.040     not run    not run 1,570,251 (60%)
 F1      d9e4387      GDS (signoff)    -1.108    -18.07     -0.079    0          13      1,575,151 (60%)
+P7      102eaa2      placement        -0.508    -5.04      -0.535    not run    not run 1,493,503 (57%)
 ======= ============ ================ ========= ========== ========= ========== ======= ==================
 
 The floorplan script sizes the core from the synthesized cell area and the SRAM area (416,205 um2) at
 46%: 1,979.04 x 1,319.22 um up to P5 (782,001 um2 of cells) and 1,984.32 x 1,323.00 um from P6 on
-(794,580 um2). P6 and C6 ran with 4 threads beside other work, C7 with 8.
+(794,580 um2). P6 and C6 ran with 4 threads beside other work, C7 with 8. P7 is the CI flow in a fresh
+clone, on the outline frozen after F1 (die 2,016.00 x 1,344.00 um); its worst paths are the azimuth
+calibration products again (-0.508 ns before setup repair).
 
 P1: first placement
 -------------------
