@@ -690,6 +690,12 @@ the block's pins adds to the drop inside the block, so the 3% is shared between 
 signed off against 3% at its own pins, and its measured drop is handed to chip integration so that the
 chip grid is held to the remainder.
 
+The chip feeds the block from TopMetal2, so the drop is computed with the block fed only where the chip's
+straps would cross its TopMetal1 pins, not along the whole length of every strap. We assume one VDD and
+one VSS strap of TopMetal2 every 300 um, east to west, which gives 104 feed points a rail
+(``flow/power_sources.py`` writes them into the sign-off configuration). Feeding every strap end to end
+would hide the drop along the straps. Run F1 gave 0.34% (4.04 mV) with these points.
+
 Scan
 ----
 
