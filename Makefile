@@ -27,7 +27,7 @@ GDS = $(BUILD)/final/$(DESIGN_NAME).gds
 VIEWS_DIR = $(BUILD)/views
 VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
 
-.PHONY: synth floorplan scan pdn place cts route eco finish gds views signoff ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
+.PHONY: synth floorplan scan pdn place cts route eco finish gds views signoff signoff-base signoff-revisions ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -132,10 +132,12 @@ CHECK_LIBERTY = python3 scripts/check_liberty.py --odb $(FINAL) --sdc $(VIEWS_DI
 .PHONY: check-liberty test-check-liberty
 
 check-liberty: $(VIEWS)
-	$(CHECK_LIBERTY) --corner slow --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib \
-		--spef $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef --out $(VIEWS_DIR)/check_slow
-	$(CHECK_LIBERTY) --corner fast --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib \
-		--spef $(VIEWS_DIR)/$(DESIGN_NAME).fast.spef --out $(VIEWS_DIR)/check_fast
+	status=0; \
+	for corner in slow fast; do \
+		$(CHECK_LIBERTY) --corner $$corner --liberty $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib \
+			--spef $(VIEWS_DIR)/$(DESIGN_NAME).$$corner.spef --out $(VIEWS_DIR)/check_$$corner || status=1; \
+	done; \
+	exit $$status
 
 # A copy of the slow model with one constraint moved and the arcs of dm_ready renamed away, which
 # the comparison must refuse. It reads the database's paths from the check-liberty run.
@@ -154,26 +156,34 @@ test-check-liberty: $(VIEWS)
 		{ echo "check_liberty missed the arcs of dm_ready"; exit 1; }
 	@echo "check_liberty refused the damaged model"
 
-# Sign-off from a clean checkout: the whole flow to GDS and the views, the comparison of the
-# timing models with their database, the sign-off command, the project's own scan shift
-# and four-state simulations and the clock report, then both revisions. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# Sign-off from a clean checkout: the whole flow to GDS and the views, then the base's checks beside
+# the revisions' layouts. The base's checks are the comparison of the timing models with their
+# database, the sign-off command, the project's own scan shift and four-state simulations and the
+# clock report. Revision A is signed off while revision AB is laid out on it. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv, and SIGNOFF_JOBS sets the cores of each sign-off run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
+	$(MAKE) -j 2 -k signoff-base signoff-revisions
+
+signoff-base:
 	status=0; \
 	$(MAKE) check-liberty || status=1; \
 	$(MAKE) test-check-liberty || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) kept-registers || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) eco-a-signoff || status=1; \
-	$(MAKE) eco-ab-signoff || status=1; \
 	exit $$status
+
+signoff-revisions:
+	$(MAKE) eco-a-gds
+	$(MAKE) -j 2 -k eco-a-check eco-ab-gds
+	$(MAKE) eco-ab-check
 
 # CI: sources and bench, the flow through placement, early sign-off, floorplan and scan targets
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py

@@ -22,7 +22,7 @@ BASE_SOURCES := design.json $(shell find rtl tb model tests -type f -not -path '
 ECO_LIMIT ?= 250
 
 .PHONY: eco-a-src eco-a-synth eco-a-count eco-a-layout eco-a-gds eco-a-signoff \
-	eco-ab-src eco-ab-synth eco-ab-count eco-ab-layout eco-ab-gds eco-ab-signoff eco-patches revisions test-eco-count
+	eco-ab-src eco-ab-synth eco-ab-count eco-ab-layout eco-ab-gds eco-ab-signoff eco-a-check eco-ab-check eco-patches revisions test-eco-count
 
 eco-a-src: $(ECO_A_SRC)/design.json
 eco-a-synth: $(ECO_A_SYNTH)
@@ -121,10 +121,25 @@ eco-a-gds: $(ECO_A_FINAL)
 eco-ab-gds: $(ECO_AB_FINAL)
 	$(MAKE) BUILD=$(ECO_AB_BUILD) -o $(ECO_AB_FINAL) gds views
 
+# Sign-off of a revision: the command, then the check of its timing models against its database
 eco-a-signoff: eco-a-gds
-	signoff run signoff/acq_top_eco_a.toml -D build=$(ECO_A_BUILD) -D previous=$(BUILD)
+	$(MAKE) eco-a-check
 
 eco-ab-signoff: eco-ab-gds
-	signoff run signoff/acq_top_eco_ab.toml -D build=$(ECO_AB_BUILD) -D previous=$(ECO_A_BUILD)
+	$(MAKE) eco-ab-check
+
+eco-a-check:
+	status=0; \
+	signoff run signoff/acq_top_eco_a.toml -D build=$(ECO_A_BUILD) -D previous=$(BUILD) $(SIGNOFF_FLAGS) \
+		-j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) BUILD=$(ECO_A_BUILD) -o $(ECO_A_FINAL) check-liberty || status=1; \
+	exit $$status
+
+eco-ab-check:
+	status=0; \
+	signoff run signoff/acq_top_eco_ab.toml -D build=$(ECO_AB_BUILD) -D previous=$(ECO_A_BUILD) $(SIGNOFF_FLAGS) \
+		-j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) BUILD=$(ECO_AB_BUILD) -o $(ECO_AB_FINAL) check-liberty || status=1; \
+	exit $$status
 
 revisions: eco-a-count eco-ab-count eco-a-gds eco-ab-gds

@@ -20,8 +20,13 @@ gds = "$build/final/acq_top.gds"
 [frozen]
 start = "$previous/final/acq_top.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["u_detector.checking*", "u_detector.check_*", "u_sequencer.status_sidelobe_rejected*"]
-reason = "flops that ECO A adds: the second scan's mode flag, its read and peak-index pipelines, the reject flag and STATUS bit 16"
+except = [
+    "u_detector.checking*", "u_detector.check_*", "u_sequencer.status_sidelobe_rejected*",
+    "_42602_", "_50026_", "_50592_", "_50593_", "_50597_", "_50598_", "_81784_", "_81785_",
+    "_81786_", "_81787_", "_81788_", "_81789_", "_81790_", "_81791_", "_81792_", "_81793_",
+    "_81794_", "_81796_", "_85231_", "_85232_", "_85233_",
+]
+reason = "flops that ECO A adds (the second scan's mode flag, its read and peak-index pipelines, the reject flag and STATUS bit 16), and the gates of the base whose function the patch replaces, which the stage removes (eco_a/final/removed.txt)"
 
 # At most 250 cells added and 250 moved by the ECO
 [[goal]]
