@@ -11,6 +11,7 @@ RTL_INCLUDES := $(shell jq -r '.inc[]' $(DESIGN_JSON))
 export RTL_FILES RTL_INCLUDES
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PLACE = env THREADS=$(PLACE_THREADS) openroad -no_init -no_splash -threads $(PLACE_THREADS) -exit
 SYNTH = $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN = $(BUILD)/floorplan/$(DESIGN_NAME).odb
 SCAN = $(BUILD)/scan/$(DESIGN_NAME).odb
@@ -47,19 +48,19 @@ $(SYNTH): $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.mk
 
 $(FLOORPLAN): $(SYNTH) flow/floorplan.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "floorplan %e s" $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
+	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "floorplan %e s" $(OPENROAD_PLACE) -log $(@D)/floorplan.log flow/floorplan.tcl
 
 $(SCAN): $(FLOORPLAN) flow/scan.tcl flow/common.tcl
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "scan %e s" $(OPENROAD) -log $(@D)/scan.log flow/scan.tcl
+	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "scan %e s" $(OPENROAD_PLACE) -log $(@D)/scan.log flow/scan.tcl
 
 $(PDN): $(SCAN) flow/pdn.tcl flow/common.tcl
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "pdn %e s" $(OPENROAD) -log $(@D)/pdn.log flow/pdn.tcl
+	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "pdn %e s" $(OPENROAD_PLACE) -log $(@D)/pdn.log flow/pdn.tcl
 
 $(PLACE): $(PDN) flow/place.tcl flow/stitch.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT=$< QT_QPA_PLATFORM=offscreen /usr/bin/time -f "place %e s" $(OPENROAD) -log $(@D)/place.log flow/place.tcl
+	STAGE_DIR=$(@D) INPUT=$< QT_QPA_PLATFORM=offscreen /usr/bin/time -f "place %e s" $(OPENROAD_PLACE) -log $(@D)/place.log flow/place.tcl
 
 $(CTS): $(PLACE) flow/cts.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)

@@ -9,6 +9,10 @@ export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export SRAM_MACROS ?= RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export THREADS ?= 8
 
+# Floorplan to placement run at four threads, as in run F2, because global placement
+# gives another result at another thread count
+PLACE_THREADS ?= 4
+
 # Synthesis
 export CLOCK_PERIOD_PS ?= 7299
 export ABC_SCRIPT ?= delay
