@@ -143,3 +143,20 @@ eco-ab-check:
 	exit $$status
 
 revisions: eco-a-count eco-ab-count eco-a-gds eco-ab-gds
+
+# Pictures of each ECO region, before and after, with the added cells highlighted
+.PHONY: eco-a-picture eco-ab-picture
+OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash
+
+define eco_pictures
+	DATABASE=$(2) PICTURE=after ADDED=$(dir $(2))added.txt REGION=$(dir $(2))eco_region.txt \
+		OUTPUT=$(dir $(2))eco_after.png $(OPENROAD_GUI) -log $(dir $(2))eco_picture.log flow/eco_picture.tcl
+	DATABASE=$(1) PICTURE=before REGION=$(dir $(2))eco_region.txt \
+		OUTPUT=$(dir $(2))eco_before.png $(OPENROAD_GUI) -log $(dir $(2))eco_picture_before.log flow/eco_picture.tcl
+endef
+
+eco-a-picture: $(ECO_A_FINAL)
+	$(call eco_pictures,$(FINAL),$(ECO_A_FINAL))
+
+eco-ab-picture: $(ECO_AB_FINAL)
+	$(call eco_pictures,$(ECO_A_FINAL),$(ECO_AB_FINAL))
