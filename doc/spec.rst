@@ -960,6 +960,11 @@ revision A printed ``FIGURE dwell_turnaround`` 1,444, against 1,186 on the base,
 ``settle`` (40) + 258. Searches and the pointing latency are not affected, so
 ``bench_max_search_cycles`` keeps its limit of 2,560.
 
+An abort during the second scan is taken like one during the detector scan. The dwell runs to the end of
+the second scan, up to about 1,118 cycles (860 + 258), and the acquisition then ends with ``aborted`` and
+without outputs. The detection test is not applied to the aborted dwell, so the result registers keep the
+last completed dwell and ``STATUS.sidelobe_rejected`` keeps its value, whatever the second scan found.
+
 The second scan runs after every dwell, not only after one that meets the threshold, because of the
 ECO's cell limit. Waiting for it only after a passing dwell needs a sequencer state that waits after
 the threshold compare. Any change to the transitions changes the next-state function of the whole
