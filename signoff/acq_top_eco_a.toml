@@ -26,7 +26,7 @@ except = [
     "_81786_", "_81787_", "_81788_", "_81789_", "_81790_", "_81791_", "_81792_", "_81793_",
     "_81794_", "_81796_", "_85231_", "_85232_", "_85233_",
 ]
-reason = "flops that ECO A adds (the second scan's mode flag, its read and peak-index pipelines, the reject flag and STATUS bit 16), and the gates of the base whose function the patch replaces, which the stage removes (eco_a/final/removed.txt)"
+reason = "flops that ECO A adds (the second scan's mode flag, its read and peak-index pipelines, the reject flag and STATUS bit 16), and the gates of the base whose function the patch replaces, which the stage removes (removed.txt of the stage)"
 
 # At most 250 cells added and 250 moved by the ECO
 [[goal]]

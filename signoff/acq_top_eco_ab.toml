@@ -20,6 +20,18 @@ gds = "$build/final/acq_top.gds"
 [frozen]
 start = "$previous/final/acq_top.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
+except = [
+    "_43419_", "_43420_", "_43421_", "_43422_", "_43423_", "_43424_", "_43425_", "_43426_", "_43427_", "_43428_",
+    "_43429_", "_43430_", "_43432_", "_43433_", "_43434_", "_43435_", "_43436_", "_43437_", "_43438_", "_43440_",
+    "_43441_", "_43442_", "_43443_", "_43444_", "_43445_", "_43446_", "_43447_", "_43448_", "_43449_", "_43450_",
+    "_43451_", "_43453_", "_43454_", "_43455_", "_43456_", "_43457_", "_43458_", "_43459_", "_45246_", "_45247_",
+    "_45248_", "_45249_", "_45250_", "_45251_", "_45252_", "_45253_", "_45254_", "_45255_", "_45256_", "_45257_",
+    "_45259_", "_45260_", "_45261_", "_45262_", "_45263_", "_45264_", "_45265_", "_45267_", "_45268_", "_45269_",
+    "_45270_", "_45271_", "_45272_", "_45273_", "_45274_", "_45275_", "_45276_", "_45277_", "_45278_", "_45280_",
+    "_45281_", "_45282_", "_45283_", "_45284_", "_45285_", "_45286_", "gain17238", "gain17239", "gain17244", "gain17245",
+    "gain17537", "gain17538", "gain17542", "gain17543",
+]
+reason = "gates of revision A whose function ECO B's patch replaces in the difference calibration's third stage, which the stage removes (removed.txt of the stage)"
 
 # At most 250 cells added and 250 moved by the ECO
 [[goal]]
