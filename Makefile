@@ -140,19 +140,23 @@ check-liberty: $(VIEWS)
 	done; \
 	exit $$status
 
-# A copy of the slow model with one constraint moved and the arcs of dm_ready renamed away, which
-# the comparison must refuse. It reads the database's paths from the check-liberty run.
+# A copy of the slow model with one constraint and one clock-to-output table moved and the arcs
+# of dm_ready renamed away, which the comparison must refuse. It reads the database's paths from
+# the check-liberty run.
 DAMAGED = $(VIEWS_DIR)/damaged
 
 test-check-liberty: $(VIEWS)
 	@test -f $(VIEWS_DIR)/check_slow/paths.txt || { echo "run make check-liberty first"; exit 1; }
 	mkdir -p $(DAMAGED)
 	sed -e '0,/rise_constraint(scalar)/{n;s/values("[^"]*")/values("9.87654")/}' -e 's/pin("dm_ready")/pin("dm_ready_renamed")/' \
-		$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib > $(DAMAGED)/$(DESIGN_NAME)_slow.lib
+		$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib | sed -e '/cell_rise(template_1)/{n;n;s/[-0-9.]\+/9.87654/g;:a;n;ba}' \
+		> $(DAMAGED)/$(DESIGN_NAME)_slow.lib
 	@if $(CHECK_LIBERTY) --corner slow --liberty $(DAMAGED)/$(DESIGN_NAME)_slow.lib --spef $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef \
 		--out $(DAMAGED) --paths $(VIEWS_DIR)/check_slow/paths.txt > $(DAMAGED)/check.log 2>&1; then \
 		echo "check_liberty passed a damaged model"; exit 1; fi
-	@grep -q "^FAIL .*: Liberty 9.8765 " $(DAMAGED)/check.log || { echo "check_liberty missed the moved constraint"; exit 1; }
+	@grep -q "^FAIL .*: Liberty 9.8765 ns, " $(DAMAGED)/check.log || { echo "check_liberty missed the moved constraint"; exit 1; }
+	@grep -q "^FAIL delay .*: Liberty 9.8765 ns (table at " $(DAMAGED)/check.log || \
+		{ echo "check_liberty missed the moved clock-to-output table"; exit 1; }
 	@grep -q "^FAIL .* dm_ready .*missing from the Liberty" $(DAMAGED)/check.log || \
 		{ echo "check_liberty missed the arcs of dm_ready"; exit 1; }
 	@echo "check_liberty refused the damaged model"

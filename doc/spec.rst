@@ -777,6 +777,14 @@ output register fits one cycle, but a 16x16 multiplier needs at least two pipeli
 add followed by a compare needs care. The 32-bit saturating adds are split over two stages where
 synthesis shows the need.
 
+Each revision's slow and fast timing models must agree with timing of its own final database at the
+same corner, with the same extracted parasitics and without OCV or uncertainty, within 10 ps or 2% of
+the database's value, whichever is larger. ``make check-liberty`` compares every setup and hold
+constraint at an input, every clock-to-output delay and every output transition at each load of the
+model's tables. The model's output tables count the pin's own net capacitance, so a table entry is
+compared with the database at that entry's load less the pin capacitance. The setup of ``rst_n`` and
+``presetn`` is the recovery check of their reset synchronizers.
+
 Cell budget
 -----------
 

@@ -74,5 +74,12 @@ if {$corner eq "slow"} {
 # Timing model
 # The model carries the tree's own latency, so the source latency is zero.
 set_clock_latency -source 0 [all_clocks]
+
+# write_timing_model sets the SDC's output loads aside, but after the reports above it still
+# starts each clock-to-output table from arrivals timed with them, 10 fF of buffer delay too
+# late. The loads are cleared and the SPEF is read again, because a port load changed after
+# the SPEF is not seen on its net.
+set_load 0 [all_outputs]
+read_spef $::env(SPEF_DIR)/$design.$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $stage_dir/${design}_$corner.lib
 

@@ -5,6 +5,11 @@ openroad times the database with the corner's libraries and parasitics under the
 conditions (no source latency, uncertainty or derate, each port timed from zero) and writes the
 paths as JSON reports. Every setup and hold constraint at an input and every clock-to-output arc
 at each of its table's loads must agree within the tolerance.
+
+A clock-to-output table is indexed by the whole load on the block's output buffer, and the pin's
+capacitance holds the block's own output net, which a timer adds to the load outside. Each load
+of the table is therefore set on the database's port, and the model is read, as a timer reads it,
+at that load plus the pin's capacitance.
 """
 
 import argparse
@@ -75,11 +80,14 @@ foreach clock [all_clocks] {{
     }}
 }}
 
-# Clock to output at each load
-foreach clock [all_clocks] {{
-    set_output_delay 0 -clock $clock [all_outputs]
-    foreach load {{{loads}}} {{
-        set_load $load [all_outputs]
+# Clock to output at each load, each clock's output delay replacing the other's
+# A port load changed after the SPEF is not seen on its net, so the SPEF is read again after
+# each load.
+foreach load {{{loads}}} {{
+    set_load $load [all_outputs]
+    read_spef -corner {corner} {spef}
+    foreach clock [all_clocks] {{
+        set_output_delay 0 -clock $clock [all_outputs]
         foreach edge {{rise fall}} {{
             query "output [get_name $clock] $edge $load"
             report_checks -from $clock -${{edge}}_to [all_outputs] -path_delay max -group_path_count 100000 \
@@ -176,6 +184,17 @@ def numbers(text):
     return [float(value) for value in text.replace('"', "").split(",")]
 
 
+def interpolate(axis, values, point):
+    """A table's value at a point, linear between its indexes and beyond its ends, as timers read it"""
+    if len(axis) == 1:
+        return values[0]
+    segment = 0
+    while segment < len(axis) - 2 and point >= axis[segment + 1]:
+        segment += 1
+    fraction = (point - axis[segment]) / (axis[segment + 1] - axis[segment])
+    return values[segment] + fraction * (values[segment + 1] - values[segment])
+
+
 def table_values(group):
     """(loads, values) of a table group: a scalar has no loads."""
     values = None
@@ -193,19 +212,24 @@ def table_values(group):
 
 
 def model_arcs(library):
-    """{(kind, port, clock, edge, load): value} from the model's one cell"""
+    """{(kind, port, clock, edge, load): value} from the model's one cell, and the load at which
+    each table was read"""
     cells = [group for group in library["groups"] if group["type"] == "cell"]
     if len(cells) != 1:
         raise LibertyError(f"{len(cells)} cells in the library, not one")
     pins = []
     for group in cells[0]["groups"]:
         if group["type"] == "pin":
-            pins.append(group)
+            pins.append((group, None))
         elif group["type"] == "bus":
-            pins.extend(member for member in group["groups"] if member["type"] == "pin")
+            pins.extend((member, attribute(group, "capacitance")) for member in group["groups"]
+                        if member["type"] == "pin")
     arcs = {}
-    for pin in pins:
+    indexes = {}
+    for pin, bus_capacitance in pins:
         port = pin["arguments"][0]
+        capacitance = attribute(pin, "capacitance") or bus_capacitance or "0"
+        capacitance = float(capacitance)
         for timing in pin["groups"]:
             if timing["type"] != "timing":
                 raise LibertyError(f"pin {port} holds a {timing['type']} group")
@@ -230,15 +254,17 @@ def model_arcs(library):
                         loads, values = table_values(tables.pop(table))
                         if loads is None:
                             raise LibertyError(f"{port} {table} has no load index")
-                        for load, value in zip(loads, values):
-                            arcs[(name, port, clock, edge, f"{load:.5f}")] = value
+                        for load in loads:
+                            key = (name, port, clock, edge, f"{load:.5f}")
+                            arcs[key] = interpolate(loads, values, load + capacitance)
+                            indexes[key] = load + capacitance
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 tables = {}
             else:
                 raise LibertyError(f"pin {port} has a timing type {kind} that is not compared")
             if tables:
                 raise LibertyError(f"pin {port} {kind} holds tables that are not compared: {', '.join(tables)}")
-    return arcs
+    return arcs, indexes
 
 
 def load_points(arcs):
@@ -278,20 +304,26 @@ def read_report(path):
         if fields[1] == "input":
             port, clock, edge = fields[2:5]
             for check in checks:
-                if check["type"] != "check":
+                if check["type"] not in ("check", "path_delay"):
                     continue
                 if check.get("source_clock") != clock or check.get("target_clock") != clock:
                     raise LibertyError(f"{line}: a path between other clocks")
                 if check.get("target_clock_edge") != "rise" or check.get("crpr", 0.0) != 0.0:
                     raise LibertyError(f"{line}: a falling capture edge or a common path credit")
-                if check["path_type"] == "max":
-                    kind = "setup"
+                kind = "setup" if check["path_type"] == "max" else "hold"
+                if check["type"] == "path_delay":
+                    # The reset pins' maximum delay ignores the clock latency, while the model
+                    # keeps the recovery check of the synchronizer against the tree's latency.
+                    if not check.get("target_clock_path") or kind != "setup":
+                        raise LibertyError(f"{line}: a maximum delay to {check['endpoint']} without its clock path")
+                    latency = check["target_clock_path"][-1]["arrival"]
+                    value = check["data_arrival_time"] - latency + check["margin"]
+                elif kind == "setup":
                     value = check["data_arrival_time"] - check["required_time"] + clocks[clock] * 1e-9
                 else:
-                    kind = "hold"
                     value = check["required_time"] - check["data_arrival_time"]
                 key = (kind, port, clock, edge, None)
-                measured[key] = max(measured.get(key, -1.0), value * 1e9)
+                measured[key] = max(measured.get(key, value * 1e9), value * 1e9)
         elif fields[1] == "output":
             clock, edge, load = fields[2], fields[3], f"{float(fields[4]):.5f}"
             for check in checks:
@@ -318,7 +350,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        arcs = model_arcs(read_liberty(arguments.liberty))
+        arcs, indexes = model_arcs(read_liberty(arguments.liberty))
     except (LibertyError, OSError, IndexError, KeyError, ValueError) as error:
         print(f"FAIL {arguments.liberty}: {error}")
         return 1
@@ -378,7 +410,8 @@ def main():
         if abs(difference) > worst.get(kind, (0.0, ""))[0]:
             worst[kind] = (abs(difference), name)
         if abs(difference) > allowed:
-            failures.append(f"{name}: Liberty {arcs[key]:.4f} ns, database {measured[key]:.4f} ns")
+            table = f" (table at {indexes[key]:.5f} pF)" if key in indexes else ""
+            failures.append(f"{name}: Liberty {arcs[key]:.4f} ns{table}, database {measured[key]:.4f} ns")
 
     for kind in ("setup", "hold", "delay", "transition"):
         count = sum(1 for key in arcs if key[0] == kind)
