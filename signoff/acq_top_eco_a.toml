@@ -232,3 +232,16 @@ reason = "write data, direction and address are held on the pclk side from befor
 # out above 10,000 cells too, and the run prints that they were left out
 [decks]
 extra_rules = false
+
+# Hand-off views of the revision, committed in views/eco_a/ and rebuilt by make eco-a-gds
+[[rebuilt]]
+committed = "views/eco_a/acq_top.lef"
+built = "$build/views/acq_top.lef"
+
+[[rebuilt]]
+committed = "views/eco_a/acq_top_slow.lib"
+built = "$build/views/acq_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco_a/acq_top_fast.lib"
+built = "$build/views/acq_top_fast.lib"
