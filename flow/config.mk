@@ -69,6 +69,17 @@ export CTS_BUF_DISTANCE ?= 200
 export CLOCK_MAX_WIRE ?= 300
 export SRAM_CLOCK_LEAD ?= 0.5
 export SRAM_CLOCK_BUFFER ?= sg13g2_buf_4
+
+# Clock balance in the ECO stage: the register window's width, the leaves' tolerance around it and
+# the SRAM lead's upper end at the slow corner without derates, the wire delay assumed for a moved
+# leaf input, and the cell put in front of an early leaf or SRAM clock pin. It stays off until a
+# new base is built with it, because it changes the base's final database.
+export CLOCK_BALANCE ?= 0
+export CLOCK_SKEW_TARGET ?= 0.42
+export SRAM_CLOCK_LEAD_MAX ?= 0.62
+export CLOCK_BALANCE_TOLERANCE ?= 0.01
+export CLOCK_WIRE_DELAY ?= 0.0004
+export CLOCK_DELAY_CELL ?= sg13g2_buf_2
 export SRAM_TAP_RADIUS ?= 300
 export REPAIR_DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export SETUP_MARGIN ?= 0.05

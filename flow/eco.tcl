@@ -87,6 +87,15 @@ foreach net [$block getNets] {
 # inside the incremental global route and rebuffering can leave chains that it alone removes.
 global_route -start_incremental
 
+# Clock balance
+# The long-wire buffers that the clock tree stage adds after the builder's balancing leave a few
+# leaves late, and the gated branches span the builder's coarse balance, so the routed tree's
+# arrivals are evened out before hold repair sees them.
+if {$::env(CLOCK_BALANCE)} {
+    source flow/clock_balance.tcl
+    balance_clock $::env(CLOCK_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY)
+}
+
 # The timer counts antenna diodes as fanout. On run F1 repair_design split such nets with
 # sg13g2_buf_1 cells, sized without wires, which then drove up to 0.38 pF of routed wire and
 # took setup from -1.11 to -3.10 ns. The limit is lifted while it runs and set back to the

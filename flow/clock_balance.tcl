@@ -1,0 +1,187 @@
+# Clock balance of the routed tree: late leaf buffers are moved up to an earlier net of their own
+# gated branch, early registers get a buffer in front, and early SRAM clock pins one too
+proc clock_register_arrivals {} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet "[$inst getName]/CLK"]
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} continue
+        dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc pin_arrival {inst terminal} {
+    get_property [get_pins -quiet "[$inst getName]/$terminal"] arrival_max_rise
+}
+
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Window of the given width that holds the most arrivals
+proc best_window {arrivals width} {
+    set values [lsort -real [dict values $arrivals]]
+    set count [llength $values]
+    set best 0
+    set low [lindex $values 0]
+    set last 0
+    for {set first 0} {$first < $count} {incr first} {
+        set top [expr {[lindex $values $first] + $width}]
+        while {$last + 1 < $count && [lindex $values [expr {$last + 1}]] <= $top} {
+            incr last
+        }
+        if {$last - $first + 1 > $best} {
+            set best [expr {$last - $first + 1}]
+            set low [lindex $values $first]
+        }
+    }
+    return [list $low [expr {$low + $width}] $best $count]
+}
+
+# Leaf driver of each register, with its sinks' arrivals
+proc leaves_of {arrivals} {
+    set block [ord::get_db_block]
+    set leaves {}
+    dict for {name arrival} $arrivals {
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        dict lappend leaves [[$driver getInst] getName] $arrival
+    }
+    return $leaves
+}
+
+# The arrivals carry the constraints' late derate of 1.05, so the limits are scaled by it.
+proc balance_clock {width wire_delay_per_um} {
+    set block [ord::get_db_block]
+    set arrivals [clock_register_arrivals]
+    lassign [best_window $arrivals [expr {1.05 * $width}]] low high inside count
+    puts [format "clock balance: window %.3f to %.3f ns holds %d of %d registers" $low $high $inside $count]
+    set moved 0
+    set delayed 0
+    set removed 0
+    dict for {leaf sinks} [leaves_of $arrivals] {
+        set inst [$block findInst $leaf]
+        set latest [tcl::mathfunc::max {*}$sinks]
+        set earliest [tcl::mathfunc::min {*}$sinks]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} continue
+        if {$latest > $high + $::env(CLOCK_BALANCE_TOLERANCE)} {
+            # Move the leaf's input up its branch, never across a clock gate
+            set need [expr {$latest - $high + 0.01}]
+            set here [pin_arrival $inst A]
+            set net [$input getNet]
+            set driver [[$net getFirstOutput] getInst]
+            set chosen ""
+            while {1} {
+                set up [$driver findITerm A]
+                if {$up eq "NULL"} break
+                set upper_net [$up getNet]
+                if {[$upper_net getFirstOutput] eq "NULL"} break
+                set upper [[$upper_net getFirstOutput] getInst]
+                set loads 0
+                foreach iterm [$upper_net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    }
+                }
+                set span [distance $upper $inst]
+                set estimate [expr {[pin_arrival $driver A] + $wire_delay_per_um * $span}]
+                set saving [expr {$here - $estimate}]
+                if {$loads < 8 && $saving >= $need && $earliest - $saving >= $low - $::env(CLOCK_BALANCE_TOLERANCE) \
+                    && $span <= 400} {
+                    set chosen $upper_net
+                    break
+                }
+                set driver $upper
+            }
+            if {$chosen ne ""} {
+                set old_net [$input getNet]
+                $input disconnect
+                $input connect $chosen
+                incr moved
+
+                # Buffers left without a load go, up to the branch that now feeds the leaf
+                while {$old_net ne $chosen} {
+                    set loads 0
+                    foreach iterm [$old_net getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            incr loads
+                        }
+                    }
+                    if {$loads > 0} break
+                    set orphan [[$old_net getFirstOutput] getInst]
+                    set next_net [[$orphan findITerm A] getNet]
+                    puts "  [$orphan getName] has no load left and is removed"
+                    odb::dbInst_destroy $orphan
+                    odb::dbNet_destroy $old_net
+                    incr removed
+                    set old_net $next_net
+                }
+                puts [format "  %s: %.3f ns late, input moved to %s" $leaf [expr {$latest - $high}] [$chosen getName]]
+            } else {
+                puts [format "  %s: %.3f ns late, no earlier net in reach" $leaf [expr {$latest - $high}]]
+            }
+        }
+    }
+
+    # Early registers get a buffer of their own in front, shared by the early loads of one clock
+    # net, kept only if none of them is taken past the window
+    set groups {}
+    dict for {name arrival} $arrivals {
+        if {$arrival >= $low - $::env(CLOCK_BALANCE_TOLERANCE)} continue
+        set iterm [[$block findInst $name] findITerm CLK]
+        dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival]
+    }
+    dict for {net_name group} $groups {
+        set net [$block findNet $net_name]
+        set pins [lmap item $group {get_pins "[[[lindex $item 0] getInst] getName]/CLK"}]
+        set latest [tcl::mathfunc::max {*}[lmap item $group {lindex $item 1}]]
+        set centre [group_centre [lmap item $group {list [lindex $item 0] {*}[lrange [[lindex $item 0] getAvgXY] 1 2]}]]
+        set units [$block getDbUnitsPerMicron]
+        set before [pin_arrival [[lindex $group 0 0] getInst] CLK]
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $pins -buffer_name clock_delay \
+            -net_name clock_delay_net -location [lmap value $centre {expr {$value / double($units)}}]
+        set first [lindex $group 0 0]
+        set buffer [[[$first getNet] getFirstOutput] getInst]
+        set added [expr {[pin_arrival [$first getInst] CLK] - $before}]
+        if {$latest + $added > $high + $::env(CLOCK_BALANCE_TOLERANCE)} {
+            set buffer_net [[$buffer findITerm X] getNet]
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            puts [format "  %s: %d registers up to %.3f ns early, but a buffer's %.3f ns would take one past the window" \
+                $net_name [llength $group] [expr {$low - [tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]]}] $added]
+            continue
+        }
+        incr delayed
+        puts [format "  %s: %d registers up to %.3f ns early, %s in front adds %.3f ns" $net_name [llength $group] \
+            [expr {$low - [tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]]}] [$buffer getName] $added]
+    }
+
+    # SRAM clock pins that lead the registers' mean by more than the limit
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set lead [expr {$mean - [pin_arrival $inst A_CLK]}]
+        if {$lead <= 1.05 * $::env(SRAM_CLOCK_LEAD_MAX)} continue
+        set iterm [$inst findITerm A_CLK]
+        lassign [$iterm getAvgXY] - x y
+        set units [$block getDbUnitsPerMicron]
+        set name clock_delay_$delayed
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [list [get_pins "[$inst getName]/A_CLK"]] \
+            -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        incr delayed
+        puts [format "  %s: lead %.3f ns, %s in front" [$inst getName] $lead $name]
+    }
+    puts "clock balance: $moved leaf inputs moved, $removed buffers removed, $delayed delay buffers"
+}
