@@ -64,5 +64,8 @@ for cell in result.each_cell():
 if errors:
     sys.exit(f"{errors} faults in the merged layout")
 
-result.write(args.out)
+# No write time in the library and cell headers, so that a rebuild gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(args.out, options)
 print(f"wrote {args.out}: {sum(1 for _ in result.each_cell())} cells")
