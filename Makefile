@@ -185,10 +185,13 @@ signoff-base:
 	$(MAKE) clock-report || status=1; \
 	exit $$status
 
+# A failing check of revision A leaves revision AB to be built and checked all the same.
 signoff-revisions:
 	$(MAKE) eco-a-gds
-	$(MAKE) -j 2 -k eco-a-check eco-ab-gds
-	$(MAKE) eco-ab-check
+	status=0; \
+	$(MAKE) -j 2 -k eco-a-check eco-ab-gds || status=1; \
+	$(MAKE) eco-ab-check || status=1; \
+	exit $$status
 
 # CI: sources and bench, the flow through placement, early sign-off, floorplan and scan targets
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
