@@ -31,10 +31,17 @@ C10     ba90d3a      clock tree       +0.091    0          +0.043    not run    
 G10     ba90d3a      global route     +0.050    0          +0.050    0          not run 1,600,796 (61%)
 F2a     ba90d3a      GDS (signoff)    +0.575    0          +0.051    0          0       1,601,910 (61%)
 F2      7d870c4      GDS (signoff)    +0.575    0          +0.051    0          0       1,601,968 (61%)
+A1      5e5a0ad      ECO A (stopped)  +0.483    0          +0.051    0          0       1,604,104 (61%)
+A2      ea23ec4      ECO A, GDS       +0.483    0          +0.051    0          0       1,604,104 (61%)
+AB1     ea23ec4      ECO B, GDS       +0.483    0          +0.051    0          0       1,604,964 (61%)
+R1      31bd161      make signoff     +0.575    0          +0.051    0          0       1,601,968 (61%)
+CB1     40aa6c7 [2]_ ECO, GDS         +0.574    0          +0.030    0          0       1,602,121 (61%)
 ======= ============ ================ ========= ========== ========= ========== ======= ==================
 
 .. [1] P8 to G9 take F1's synthesized netlist (RTL f82d659) through the flow as it was being changed
    toward commit e202174; ``G9.rst`` records them. From P10 on, runs take the RTL of commit 7b15b73.
+
+.. [2] CB1 is F2's routed database through the ECO stage with ``CLOCK_BALANCE=1``, which is off by default.
 
 The floorplan script sizes the core from the synthesized cell area and the SRAM area (416,205 um2) at
 46%: 1,979.04 x 1,319.22 um up to P5 (782,001 um2 of cells) and 1,984.32 x 1,323.00 um from P6 on
@@ -296,3 +303,189 @@ timer counts as loads while the fanout limit does not (the base's timing report 
 out, and sign-off passed F2 with such nets). The stage now counts fanout the same way; on A1's
 database that count finds no miss, and with the limit set to 7 it finds 3,013. The stage has not been
 run again since. Revision AB's stage has not been run.
+
+A2 and AB1: the revisions on F2's final database
+------------------------------------------------
+
+A2 is ECO A's stage run again on F2's final database with the fanout count that leaves antenna diodes
+out (8 threads, 39 minutes). Its patch came out as in A1, with the same 184 added and 21 removed
+cells and 393 rerouted nets, and the stage now passes. AB1 is ECO B's stage on A2's final database (8 threads, 25 minutes). Both were streamed
+and their views written by ``make eco-a-gds`` and ``make eco-ab-gds``, and the views are committed in
+``views/eco_a`` and ``views/eco_ab``.
+
+================================ =========================== ===========================
+figure                           A2 (ECO A on F2)            AB1 (ECO B on A2)
+================================ =========================== ===========================
+changed and new registers        7 changed, 9 new            32 changed, none new
+cells added                      184 (176 patch, 8 repair)   140 (all patch)
+cells moved, resized             0, 0                        0, 0
+cells removed                    21                          84
+fill cells taken out             314                         225
+nets routed again                393                         226
+router markers, antenna nets     0, 0                        0, 0
+setup, slow corner               +0.483 ns                   +0.483 ns
+setup through the patch          +0.616 ns                   +2.242 ns
+hold, fast corner                +0.051 ns                   +0.051 ns
+hold through the patch           +0.101 ns                   +0.267 ns
+electrical misses                none                        none
+================================ =========================== ===========================
+
+ECO B counted 26 cells more than A in synthesis, but its stage adds 140 and removes 84. The count
+compares the units' totals, while the stage copies the whole cone in front of each of the 32 changed
+output registers of the third calibration stage, and its sweep then removes the base's cone. Both
+revisions stay well under the 250-cell bound. The worst slack of each revision is the base's own path,
+since no path through either patch comes close to it.
+
+The picture of each ECO region is written by ``make eco-a-picture`` and ``make eco-ab-picture``
+(``flow/eco_picture.tcl``) over the region that holds the middle 80% of the added cells, with those
+cells highlighted. Most of ECO A's cells lie between x 1,080 and 1,400 um and y 640 and 960 um.
+ECO B falls into two groups beside the capture SRAMs in the west column, one for each difference axis.
+
+.. image:: eco_a_before.png
+   :width: 45%
+.. image:: eco_a_after.png
+   :width: 45%
+
+.. image:: eco_ab_before.png
+   :width: 45%
+.. image:: eco_ab_after.png
+   :width: 45%
+
+On the revision stage's own timing report, the six flops of ``check_peak`` and ``check_stage`` are not
+found under their escaped names, so the worst slack through the patch leaves out the paths from those
+six flops. The stage's timing of the whole design still covers them.
+
+R1: make signoff from a clean clone
+-----------------------------------
+
+R1 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` in a fresh clone with an empty
+``build/`` (a link to a new folder under ``/var/cache``). It started from commit 013cf9e, and the clone
+was brought to commit 31bd161 while it ran, each time before the changed files were first read: the
+timing-model script and Liberty check before the views were written, and the revision patches, sign-off
+configurations and revision views before the revisions were built. The files that synthesis to the
+ECO stage read are the same in both commits, so R1 is a run of commit 31bd161. Synthesis took 87 s, placement 463 s, the clock tree 322 s,
+routing 60 minutes and the ECO stage 17 minutes, the base's views and sign-off about 50 minutes beside
+revision A's ECO stage (39 minutes), and revision AB's stage 21 minutes beside revision A's sign-off.
+``make signoff`` ended after 3 hours 15 minutes, but without signing off revision AB, because revision
+A's fast Liberty check failed and the recipe then stopped before AB's sign-off (commit af858d9 lets it
+go on). AB's sign-off was then run in the same clone with the same command and ``--record``
+(``signoff run signoff/acq_top_eco_ab.toml -D build=build/eco_ab -D previous=build/eco_a --record``),
+followed by its Liberty check.
+
+Floorplan to placement ran at four threads and the rest at eight, as F2 did, and R1 came out bit for
+bit as the stage-by-stage runs: its placed, clock-tree, routed and final databases equal F2's, its
+revision A and AB final databases equal A2's and AB1's, and its hand-off views equal the committed ones.
+The GDS files differ from F2's only in the write time in their headers, which the stream script now
+leaves out (commit 92210b9).
+
+The sign-off ended::
+
+    SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS acq_top_eco_a: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS acq_top_eco_ab: 31 passed; not applicable: levels, faults, record
+
+``record`` wrote each configuration's 16 figures to ``runs/signoff.csv``. The base's figures are those
+of F2 again. The ``frozen`` check counts 178 cells added for revision A (the stage's own count of 184
+includes the 6 antenna diodes that ``frozen`` leaves out) and 140 for AB, none
+moved or resized, 21 and 84 removed, and 563 and 356 nets rerouted.
+
+================================ ============= ============= =============
+figure (sign-off, R1)            base          base plus A   base plus AB
+================================ ============= ============= =============
+setup, slow corner               +0.575 ns     +0.569 ns     +0.569 ns
+hold, fast corner                +0.051 ns     +0.051 ns     +0.051 ns
+clock skew, latency              0.736, 1.944  0.735, 1.944  0.735, 1.944
+logic cells                      48,393        48,476        48,515
+all cells (synthesis)            50,970        51,056        51,099
+registers                        7,803         7,812         7,812
+wire length                      3.203 m       3.225 m       3.239 m
+power, ``workload``              101.88 mW     101.37 mW     101.51 mW
+static IR drop                   0.20%         0.20%         0.20%
+dwell turnaround (cycles)        1,186         1,444         1,444
+================================ ============= ============= =============
+
+The own scripts on the base gave::
+
+    FOUR-STATE PASS: 2355 output samples after reset, none X or Z (build/acq_top/final/acq_top.v)
+    SCAN-SHIFT PASS (... acq_top.slow.sdf): 9 chains, 7803 registers, every scan_out shows its pattern ...
+    SCAN-SHIFT PASS (... acq_top.fast.sdf): 9 chains, 7803 registers, every scan_out shows its pattern ...
+    PASS all 32 kept calibration registers are flops in build/acq_top/final/acq_top.v
+    CLOCK-REPORT FAIL (build/acq_top/final/acq_top.odb): 8 figures outside their budgets
+    build/acq_top/views/acq_top_fast.lib: 14 of 4990 values disagree or are missing
+
+Each of them first refused its planted fault. The slow models of all three revisions agree with their
+databases in every value. Each fast model misses 14 fall transitions at the 0.3 pF load by up to
+17.7 ps against 13.0 ps, because ``write_timing_model`` copies the output buffer's table slew and
+leaves out the resistance of the extracted output net (69 ohm on ``apb_prdata[0]``, mostly vias). The
+clock report's misses are those of F2, which the next section closes.
+
+Timing models
+~~~~~~~~~~~~~
+
+Before R1 the Liberty check found 772 of 4,990 slow values off. Three of its four classes were the
+check's own faults. It set each output load after reading the SPEF, which this OpenSTA build then
+times without the net's wire capacitance. It compared each table entry with the database at the same
+outside load, although a timer adds the pin's own capacitance to it. It clipped setup at -1 ns, and it
+left out the reset inputs, which the SDC times with a maximum delay. The fourth was in the models
+themselves. ``flow/views.tcl`` ran its reports before ``write_timing_model``, which then started every
+clock-to-output table from arrivals timed with the SDC's 10 fF output load. For ``apb_prdata[0]`` the
+table read 0.902 ns against 0.856 ns from a model written first in its session, the buffer's 45.8 ps
+into 10 fF. The models are now written with the output loads cleared and the SPEF read again.
+
+============================= =========================== ===========================
+values off (of 4,990)          slow model                  fast model
+============================= =========================== ===========================
+F2's models, old check         772                         not compared
+F2's models, new check         422 (output delays)         429
+new models, new check          0                           14 (transitions at 0.3 pF)
+============================= =========================== ===========================
+
+CB1: clock balance in the ECO stage
+-----------------------------------
+
+F2's ``clk`` registers arrive from 1.675 to 2.411 ns at the slow corner. The late end is a handful of
+leaves behind the long-wire buffers that the clock tree stage adds after the builder's balancing
+(``wire24543`` and ``max_length24544`` in front of one elevation lag group's leaf, 0.19 ns late). The
+early end is single registers on leaves of the register tree and of the sequencer's gated working-copy
+tree, whose branches the builder balanced only coarsely. The SRAM lead of ``u_capture.u_az_ping`` comes
+from the same spread, as its clock pin is the earliest.
+
+``flow/clock_balance.tcl`` works on the routed tree in the ECO stage, ahead of hold repair. It takes
+the window of 0.42 ns (at the slow corner, without derates) that holds the most registers. A leaf
+whose registers end more than 10 ps after the window moves its input up its own gated branch to the
+first net that is early enough, within 400 um and under the fanout limit, and buffers left without a
+load are removed. The early registers of each clock net share a ``sg13g2_buf_2`` in front of them, kept
+only if none of them is pushed past the window. An SRAM clock pin that leads the registers' mean by
+more than 0.62 ns gets one too. On F2's routed database it moved 9 leaf inputs, removed 3 buffers and
+added 24 buffers, 22 of them in front of 27 registers and 2 in front of ``u_capture.u_az_ping`` and
+``u_capture.u_el_ping``. Hold repair then added the same 28 buffers as in F2.
+
+============================== ============ ============ ============ ==========================
+figure (clock report)          F2           CB1          budget       corner
+============================== ============ ============ ============ ==========================
+``clk`` skew                   0.736        0.467        0.50         slow
+``clk`` skew                   0.458        0.291        0.32         typical
+``clk`` skew                   0.305        0.203        0.22         fast
+``clk`` insertion, latest      2.411        2.230        2.40         slow
+SRAM lead                      0.54-0.66    0.538-0.603  0.35-0.65    slow
+SRAM lead                      0.23-0.31    0.225-0.262  0.15-0.28    fast
+setup, slow (stage's report)   +0.575       +0.574                    
+hold, fast (stage's report)    +0.051       +0.030                    
+============================== ============ ============ ============ ==========================
+
+The clock report passes on CB1 at every corner. A first trial with a 0.44 ns window and a buffer in
+front of whole leaves (build ``cb``) ended at 0.496 ns, because a buffer in front of a mid-level
+node of the sequencer's tree also delayed the leaves below it, so the buffers now go in front of the
+early registers only.
+
+``signoff run signoff/acq_top.toml`` on CB1 (``build/cb2/sig``, 2 cores) passed 30 checks and failed
+only ``rebuilt``, because the committed views are F2's and CB1's clock tree changes the models' clock
+pin tables (the ``clk`` pin capacitance 0.0297 against 0.0304 pF, clock-to-output 2.335 against
+2.154 ns, and so on). Sign-off's own figures on CB1: setup +0.574 ns, hold +0.030 ns, clock skew
+0.467 ns on 1.946 ns of latency, port skew 0.158 ns (0.211 on F2), clock slew 82 ps, DRC 0,
+101.92 mW.
+
+CB1 is a trial: the option is off by default (``CLOCK_BALANCE ?= 0``), because switching it on changes
+the base's final database, and the revisions, their views and the committed base views would all have
+to be rebuilt on it.
+
