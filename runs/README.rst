@@ -36,12 +36,14 @@ A2      ea23ec4      ECO A, GDS       +0.483    0          +0.051    0          
 AB1     ea23ec4      ECO B, GDS       +0.483    0          +0.051    0          0       1,604,964 (61%)
 R1      31bd161      make signoff     +0.575    0          +0.051    0          0       1,601,968 (61%)
 CB1     40aa6c7 [2]_ ECO, GDS         +0.574    0          +0.030    0          0       1,602,121 (61%)
+A3      40aa6c7 [2]_ ECO A (trial)    +0.481    0          +0.030    0          0       not recorded
 ======= ============ ================ ========= ========== ========= ========== ======= ==================
 
 .. [1] P8 to G9 take F1's synthesized netlist (RTL f82d659) through the flow as it was being changed
    toward commit e202174; ``G9.rst`` records them. From P10 on, runs take the RTL of commit 7b15b73.
 
 .. [2] CB1 is F2's routed database through the ECO stage with ``CLOCK_BALANCE=1``, which is off by default.
+   A3 is ECO A's stage on CB1's final database, at 6 threads.
 
 The floorplan script sizes the core from the synthesized cell area and the SRAM area (416,205 um2) at
 46%: 1,979.04 x 1,319.22 um up to P5 (782,001 um2 of cells) and 1,984.32 x 1,323.00 um from P6 on
@@ -484,6 +486,12 @@ pin tables (the ``clk`` pin capacitance 0.0297 against 0.0304 pF, clock-to-outpu
 2.154 ns, and so on). Sign-off's own figures on CB1: setup +0.574 ns, hold +0.030 ns, clock skew
 0.467 ns on 1.946 ns of latency, port skew 0.158 ns (0.211 on F2), clock slew 82 ps, DRC 0,
 101.92 mW.
+
+ECO A's stage on CB1's final database (A3, ``build/cb2/eco_a``, 6 threads, 37 minutes) gave the same
+patch as on F2: 184 cells added, none moved or resized, 21 removed, 392 nets routed again, no router
+marker or antenna miss, setup +0.481 ns and hold +0.030 ns (+0.668 and +0.102 ns through the patch).
+``signoff run ... --only frozen`` against CB1 passed (clock tree, pins, order, outline and placement).
+Its GDS, views and whole sign-off were not run, and ECO B was not tried on it.
 
 CB1 is a trial: the option is off by default (``CLOCK_BALANCE ?= 0``), because switching it on changes
 the base's final database, and the revisions, their views and the committed base views would all have
