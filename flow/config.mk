@@ -72,9 +72,9 @@ export SRAM_CLOCK_BUFFER ?= sg13g2_buf_4
 
 # Clock balance in the ECO stage: the register window's width, the leaves' tolerance around it and
 # the SRAM lead's upper end at the slow corner without derates, the wire delay assumed for a moved
-# leaf input, and the cell put in front of an early leaf or SRAM clock pin. It stays off until a
-# new base is built with it, because it changes the base's final database.
-export CLOCK_BALANCE ?= 0
+# leaf input, and the cell put in front of an early leaf or SRAM clock pin. CLOCK_BALANCE=0 builds
+# the base without it, as runs F2 and R1 were built.
+export CLOCK_BALANCE ?= 1
 export CLOCK_SKEW_TARGET ?= 0.42
 export SRAM_CLOCK_LEAD_MAX ?= 0.62
 export CLOCK_BALANCE_TOLERANCE ?= 0.01
