@@ -203,7 +203,8 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan
 	$(MAKE) test-check-floorplan
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) mutant-proofs
+	@echo "ci: 6 passed, 0 failed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(THREADS)
@@ -299,6 +300,21 @@ clock-report: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
 
 clean:
 	rm -rf $(BUILD)
+
+# Survivors of sign-off's mutant draw that no input can reveal, each proved on its own module, and a
+# near miss of the first that the proof must refuse
+PROVE_EQUIVALENT = tests/mutants/prove_equivalent.sh
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(PROVE_EQUIVALENT) rtl/acq_log_ratio.sv acq_log_ratio "(cn0_wide > 10'd255)" "(cn0_wide > 10'd254)" \
+		$(BUILD)/mutant-proofs/cn0_saturation
+	@if $(PROVE_EQUIVALENT) rtl/acq_log_ratio.sv acq_log_ratio "(cn0_wide > 10'd255)" "(cn0_wide > 10'd253)" \
+		$(BUILD)/mutant-proofs/near_miss > $(BUILD)/mutant-proofs/near_miss.log 2>&1; then \
+		echo "prove_equivalent passed a mutation that changes cn0"; exit 1; fi
+	@grep -q "proof did fail" $(BUILD)/mutant-proofs/near_miss/prove.log || \
+		{ echo "prove_equivalent did not find the counterexample"; exit 1; }
+	@echo "prove_equivalent refused the mutation that changes cn0"
 
 # The calibration fraction registers that ECO B rounds from, in the synthesized and final netlists,
 # and a netlist without one of them, which the check must refuse
