@@ -286,6 +286,20 @@ foreach net [$block getNets] {
     }
 }
 
+# The database keeps a register's brackets escaped, which get_cells reads as a pattern, so new
+# cells are looked up by their exact names.
+proc timer_instances {names} {
+    set instances {}
+    foreach name $names {
+        set instance [sta::find_instance $name]
+        if {$instance eq "NULL" || $instance eq ""} {
+            error "the timer has no instance $name"
+        }
+        lappend instances $instance
+    }
+    return $instances
+}
+
 # Worst slack of the paths through the patch
 proc worst_through {points corner delay} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -through $points -group_path_count 1 \
@@ -300,7 +314,7 @@ repair_design -max_utilization $::env(MAX_UTILIZATION)
 
 # Setup repair runs only when a path through the patch misses. The start cells on the joined
 # nets are free, so that it would otherwise also size them for the start database's own misses.
-set patch_points [concat [get_pins -quiet -of_objects [get_cells [lmap inst $added {$inst getName}]] \
+set patch_points [concat [get_pins -quiet -of_objects [timer_instances [lmap inst $added {$inst getName}]] \
     -filter "direction == output"] [get_nets -quiet [dict keys $touched]]]
 set patch_setup_slack [worst_through $patch_points slow max]
 puts [format "worst setup slack through the patch at placement: %.3f ns" $patch_setup_slack]
@@ -466,7 +480,7 @@ foreach inst [$block getInsts] {
         lappend new_names [$inst getName]
     }
 }
-set eco_points [concat [get_pins -quiet -of_objects [get_cells $new_names] -filter "direction == output"] \
+set eco_points [concat [get_pins -quiet -of_objects [timer_instances $new_names] -filter "direction == output"] \
     [get_nets -quiet [dict keys $reroute]]]
 report_checks -path_delay max -corner slow -through $eco_points -group_path_count 5 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 3 > $stage_dir/setup_paths_eco.rpt
