@@ -114,7 +114,9 @@ $(GDS): $(FINAL) flow/stream_gds.py
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
 
 # Hand-off views: abstract, slow and fast timing models (each in a session of its own),
-# netlist, parasitics and constraints. The views' SDC leaves out set_driving_cell.
+# netlist, parasitics and constraints. The views' SDC leaves out set_driving_cell. The
+# clock-to-output tables are retimed on the database, because write_timing_model leaves out the
+# resistance of the output nets.
 $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef: $(FINAL) flow/extract.tcl flow/common.tcl
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "extraction %e s" $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
@@ -123,9 +125,14 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc: constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc flow/views.tcl flow/common.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc flow/views.tcl \
+		flow/common.tcl flow/model_outputs.py scripts/check_liberty.py
 	STAGE_DIR=$(@D) INPUT=$< CORNER=$* SPEF_DIR=$(@D) VIEW_SDC=$(@D)/$(DESIGN_NAME)_views.sdc \
 		/usr/bin/time -f "views $* %e s" $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl
+	/usr/bin/time -f "model outputs $* %e s" python3 flow/model_outputs.py --liberty $(@D)/timing_model_$*.lib --corner $* \
+		--odb $< --spef $(@D)/$(DESIGN_NAME).$*.spef --sdc $(@D)/$(DESIGN_NAME)_views.sdc --out $@ \
+		--work $(@D)/model_outputs_$* --threads $(THREADS) > $(@D)/model_outputs_$*.log || { cat $(@D)/model_outputs_$*.log; exit 1; }
+	cat $(@D)/model_outputs_$*.log
 
 # Each timing model against timing of its own database at the same corner
 CHECK_LIBERTY = python3 scripts/check_liberty.py --odb $(FINAL) --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc

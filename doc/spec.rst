@@ -785,6 +785,16 @@ model's tables. The model's output tables count the pin's own net capacitance, s
 compared with the database at that entry's load less the pin capacitance. The setup of ``rst_n`` and
 ``presetn`` is the recovery check of their reset synchronizers.
 
+The clock-to-output tables are written in two steps. ``write_timing_model`` reads each output buffer's
+own table at the lumped load, which leaves out the resistance of the net between the buffer and the
+port (40 to 70 ohms, most of it in the two vias up from Metal1). In run R1 that left the fast model's
+fall transitions at 0.3 pF up to 17.7 ps short, and its delays up to 15.2 ps. ``flow/model_outputs.py``
+therefore times every output of the database at each load of the tables and moves each entry by its
+difference from the model as a timer reads it. For these tables the check repeats the same kind of
+timing in a session of its own, so it shows that every entry was retimed and is read at the right load,
+not that a second method agrees. The setup and hold constraints at the inputs stay as
+``write_timing_model`` wrote them.
+
 Cell budget
 -----------
 

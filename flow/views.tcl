@@ -81,5 +81,5 @@ set_clock_latency -source 0 [all_clocks]
 # the SPEF is not seen on its net.
 set_load 0 [all_outputs]
 read_spef $::env(SPEF_DIR)/$design.$corner.spef
-write_timing_model -library_name ${design}_$corner -cell_name $design $stage_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $stage_dir/timing_model_$corner.lib
 

@@ -68,6 +68,9 @@ proc query {{text}} {{
     close $handle
 }}
 
+"""
+
+SESSION_INPUTS = r"""
 # Setup and hold at each input, from each clock to the same clock
 foreach clock [all_clocks] {{
     set_input_delay 0 -clock $clock $inputs
@@ -80,6 +83,9 @@ foreach clock [all_clocks] {{
     }}
 }}
 
+"""
+
+SESSION_OUTPUTS = r"""
 # Clock to output at each load, each clock's output delay replacing the other's
 # A port load changed after the SPEF is not seen on its net, so the SPEF is read again after
 # each load.
@@ -337,6 +343,37 @@ def read_report(path):
     return measured
 
 
+def time_database(odb, corner, spef, sdc, out, loads, threads, report, inputs=True):
+    """Writes the database's paths under the model's conditions to report, inputs first"""
+    script = os.path.join(out, "paths.tcl")
+    if os.path.exists(report):
+        os.remove(report)
+
+    # The session sets its own port delays. The SDC's come out first, because a delay that
+    # counts from a reference pin can be neither replaced nor removed once it is set.
+    constraints = os.path.join(out, "constraints.sdc")
+    kept = []
+    for number, line in enumerate(open(sdc), 1):
+        if re.match(r"\s*set_(input|output)_delay\b", line):
+            if line.rstrip().endswith("\\"):
+                raise LibertyError(f"{sdc}:{number}: a port delay continues on the next line")
+            continue
+        kept.append(line)
+    with open(constraints, "w") as handle:
+        handle.writelines(kept)
+
+    text = SESSION + (SESSION_INPUTS if inputs else "") + SESSION_OUTPUTS
+    with open(script, "w") as handle:
+        handle.write(text.format(odb=odb, corner=corner, spef=spef, sdc=constraints, report=report,
+                                 loads=" ".join(f"{load:g}" for load in loads)))
+    environment = dict(os.environ, STAGE_DIR=out, THREADS=str(threads))
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
+               "-log", os.path.join(out, "paths.log"), script]
+    result = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL)
+    if result.returncode != 0 or not os.path.exists(report):
+        raise LibertyError(f"openroad stopped with exit code {result.returncode}; see {out}/paths.log")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty", required=True)
@@ -361,32 +398,11 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     report = arguments.paths or os.path.join(arguments.out, "paths.txt")
     if not arguments.paths:
-        script = os.path.join(arguments.out, "paths.tcl")
-        if os.path.exists(report):
-            os.remove(report)
-        # The session sets its own port delays. The SDC's come out first, because a delay that
-        # counts from a reference pin can be neither replaced nor removed once it is set.
-        constraints = os.path.join(arguments.out, "constraints.sdc")
-        kept = []
-        for number, line in enumerate(open(arguments.sdc), 1):
-            if re.match(r"\s*set_(input|output)_delay\b", line):
-                if line.rstrip().endswith("\\"):
-                    print(f"FAIL {arguments.sdc}:{number}: a port delay continues on the next line")
-                    return 1
-                continue
-            kept.append(line)
-        with open(constraints, "w") as handle:
-            handle.writelines(kept)
-        loads = " ".join(f"{load:g}" for load in load_points(arcs))
-        with open(script, "w") as handle:
-            handle.write(SESSION.format(odb=arguments.odb, corner=arguments.corner, spef=arguments.spef,
-                                        sdc=constraints, report=report, loads=loads))
-        environment = dict(os.environ, STAGE_DIR=arguments.out, THREADS=str(arguments.threads))
-        command = ["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
-                   "-log", os.path.join(arguments.out, "paths.log"), script]
-        result = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL)
-        if result.returncode != 0 or not os.path.exists(report):
-            print(f"FAIL openroad stopped with exit code {result.returncode}; see {arguments.out}/paths.log")
+        try:
+            time_database(arguments.odb, arguments.corner, arguments.spef, arguments.sdc, arguments.out,
+                          load_points(arcs), arguments.threads, report)
+        except LibertyError as error:
+            print(f"FAIL {error}")
             return 1
     try:
         measured = read_report(report)
