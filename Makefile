@@ -246,8 +246,10 @@ test-check-floorplan: ci-flow
 
 # Four-state reset simulation of the RTL, the synthesized netlist and the final netlist, and
 # the register without reset that it must find
+FOUR_STATE_DESIGN ?= design.json
+
 four-state: $(SYNTH) $(FINAL)
-	python3 scripts/four_state_sim.py --out $(BUILD)/four-state/rtl
+	python3 scripts/four_state_sim.py --design $(FOUR_STATE_DESIGN) --out $(BUILD)/four-state/rtl
 	python3 scripts/four_state_sim.py --netlist $(SYNTH) --out $(BUILD)/four-state/synth
 	python3 scripts/four_state_sim.py --netlist $(BUILD)/final/$(DESIGN_NAME).v --out $(BUILD)/four-state/final
 	mkdir -p $(BUILD)/four-state

@@ -133,6 +133,7 @@ eco-a-check:
 	signoff run signoff/acq_top_eco_a.toml -D build=$(ECO_A_BUILD) -D previous=$(BUILD) $(SIGNOFF_FLAGS) \
 		-j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) BUILD=$(ECO_A_BUILD) -o $(ECO_A_FINAL) check-liberty || status=1; \
+	$(MAKE) eco-a-own || status=1; \
 	exit $$status
 
 eco-ab-check:
@@ -140,7 +141,19 @@ eco-ab-check:
 	signoff run signoff/acq_top_eco_ab.toml -D build=$(ECO_AB_BUILD) -D previous=$(ECO_A_BUILD) $(SIGNOFF_FLAGS) \
 		-j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) BUILD=$(ECO_AB_BUILD) -o $(ECO_AB_FINAL) check-liberty || status=1; \
+	$(MAKE) eco-ab-own || status=1; \
 	exit $$status
+
+# The project's own scripts on a revision, as on the base: four-state reset simulation of its RTL and
+# netlists, scan shift through its chains with its delays, kept registers and clock report
+.PHONY: eco-a-own eco-ab-own
+eco-a-own:
+	$(MAKE) BUILD=$(ECO_A_BUILD) SCAN_CHAINS=$(ECO_A_BUILD)/final/scan_chains.tsv FOUR_STATE_DESIGN=$(ECO_A_SRC)/design.json \
+		-o $(ECO_A_FINAL) -o $(ECO_A_SYNTH) four-state scan-shift kept-registers clock-report
+
+eco-ab-own:
+	$(MAKE) BUILD=$(ECO_AB_BUILD) SCAN_CHAINS=$(ECO_AB_BUILD)/final/scan_chains.tsv FOUR_STATE_DESIGN=$(ECO_AB_SRC)/design.json \
+		-o $(ECO_AB_FINAL) -o $(ECO_AB_SYNTH) four-state scan-shift kept-registers clock-report
 
 revisions: eco-a-count eco-ab-count eco-a-gds eco-ab-gds
 

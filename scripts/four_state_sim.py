@@ -112,9 +112,9 @@ def run(command, log):
     return result.returncode
 
 
-def elaborate_rtl(work):
+def elaborate_rtl(work, design_file):
     """The RTL as Yosys elaborates it, because Icarus rejects some of its SystemVerilog."""
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, design_file)) as handle:
         design = json.load(handle)
     script = os.path.join(work, "elaborate.ys")
     output = os.path.join(work, "acq_top_rtl.v")
@@ -159,6 +159,7 @@ def drop_reset(path, target):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="gate-level netlist of acq_top instead of the RTL")
+    parser.add_argument("--design", default="design.json", help="design file of the RTL, such as a revision's")
     parser.add_argument("--out", default="build/four_state", help="work folder")
     parser.add_argument("--cycles", type=int, default=400, help="clk cycles after rst_n rises")
     parser.add_argument("--drop-reset", metavar="INSTANCE.REGISTER",
@@ -179,7 +180,7 @@ def main():
         if args.drop_reset:
             sys.exit("FOUR-STATE FAIL: --drop-reset applies to the RTL only")
     else:
-        design = elaborate_rtl(work)
+        design = elaborate_rtl(work, args.design)
         if args.drop_reset:
             design = drop_reset(design, args.drop_reset)
 
@@ -205,7 +206,7 @@ def main():
     for line in text.splitlines():
         if line.startswith("X or Z"):
             print(line)
-    source = args.netlist if args.netlist else "RTL" + (" without the reset of " + args.drop_reset if args.drop_reset else "")
+    source = args.netlist if args.netlist else ("RTL" if args.design == "design.json" else "RTL of " + args.design) + (" without the reset of " + args.drop_reset if args.drop_reset else "")
     if len(verdicts) != 1:
         print("FOUR-STATE FAIL ({}): no verdict from the simulation, see {}".format(source, log))
         return 1
