@@ -1,46 +1,34 @@
 Arranmore-ACQ release notes
 ===========================
 
-Release candidate of commit 31bd161 (run R1)
---------------------------------------------
+Release candidate from run R2
+-----------------------------
 
-Release 1.0 is not tagged yet. All three revisions pass ``signoff run`` from a clean clone (run R1 in
-``runs/README.rst``), but two of the project's own checks still fail on every revision, so
-``signoff/pending`` is not empty and ``signoff run --release`` cannot pass:
-
-- The clock report misses the specification's clock-tree budgets (``clk`` skew 0.735 ns at the slow
-  corner against 0.50 ns). Setup and hold pass at every corner with this tree.
-- Each fast timing model gives 14 output fall transitions at the 0.3 pF load up to 17.7 ps shorter
-  than the database, against 13.0 ps allowed. Every slow-model value agrees.
+Release 1.0 is not tagged yet. All three revisions pass ``signoff run`` from a clean clone (run R2 in
+``runs/README.rst``, commit 0727600), with the clock balance that brings the clock tree within the
+specification's budgets. The timing models were then rewritten from R2's databases with their output
+tables retimed (run M1), and every project check passes on all three revisions. ``signoff run --release``
+passed for each revision on R2's databases with the committed views (run V1). What is missing for the
+release is one clean ``make signoff`` with ``--release`` at the release commit, whose views rule
+differs from R2's.
 
 Deliverables
 ------------
 
 Each revision is built by ``make signoff``. The LEF and Liberty files are committed under ``views/``,
-and sign-off compares them with the rebuilt ones.
+and sign-off compares them with the rebuilt ones. The stream script writes no time into the GDS, so
+a rebuild gives the same SHA-256: R2 and the stage-by-stage runs CB1, A4 and AB2 gave the same files.
 
 ============ ============================ ============= ==================================================================
-revision     GDS (built)                  size (bytes)  SHA-256 of the GDS from run R1
+revision     GDS (built)                  size (bytes)  SHA-256 of the GDS from run R2
 ============ ============================ ============= ==================================================================
-base         ``build/acq_top/final/``     72,066,084    ``e6d7f3976f62820bde195657b50ed68f141d4a3d5a12ac7a6eb0a003fc4c9b48``
-base plus A  ``build/eco_a/final/``       72,361,138    ``e71cce8e116e58c0317a361acba1b99a21effa0257d15c26320019283ab2c306``
-base plus AB ``build/eco_ab/final/``      72,506,300    ``a785d2c1e031e4d7b6825a29d2bcc95371e2940e712254e47b7cdde1681f6d38``
+base         ``build/acq_top/final/``     72,087,296    ``ce6f1837ed099794757d30dd26c179bf625ae84062169d3341a65b6cbbd9fb13``
+base plus A  ``build/eco_a/final/``       72,383,528    ``b7c744ad5c2ed42e3540da1562308c735e180a8456b71d8fcea9a9a4ae12a939``
+base plus AB ``build/eco_ab/final/``      72,525,630    ``3fdb85af62bf65f07dbc1081d3e8030feec27f78c6c25767246627b95c5d189c``
 ============ ============================ ============= ==================================================================
-
-The GDS files of run R1 carry their write time in the library and cell headers, so their SHA-256
-changes with every build. From commit 92210b9 on, the stream script writes no time. Streamed that way,
-R1's final DEF files give these files, of the same sizes:
-
-============ ==================================================================
-revision     SHA-256 without write times
-============ ==================================================================
-base         ``13775e00fee2cb4a943392d980917128ed4d532c555f2c7900f6115ce28ffdbe``
-base plus A  ``6377ea8a207c394e9e692f91fba61fb172f11f3dffbe77f277372824a4ab7115``
-base plus AB ``d9dbf706d574c630c50b980e9720f0d2ebc713c0f09f585e491868f9b6ca613e``
-============ ==================================================================
 
 ============ ================================================================= ====================
-revision     views                                                             sign-off (run R1)
+revision     views (run M1, from R2's databases)                               sign-off (run R2)
 ============ ================================================================= ====================
 base         ``views/acq_top.lef``, ``acq_top_slow.lib``, ``acq_top_fast.lib`` ``SIGNOFF PASS``, 30
 base plus A  ``views/eco_a/`` (same abstract)                                  ``SIGNOFF PASS``, 31

@@ -37,13 +37,22 @@ AB1     ea23ec4      ECO B, GDS       +0.483    0          +0.051    0          
 R1      31bd161      make signoff     +0.575    0          +0.051    0          0       1,601,968 (61%)
 CB1     40aa6c7 [2]_ ECO, GDS         +0.574    0          +0.030    0          0       1,602,121 (61%)
 A3      40aa6c7 [2]_ ECO A (trial)    +0.481    0          +0.030    0          0       not recorded
+A4      aab39ab [3]_ ECO A, GDS       +0.481    0          +0.030    0          0       1,604,256 (61%)
+AB2     aab39ab [3]_ ECO B, GDS       +0.481    0          +0.032    0          0       1,605,116 (61%)
+R2      0727600 [3]_ make signoff     +0.574    0          +0.030    0          0       1,602,121 (61%)
+M1      febb04a [3]_ timing models    as R2     as R2      as R2     as R2      as R2   as R2
+V1      febb04a [3]_ release bars     +0.574    0          +0.030    0          0       as R2
 ======= ============ ================ ========= ========== ========= ========== ======= ==================
 
 .. [1] P8 to G9 take F1's synthesized netlist (RTL f82d659) through the flow as it was being changed
    toward commit e202174; ``G9.rst`` records them. From P10 on, runs take the RTL of commit 7b15b73.
 
-.. [2] CB1 is F2's routed database through the ECO stage with ``CLOCK_BALANCE=1``, which is off by default.
-   A3 is ECO A's stage on CB1's final database, at 6 threads.
+.. [2] CB1 is F2's routed database through the ECO stage with ``CLOCK_BALANCE=1``, which was off by default
+   until commit aab39ab. A3 is ECO A's stage on CB1's final database, at 6 threads.
+
+.. [3] A4 and AB2 ran in a work tree of commit aab39ab on CB1's final database. R2 started at aab39ab
+   and was brought to 0727600 while it ran. M1 rewrote the timing models of R2's databases with the
+   flow of commit febb04a, and V1 ran ``signoff run --release`` on them in a clone of that commit.
 
 The floorplan script sizes the core from the synthesized cell area and the SRAM area (416,205 um2) at
 46%: 1,979.04 x 1,319.22 um up to P5 (782,001 um2 of cells) and 1,984.32 x 1,323.00 um from P6 on
@@ -497,3 +506,152 @@ CB1 is a trial: the option is off by default (``CLOCK_BALANCE ?= 0``), because s
 the base's final database, and the revisions, their views and the committed base views would all have
 to be rebuilt on it.
 
+
+A4 and AB2: the revisions on the clock-balanced base
+----------------------------------------------------
+
+With the clock balance made the default (commit aab39ab), the base's final database is CB1's, so both
+revisions were built on it again at eight threads, in a work tree of that commit, to write the views
+that sign-off compares. A4 (ECO A, 40 minutes) came out bit for bit as A3 at six threads, and the
+base's ECO stage at eight threads came out as CB1 at four. AB2 is ECO B on A4 (20 minutes).
+
+========================== ================= =================
+figure (stage's report)    A4 (base plus A)  AB2 (plus B)
+========================== ================= =================
+cells added                184 (8 repair)    140
+cells moved, resized       0, 0              0, 0
+cells removed              21                84
+nets routed again          392               225
+router markers, antennas   0, 0              0, 0
+setup, slow                +0.481 ns         +0.481 ns
+hold, fast                 +0.030 ns         +0.032 ns
+through the patch          +0.668, +0.102    +2.193, +0.267
+========================== ================= =================
+
+The clock report passes on AB2 (``clk`` skew 0.467, 0.291 and 0.203 ns at the slow, typical and fast
+corners, with the nine new registers of ECO A on existing leaves).
+
+ECO A's stage was then run once more with the patch's timing points found by exact instance name
+(``build/t1``, four threads), since ``get_cells`` had read the escaped brackets of six new flops as a
+pattern and left them out. The worst setup slack through the patch at placement stayed +0.703 ns, the
+warnings are gone, and T1's final database equals A4's, so the change leaves every layout as it was.
+
+R2: make signoff from a clean clone, with the clock balance
+-----------------------------------------------------------
+
+R2 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` in a fresh clone with an empty
+``build/``, started at commit aab39ab, which turns the clock balance on by default. While it routed,
+the clone was brought to commit 574d044 (the base's views of A4's base, the new reset cases of the
+bench and the revisions' bench patches), and while revision A was laid out, to commit 0727600 (the
+revisions' views of A4 and AB2). Each time the changed files had not yet been read, and none of them
+is read by synthesis, the layout stages or the views, so R2 is a run of commit 0727600. Synthesis
+took 73 s, placement 385 s, the clock tree 230 s, routing 59 minutes and the ECO stage with the clock
+balance 19 minutes, the base's views and sign-off about 2 hours beside revision A's ECO stage (41 minutes) and sign-off, and revision AB's stage 24 minutes. ``make signoff`` ended after 4 hours 13 minutes with exit status 2, because the fast Liberty check failed on each revision (below), after every sign-off had passed.
+
+Its base final database equals CB1's, and its revision A and AB final databases equal A4's and AB2's,
+so every database of R2 was built three ways with the same result (four, six and eight threads).
+The sign-off ended::
+
+    SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS acq_top_eco_a: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS acq_top_eco_ab: 31 passed; not applicable: levels, faults, record
+
+================================ ============= ============= =============
+figure (sign-off, R2)            base          base plus A   base plus AB
+================================ ============= ============= =============
+setup, slow corner               +0.574 ns     +0.581 ns     +0.581 ns
+hold, fast corner                +0.030 ns     +0.030 ns     +0.032 ns
+clock skew, latency              0.467, 1.946  0.467, 1.946  0.467, 1.946
+clock pin slew, worst            82 ps         137 ps        137 ps
+port skew                        0.158 ns      0.158 ns      0.158 ns
+logic cells                      48,393        48,476        48,515
+registers                        7,803         7,812         7,812
+wire length                      3.204 m       3.226 m       3.240 m
+power, ``workload``              101.92 mW     101.41 mW     101.55 mW
+static IR drop                   0.20%         0.20%         0.20%
+mutants (all, control)           26/30, 18/20  26/30, 19/20  26/30, 18/20
+dwell turnaround (cycles)        1,186         1,444         1,444
+================================ ============= ============= =============
+
+Revision A's worst clock pin is now ``u_detector.check_stage[2]`` at 137 ps (typical corner, at most
+150), where R1 had 82 ps. The ECO stage joins its new flops to the nearest existing leaf. Which
+leaf it took on the balanced tree, and that leaf's load, was not looked into. Control mutant 100 of the revisions' draw
+(``coh_index[7]`` set at an abort) was proved equivalent by sign-off within its minute on revision A
+this time and redrawn, while on AB the proof did not finish and it survives, as in R1. No test kills it.
+
+The own scripts on the base gave::
+
+    FOUR-STATE PASS: 2355 output samples after reset, none X or Z (RTL, synthesized and final netlists)
+    SCAN-SHIFT PASS (... acq_top.slow.sdf): 9 chains, 7803 registers, every scan_out shows its pattern ...
+    SCAN-SHIFT PASS (... acq_top.fast.sdf): 9 chains, 7803 registers, every scan_out shows its pattern ...
+    PASS all 32 kept calibration registers are flops in build/acq_top/final/acq_top.v
+    CLOCK-REPORT PASS (build/acq_top/final/acq_top.odb): 3 corners, every group within its budget
+    build/acq_top/views/acq_top_slow.lib: all 4990 values agree with the database within 10 ps or 2%
+    build/acq_top/views/acq_top_fast.lib: 14 of 4990 values disagree or are missing
+
+The fast models of R2 still missed 14 output transitions, as in R1, because R2's commit wrote the
+models without the retimed output tables. Run M1 below rewrites them on R2's databases. In R2,
+``make signoff`` ran the own scripts on the base only. The revisions' four-state simulation (their own
+RTL too), scan shift and clock report ran on copies of R2's revision databases (``build/m1``, equal
+files) by ``make eco-a-own eco-ab-own``, which ``make signoff`` now runs after each revision's
+sign-off.
+
+=================================== ======================= =======================
+own script on the revision          base plus A             base plus AB
+=================================== ======================= =======================
+four-state, RTL, synthesized, final pass (2,355 samples)    pass (2,355 samples)
+scan shift, slow and fast SDF       pass (9 chains, 7,812)  pass (9 chains, 7,812)
+kept calibration registers          pass (32)                 pass (32)
+clock report, three corners         pass                      pass
+=================================== ======================= =======================
+
+M1: timing models with the output nets
+--------------------------------------
+
+``write_timing_model`` reads each output buffer's own table at the lumped load, so the models leave
+out the resistance of the net from the buffer to the port. On ``apb_prdata[0]`` that net has 69 ohms,
+41 of them in the Via1 and Via2 next to the buffer. At 0.3 pF the database gives a fall transition of
+0.652 ns at the port, where the fast model read 0.634 ns. ``flow/model_outputs.py`` now runs after
+``write_timing_model`` in ``make views``. It times every output of the database at each load of the
+tables, in a session of its own under the model's conditions, and moves each table entry by its
+difference from the model as a timer reads it.
+
+M1 ran the new rule on R2's three final databases (``build/m1``, two threads, about 7 minutes a
+corner). The largest moves were the raw models' errors:
+
+======================= =========================== ===========================
+model                   delay                       transition
+======================= =========================== ===========================
+slow, base              11.8 ps (``dm_cn0[2]``)     28.6 ps (``gc_az_error[7]``)
+slow, A and AB          12.1 ps (``dm_cn0[2]``)     28.6 ps (``gc_az_error[7]``)
+fast, all three         15.2 ps (``apb_prdata[0]``) 17.7 ps (``apb_prdata[0]``)
+======================= =========================== ===========================
+
+``make check-liberty`` then passed all 4,990 values of each of the six models, with at most 4.9 ps on
+a setup constraint, 0.6 ps on a delay and 1.1 ps on a transition, and ``make test-check-liberty``
+still refused the damaged model. For the output tables the check times the database the same way the
+rule did, so it shows that every entry was retimed and is read at the right load. The input
+constraints remain write_timing_model's own. The models are committed, and
+``signoff run --only rebuilt`` against each of the ``build/m1`` folders passed (3 of 3 items each).
+The GDS, LEF and databases are R2's.
+
+V1: the release bars on R2's databases
+--------------------------------------
+
+V1 is ``signoff run CONFIG --release -j 4`` for each revision in a clone of commit febb04a whose
+``signoff/pending`` was emptied (its only row is the release itself), on folders that hold R2's
+databases, GDS and netlists with M1's timing models in place of R2's. Each passed::
+
+    SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS acq_top_eco_a: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS acq_top_eco_ab: 32 passed; not applicable: levels, faults
+
+At a release ``record`` compares each figure with ``runs/signoff.csv``, which in that clone still held
+R1's figures, and every figure was within its tolerance (hold +0.030 ns against R1's +0.051 ns, within
+0.146 ns). For a release of over 10,000 cells ``drc`` runs the kit's main rules only (590 rules, no
+marker) and leaves out the extra rules and density, which R2's own sign-off ran. The base's run took
+35 minutes and each revision's about 48 minutes, two of them side by side.
+
+V1 is not the release. Its commit writes the timing models with retimed output tables, while R2's
+commit did not, so release 1.0 waits for one clean ``make signoff`` with ``--release`` at the release
+commit.
