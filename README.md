@@ -72,11 +72,12 @@ copies of R2's databases, since `make signoff` ran them on the base only at R2's
 Liberty check passed only once M1 had rewritten the models with their output tables retimed (R2's own
 check of its fast models still missed 14 values, as R1's had).
 
-Open, in `signoff/pending`:
+Open:
 
 - Release 1.0 is not tagged. `signoff run --release` passed for each revision on R2's databases with
   the committed views (run V1 in `runs/README.rst`), but no clean `make signoff` has run at the commit
-  that writes the models with retimed output tables, which the release needs.
+  that writes the models with retimed output tables, which the release needs. `signoff run --release`
+  allows no open item, so `signoff/pending` is empty for that run (R3); the tag waits for it to pass.
 
 Known weaknesses:
 
