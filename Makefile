@@ -28,7 +28,7 @@ GDS = $(BUILD)/final/$(DESIGN_NAME).gds
 VIEWS_DIR = $(BUILD)/views
 VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
 
-.PHONY: synth floorplan scan pdn place cts route eco finish gds views signoff signoff-base signoff-revisions ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
+.PHONY: synth floorplan scan pdn place cts route eco finish gds views pictures signoff signoff-base signoff-revisions ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -335,3 +335,15 @@ kept-registers: $(SYNTH)
 	@if python3 scripts/check_kept_registers.py $(SYNTH) --drop "u_azimuth.sum_q_fraction[3]"; then \
 		echo "check_kept_registers passed a netlist without a kept register"; exit 1; fi
 	@echo "check_kept_registers refused the netlist without a kept register"
+
+# Layout pictures for runs/: the whole routed block and the lower left corner of one SRAM, cut to
+# 64 colours (ImageMagick) to keep them small
+PICTURE_MACRO ?= u_coherent_sum.u_mem.u_mem
+PICTURES = $(BUILD)/final/pictures
+
+pictures: $(FINAL)
+	mkdir -p $(PICTURES)
+	DATABASE=$< MACRO=$(PICTURE_MACRO) OUTPUT_BLOCK=$(PICTURES)/block.png OUTPUT_EDGE=$(PICTURES)/edge.png \
+		$(OPENROAD_GUI) -threads 2 -log $(PICTURES)/pictures.log flow/layout_picture.tcl
+	convert $(PICTURES)/block.png -colors 64 PNG8:$(PICTURES)/$(DESIGN_NAME)_final.png
+	convert $(PICTURES)/edge.png -colors 64 PNG8:$(PICTURES)/$(DESIGN_NAME)_sram_edge.png
