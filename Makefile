@@ -172,7 +172,9 @@ test-check-liberty: $(VIEWS)
 # the revisions' layouts. The base's checks are the comparison of the timing models with their
 # database, the sign-off command, the project's own scan shift and four-state simulations and the
 # clock report. Revision A is signed off while revision AB is laid out on it. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv, and SIGNOFF_JOBS sets the cores of each sign-off run.
+# renews runs/signoff.csv and SIGNOFF_FLAGS=--release applies the release bars, which compare every
+# figure with that file. Sign-off refuses the two in one run. SIGNOFF_JOBS sets the cores of each
+# sign-off run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 

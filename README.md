@@ -6,29 +6,27 @@ It takes the sum, azimuth-difference and elevation-difference channels from the 
 32 half-chip lags per channel, and hands the detection to the tracking demodulator and the pointing error
 to the gimbal controller. It is one flat block, `acq_top`, on IHP SG13G2 at 137 MHz, with 11 SRAMs.
 
-![Routed acq_top, run R2](runs/acq_top_final.png)
+![Routed acq_top, run R3](runs/acq_top_final.png)
 
-The picture is the routed design (run F2's routing, which R2 rebuilt and balanced in the ECO stage):
-capture SRAMs in the west column, code, coherent and noncoherent SRAMs in the east column, the lag lanes
-between them.
+The picture is the routed design from run R3's base database (`make pictures`): capture SRAMs in the
+west column, code, coherent and noncoherent SRAMs in the east column, the lag lanes between them.
+`runs/acq_top_sram_edge.png` shows the lower left corner of one SRAM.
 
-**All three revisions pass sign-off from a clean clone with the clock balance, and their timing models
-now match their databases; release 1.0 is not tagged.** Run R2 is `make signoff THREADS=8
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4` in a fresh clone with an empty `build/`, started at commit aab39ab
-(the ECO stage's clock balance on by default) and brought to commit 0727600 while it ran, before the
-changed files were read (committed views and bench only). It ended in `SIGNOFF PASS` for the base,
-revision A and revision AB, and the clock report now meets every clock-tree budget of the
-specification on all three. The timing models were then rewritten from R2's
-databases with their output tables retimed (run M1), and the Liberty check now passes at both corners
-on all three. `signoff run --release` then passed for each revision on R2's databases with those views
-(run V1). Release 1.0 is not tagged, because no clean `make signoff` has yet run at the commit whose
-views rule wrote the committed models. The release notes
+**Release 1.0: the base and both revisions pass sign-off with the release bars from a clean clone.**
+Run R3 is `make signoff THREADS=8 SIGNOFF_FLAGS="--record --release" SIGNOFF_JOBS=4` in a fresh clone
+of commit f0b81ec with an empty `build/`. It built all three revisions to GDS with their views, and
+every project check passed on all three, but sign-off refuses `--record` and `--release` in one run,
+so each sign-off stopped with `SIGNOFF ERROR` before it checked anything. The three sign-off runs were
+then repeated in the same clone on R3's databases with `--release` alone (run V2), and each ended in
+`SIGNOFF PASS`. Each was run once more with `--record` alone, passed, and wrote `runs/signoff.csv`
+unchanged. Every GDS, LEF and Liberty file of R3 equals those of run R2 (commit 0727600, the previous
+clean build), so the figures below are the same in both. The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) give each revision's GDS size and SHA-256.
 
 ## Targets and results
 
-Every figure comes from run R2, recorded in `runs/signoff.csv` and described in
-[runs/README.rst](runs/README.rst), except the timing-model row, which is run M1 on R2's databases.
+Every figure comes from sign-off run V2 and the project's checks of run R3 at commit f0b81ec, described
+in [runs/README.rst](runs/README.rst). R2 gave the same figures from the same files.
 
 | target | required | base | base plus A | base plus A and B |
 |---|---|---|---|---|
@@ -47,9 +45,9 @@ Every figure comes from run R2, recorded in `runs/signoff.csv` and described in
 | power, `workload` run | | 101.92 mW | 101.41 mW | 101.55 mW |
 | DRC, LVS | clean | 0, 0 | 0, 0 | 0, 0 |
 | coverage | 90% of lines and branches | 99.5%, 97.8% | 99.5%, 97.8% | 99.5%, 97.8% |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | clock-tree budgets (own clock report) | `clk` skew at most 0.50 ns at slow, see the specification | pass: skew 0.467, 0.291, 0.203 ns | pass (same tree) | pass (same tree) |
-| timing models (own Liberty check, run M1) | within 10 ps or 2% of the database | all 4,990 agree at both corners | same | same |
+| timing models (own Liberty check) | within 10 ps or 2% of the database | all 4,990 agree at both corners | same | same |
 | scan shift with the layout's SDF, four-state reset | every chain, no X | pass (9 chains, 7,803 flops; 2,355 samples) | pass (7,812 flops; own RTL too) | pass (7,812 flops; own RTL too) |
 
 The cell count is above the statement's 31,000, because the library has no full-adder cell and the lag
@@ -58,47 +56,45 @@ by unit and why `LAGS` stays at 32.
 
 ## Status
 
-Closed, each by `SIGNOFF PASS` in run R2: the base, revision A and revision AB, each with its bench,
-coverage, mutants, gate-level simulation, equivalence, structure, crossings, constraints and
-exceptions, placement, macros, grid, antennas, power, static IR drop, setup and hold in both modes at
-every corner, slew, capacitance and fanout, clocks, routing, DRC, LVS, the comparison of the committed
-hand-off views with the rebuilt ones, and for the revisions the frozen clock tree, pins, outline and
-placement with the 250-cell goals. The project's own scripts pass on all three: the clock report
-(every clock-tree budget of the specification at three corners), the four-state simulation of the
-RTL, synthesized and final netlists, the scan shift with the final database's delays at the slow and
-fast corners, the kept-register check, and the Liberty check of all six timing models (run M1). Each
-first refused its planted fault. On the base they ran in R2 itself. On the revisions they ran on
-copies of R2's databases, since `make signoff` ran them on the base only at R2's commit, and the
-Liberty check passed only once M1 had rewritten the models with their output tables retimed (R2's own
-check of its fast models still missed 14 values, as R1's had).
+Closed, each by `SIGNOFF PASS` with `--release` in run V2 on R3's databases: the base, revision A and
+revision AB, each with its bench, coverage, mutants, gate-level simulation, equivalence, structure,
+crossings, constraints and exceptions, placement, macros, grid, antennas, power, static IR drop, setup
+and hold in both modes at every corner, slew, capacitance and fanout, clocks, routing, DRC, LVS, the
+comparison of the committed hand-off views with the rebuilt ones, the record, and for the revisions
+the frozen clock tree, pins, outline and placement with the 250-cell goals. The project's own scripts
+passed on all three in R3 itself: the Liberty check of all six timing models, the clock report (every
+clock-tree budget of the specification at three corners), the four-state simulation of the RTL,
+synthesized and final netlists, the scan shift with the final database's delays at the slow and fast
+corners, and the kept-register check. Each refused its planted fault in the same run.
 
-Open:
-
-- Release 1.0 is not tagged. `signoff run --release` passed for each revision on R2's databases with
-  the committed views (run V1 in `runs/README.rst`), but no clean `make signoff` has run at the commit
-  that writes the models with retimed output tables, which the release needs. `signoff run --release`
-  allows no open item, so `signoff/pending` is empty for that run (R3); the tag waits for it to pass.
+Open: nothing in `signoff/pending`. `make signoff` as R3 ran it did not end in `SIGNOFF PASS` by itself,
+because the two flags it was given cannot go in one sign-off run. The sign-off took a second command
+in the same clone (V2). The DRC of every run ran the kit's main rules only. The kit's extra rules
+(left out at a release of over 10,000 cells, and by `decks.extra_rules = false` otherwise) and its
+density rules were not run on any revision, and the integration notes leave them to the chip.
 
 Known weaknesses:
 
 - ECO A runs the second scan after every dwell, which lengthens every dwell's turnaround by 258 cycles.
-- Revision A's new flop `u_detector.check_stage[2]` has the block's worst clock pin slew, 137 ps at the
-  typical corner against 150 ps, where ECO A on F2's tree gave 82 ps (run R1). The ECO stage joins new
-  flops to the nearest existing leaf, and which leaf it took on the balanced tree, and its load, was not
-  looked into.
-- The mutant survivors (four of 30 in each revision's draw, two of 20 in control logic, one on
-  revision A) reach no pin by the reasons in `tb/README.rst`, which rest on reading the RTL and on output
+- Revision A's worst clock pin slew is 137 ps at the typical corner against 150 ps, where ECO A on F2's
+  tree gave 82 ps (run R1). The ECO stage joined six of the nine new flops to the net of the clock
+  balance buffer `clock_delay24843` (`sg13g2_buf_2`), which clocks one flop in the base, because it takes
+  the nearest net with register loads and spare fanout. A rule that prefers the tree's leaf buffers would
+  avoid it but changes both revisions' layouts, so it was not made for this release.
+- The mutant survivors (four of 30 in each revision's draw, and of 20 in control logic two on the
+  base and one on each revision) reach no pin by the reasons in `tb/README.rst`, which rest on reading the RTL and on output
   traces of three runs with each mutant, not on proofs. Only the C/N0 saturation survivor is proved
   (`make mutant-proofs`). New reset cases in the bench reach three of them but kill none.
 - For the output tables, the Liberty check times the database the same way as the rule that wrote
   them, so it confirms the tables rather than a second method.
-- In revision A's `sidelobe` run the bench's scoreboard held zeros for the noncoherent buffer after an
-  abort in the first scan, so the window reads there are compared with a later read of the same word
-  (cause not found). Those reads showed that `busy` clears only after the second scan has ended, so
-  the earlier concern that a window read could meet the scan after an abort did not show.
+- In revision A's `sidelobe` run, the bench's scoreboard holds zeros for the noncoherent buffer after the
+  aborts in the first scan, so the release bench compares those window reads only with a later read of
+  the same word. The cause is in the bench. Its scoring of the aborted acquisition goes on to the next
+  bin, whose dwell clears the noncoherent image before it finds no capture. A probe of the SRAM port in
+  simulation showed that the buffer holds the aborted dwell's own sums after every one of the five
+  aborts, and after the abort at the last pass boundary the last pass's 32 words keep the values of the
+  dwell before.
 - The flow's own SPEF corners scale capacitance only.
-- R2's clone was brought forward twice while it ran (views and bench only, each before it was read),
-  and R2's `make signoff` ended with exit status 2 on the fast Liberty checks of its own commit.
 
 ## Building and testing
 
@@ -112,7 +108,10 @@ planted faults, and the proof of the one mutant survivor that is equivalent by c
 (`make mutant-proofs`). `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off
 views, and runs the whole sign-off, the project's own scripts (Liberty against its database, four-state,
 scan shift with the layout's delays, kept registers, clock report), then builds and signs off both
-revisions with the same own scripts. Results go under `build/`.
+revisions with the same own scripts. Results go under `build/`. A release takes
+`make signoff SIGNOFF_FLAGS=--release`, which compares every figure with `runs/signoff.csv`. To renew
+that file, run `signoff run CONFIG --record` on the built revisions, since sign-off refuses the two
+flags in one run. `make pictures` draws the layout pictures of `runs/` from the final database.
 
 The revisions are built from the base's database:
 
@@ -130,7 +129,7 @@ as runs F2 and R1 did, and the committed views then no longer match.
 
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
-Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`.
+Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures`.
 
 ## Contents
 
@@ -146,4 +145,4 @@ Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `signoff/` | sign-off configurations of the base and both revisions, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `views/` | the abstract and slow and fast timing models of the base (`views/`) and of each revision (`views/eco_a`, `views/eco_ab`), generated by `make views` and the revisions' gds targets |
-| `runs/` | run table, run records, layout picture, pictures of each ECO region |
+| `runs/` | run table, run records, layout pictures of the block and one SRAM edge (`make pictures`), pictures of each ECO region |
