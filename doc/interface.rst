@@ -171,6 +171,11 @@ addresses       window                  access word ``h`` (0 to 255)
 0x1400-0x17FF   noncoherent buffer      R      31:0 noncoherent sum of hypothesis ``h``, unsigned
 =============== ======================= ====== =========================================================
 
+The windows read what the last dwell left in the buffers. After an aborted dwell, the noncoherent
+window holds the sums that the dwell's passes dumped before the abort, and a word whose pass was not
+dumped keeps its older value. For example, an abort taken at the last pass boundary of a dwell of one
+search leaves hypotheses 224 to 255 as the dwell before left them.
+
 Error responses
 ~~~~~~~~~~~~~~~
 
