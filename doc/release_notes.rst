@@ -15,6 +15,14 @@ R3's ``make signoff`` was given ``--record`` and ``--release`` together, which s
 sign-off runs stopped before they checked anything, and V2 ran them again with ``--release`` alone.
 Nothing is open in ``signoff/pending``.
 
+After 1.0
+---------
+
+The bench of revision A (``eco/a/bench.patch``, which revision AB applies too) now compares the
+noncoherent window after each abort in the ``sidelobe`` run with the scoreboard's sums of the aborted
+dwell (run B1). The layouts, views and GDS are unchanged, and ``signoff run --release`` passed again
+for the base and both revisions with the new bench.
+
 Deliverables
 ------------
 

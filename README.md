@@ -67,6 +67,9 @@ clock-tree budget of the specification at three corners), the four-state simulat
 synthesized and final netlists, the scan shift with the final database's delays at the slow and fast
 corners, and the kept-register check. Each refused its planted fault in the same run.
 
+The bench of revision A changed after the tag (commit 9ac94a9), and the whole sign-off of all three
+revisions with `--release` passed again at that commit on R3's databases (run B1).
+
 Open: nothing in `signoff/pending`. `make signoff` as R3 ran it did not end in `SIGNOFF PASS` by itself,
 because the two flags it was given cannot go in one sign-off run. The sign-off took a second command
 in the same clone (V2). The DRC of every run ran the kit's main rules only. The kit's extra rules
@@ -81,19 +84,19 @@ Known weaknesses:
   balance buffer `clock_delay24843` (`sg13g2_buf_2`), which clocks one flop in the base, because it takes
   the nearest net with register loads and spare fanout. A rule that prefers the tree's leaf buffers would
   avoid it but changes both revisions' layouts, so it was not made for this release.
-- The mutant survivors (four of 30 in each revision's draw, and of 20 in control logic two on the
-  base and one on each revision) reach no pin by the reasons in `tb/README.rst`, which rest on reading the RTL and on output
-  traces of three runs with each mutant, not on proofs. Only the C/N0 saturation survivor is proved
+- The mutant survivors (four of 30 in each draw, and of 20 in control logic two on the base and one
+  on each revision) reach no pin by the reasons in `tb/README.rst`, which rest on reading the RTL and on
+  output traces of three runs with each mutant, not on proofs. Only the C/N0 saturation survivor is proved
   (`make mutant-proofs`). New reset cases in the bench reach three of them but kill none.
 - For the output tables, the Liberty check times the database the same way as the rule that wrote
   them, so it confirms the tables rather than a second method.
-- In revision A's `sidelobe` run, the bench's scoreboard holds zeros for the noncoherent buffer after the
-  aborts in the first scan, so the release bench compares those window reads only with a later read of
-  the same word. The cause is in the bench. Its scoring of the aborted acquisition goes on to the next
-  bin, whose dwell clears the noncoherent image before it finds no capture. A probe of the SRAM port in
-  simulation showed that the buffer holds the aborted dwell's own sums after every one of the five
-  aborts, and after the abort at the last pass boundary the last pass's 32 words keep the values of the
-  dwell before.
+- Revision A's `sidelobe` run checks the noncoherent window after the aborts in the first scan against
+  the scoreboard's sums of the aborted dwell only since commit 9ac94a9, after release 1.0 (run B1).
+  The release bench compared those reads only with a later read of the same word, because its
+  scoreboard had cleared the image. After the abort at the last pass boundary, the 32 words of the last
+  pass keep the previous acquisition's values, and they agree with the scoreboard only because that
+  acquisition ran the same case, so the run does not show which words an abort leaves unwritten.
+  With the new bench, `signoff run --release` passed again for all three revisions on R3's databases.
 - The flow's own SPEF corners scale capacitance only.
 
 ## Building and testing
