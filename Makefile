@@ -291,7 +291,12 @@ scan-shift: $(FINAL) $(SDF_DIR)/$(DESIGN_NAME).slow.sdf $(SDF_DIR)/$(DESIGN_NAME
 # Clock skew and insertion delay by group at three corners against the specification's
 # budgets. It must first refuse a copy of the database whose SRAM clock pins have lost their
 # lead, and a database that cannot be read.
-CLOCK_REPORT = python3 scripts/clock_report.py --threads $(THREADS)
+ifeq ($(CLOCK_TREE),planned)
+CLOCK_BUDGETS = Planned clock tree budgets
+else
+CLOCK_BUDGETS = Clock tree budgets
+endif
+CLOCK_REPORT = python3 scripts/clock_report.py --threads $(THREADS) --budgets "$(CLOCK_BUDGETS)"
 CLOCK_FAULTS = $(BUILD)/clock-report/faults
 
 clock-report: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
@@ -308,6 +313,71 @@ clock-report: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
 		{ echo "clock_report passed a database that cannot be read"; exit 1; }
 	@echo "clock_report refused both faulty databases"
 	$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --out $(BUILD)/clock-report/final
+
+# Power of the clock-tree buffers and their nets in sign-off's power table, by level, cell and
+# kind. SIGNOFF_OUT is the output folder of a sign-off run on this build, whose power check ran the
+# workload at the typical corner, so the wires come from the typical SPEF. CLOCK_POWER_LIMIT in mW,
+# when given, fails a larger figure.
+CLOCK_POWER = python3 scripts/clock_power.py --threads $(THREADS)
+CLOCK_POWER_SPEF ?= $(VIEWS_DIR)/$(DESIGN_NAME).typ.spef
+CLOCK_POWER_OUT = $(BUILD)/clock-power
+CLOCK_POWER_LIMIT ?=
+
+.PHONY: clock-power test-check-clock-power
+
+clock-power: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
+	@test -n "$(SIGNOFF_OUT)" || { echo "set SIGNOFF_OUT to the output folder of a sign-off run"; exit 1; }
+	$(CLOCK_POWER) --database $(FINAL) --spef $(CLOCK_POWER_SPEF) --power-table $(SIGNOFF_OUT)/power/instances.tsv \
+		$(if $(CLOCK_POWER_LIMIT),--limit-mw $(CLOCK_POWER_LIMIT)) --out $(CLOCK_POWER_OUT)/final
+
+# Copies of the power table without the first clock-tree buffer, with line 100 cut short and
+# without the switching column, which the script must refuse, and the true table against a
+# limit of 1 mW, which it must fail.
+CLOCK_POWER_FAULTS = $(CLOCK_POWER_OUT)/faults
+CLOCK_POWER_TABLE = $(SIGNOFF_OUT)/power/instances.tsv
+
+test-check-clock-power: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
+	@test -f $(CLOCK_POWER_OUT)/final/clock_buffers.tsv || { echo "run make clock-power first"; exit 1; }
+	mkdir -p $(CLOCK_POWER_FAULTS)
+	buffer=$$(sed -n 2p $(CLOCK_POWER_OUT)/final/clock_buffers.tsv | cut -f1); \
+	awk -F '\t' -v name="$$buffer" '$$1 != name' $(CLOCK_POWER_TABLE) > $(CLOCK_POWER_FAULTS)/removed.tsv; \
+	if $(CLOCK_POWER) --database $(FINAL) --spef $(CLOCK_POWER_SPEF) --power-table $(CLOCK_POWER_FAULTS)/removed.tsv \
+		--out $(CLOCK_POWER_FAULTS)/removed > $(CLOCK_POWER_FAULTS)/removed.log 2>&1; then \
+		echo "clock_power passed a power table without $$buffer"; exit 1; fi; \
+	grep -qF "CLOCK-POWER FAIL: clock-tree instance $$buffer is missing" $(CLOCK_POWER_FAULTS)/removed.log || \
+		{ echo "clock_power missed the removed $$buffer"; exit 1; }
+	sed '100s/\t[^\t]*$$//' $(CLOCK_POWER_TABLE) > $(CLOCK_POWER_FAULTS)/short.tsv
+	@if $(CLOCK_POWER) --database $(FINAL) --spef $(CLOCK_POWER_SPEF) --power-table $(CLOCK_POWER_FAULTS)/short.tsv \
+		--out $(CLOCK_POWER_FAULTS)/short > $(CLOCK_POWER_FAULTS)/short.log 2>&1; then \
+		echo "clock_power passed a power table with a short line"; exit 1; fi
+	@grep -q "^CLOCK-POWER FAIL: .* line 100 cannot be read" $(CLOCK_POWER_FAULTS)/short.log || \
+		{ echo "clock_power missed the short line"; exit 1; }
+	sed '1s/switching_w/switching/' $(CLOCK_POWER_TABLE) > $(CLOCK_POWER_FAULTS)/column.tsv
+	@if $(CLOCK_POWER) --database $(FINAL) --spef $(CLOCK_POWER_SPEF) --power-table $(CLOCK_POWER_FAULTS)/column.tsv \
+		--out $(CLOCK_POWER_FAULTS)/column > $(CLOCK_POWER_FAULTS)/column.log 2>&1; then \
+		echo "clock_power passed a power table without switching_w"; exit 1; fi
+	@grep -q "^CLOCK-POWER FAIL: .* has no column switching_w" $(CLOCK_POWER_FAULTS)/column.log || \
+		{ echo "clock_power missed the missing column"; exit 1; }
+	@if $(CLOCK_POWER) --database $(FINAL) --spef $(CLOCK_POWER_SPEF) --power-table $(CLOCK_POWER_TABLE) \
+		--limit-mw 1 --out $(CLOCK_POWER_FAULTS)/limit > $(CLOCK_POWER_FAULTS)/limit.log 2>&1; then \
+		echo "clock_power passed a tree above a limit of 1 mW"; exit 1; fi
+	@grep -q "^CLOCK-POWER FAIL (.*above the limit of 1.0 mW" $(CLOCK_POWER_FAULTS)/limit.log || \
+		{ echo "clock_power missed the limit"; exit 1; }
+	@echo "clock_power refused all three faulty power tables and the figure above its limit"
+
+# The kit's extra DRC rules, which a release leaves out above 10,000 cells, in a sign-off run of
+# their own on a copy of the configuration that turns them on. SIGNOFF_DEFINES points a revision's
+# configuration at its builds.
+DRC_EXTRA = $(BUILD)/drc-extra
+SIGNOFF_DEFINES ?=
+
+.PHONY: drc-extra
+drc-extra: $(GDS)
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA)/$(notdir $(SIGNOFF_CONFIG))
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(notdir $(SIGNOFF_CONFIG)) || \
+		{ echo "$(SIGNOFF_CONFIG) has no line 'extra_rules = false' to turn on"; exit 1; }
+	signoff run $(DRC_EXTRA)/$(notdir $(SIGNOFF_CONFIG)) --only drc $(SIGNOFF_DEFINES) --out $(DRC_EXTRA)/signoff
 
 clean:
 	rm -rf $(BUILD)

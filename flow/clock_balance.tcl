@@ -58,7 +58,7 @@ proc leaves_of {arrivals} {
 }
 
 # The arrivals carry the constraints' late derate of 1.05, so the limits are scaled by it.
-proc balance_clock {width wire_delay_per_um} {
+proc balance_clock {width wire_delay_per_um {split 0}} {
     set block [ord::get_db_block]
     set arrivals [clock_register_arrivals]
     lassign [best_window $arrivals [expr {1.05 * $width}]] low high inside count
@@ -131,6 +131,12 @@ proc balance_clock {width wire_delay_per_um} {
         }
     }
 
+    # In the clock-tree stage the placement parasitics are estimated again after the moves, since
+    # the buffers inserted below found them stale (EST-0104).
+    if {$split && $moved > 0} {
+        estimate_parasitics -placement
+    }
+
     # Early registers get a buffer of their own in front, shared by the early loads of one clock
     # net, kept only if none of them is taken past the window
     set groups {}
@@ -139,7 +145,13 @@ proc balance_clock {width wire_delay_per_um} {
         set iterm [[$block findInst $name] findITerm CLK]
         dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival]
     }
+    set work {}
     dict for {net_name group} $groups {
+        lappend work [list $net_name $group]
+    }
+    while {[llength $work] > 0} {
+        set work [lassign $work entry]
+        lassign $entry net_name group
         set net [$block findNet $net_name]
         set pins [lmap item $group {get_pins "[[[lindex $item 0] getInst] getName]/CLK"}]
         set latest [tcl::mathfunc::max {*}[lmap item $group {lindex $item 1}]]
@@ -159,6 +171,16 @@ proc balance_clock {width wire_delay_per_um} {
             }
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $buffer_net
+            # With split set, a group whose shared buffer overshoots tries one buffer a register,
+            # since one far register can make the shared net long.
+            if {$split && [llength $group] > 1} {
+                foreach item $group {
+                    lappend work [list $net_name [list $item]]
+                }
+                puts [format "  %s: %d registers, a shared buffer's %.3f ns would take one past the window, one each" \
+                    $net_name [llength $group] $added]
+                continue
+            }
             puts [format "  %s: %d registers up to %.3f ns early, but a buffer's %.3f ns would take one past the window" \
                 $net_name [llength $group] [expr {$low - [tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]]}] $added]
             continue

@@ -63,6 +63,24 @@ export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
 
 # Clock tree
+# CLOCK_TREE=planned builds the tree of release 1.1 (doc/spec.rst, Clock tree plan): buffers
+# sized by level, the trunk on Metal4 and Metal5, the clock gates on leaves of their own and
+# the balance in this stage. CLOCK_TREE=stock builds release 1.0's tree.
+export CLOCK_TREE ?= stock
+ifeq ($(CLOCK_TREE),planned)
+export CLOCK_ROUTING_LAYERS ?= Metal4-Metal5
+export CTS_BUF_DISTANCE ?= 600
+export CLOCK_MAX_WIRE ?= 800
+export CLOCK_BALANCE ?= 0
+endif
+export CLOCK_ROUTING_LAYERS ?= $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER ?= sg13g2_buf_16
+export CTS_TREE_BUFFER ?= sg13g2_buf_16
+export CTS_LEAF_BUFFER ?= sg13g2_buf_4
+export CTS_GATE_CLUSTER_SIZE ?= 2
+export CTS_GATE_CLUSTER_DIAMETER ?= 200
+export CTS_SKEW_TARGET ?= 0.22
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 200

@@ -3,7 +3,7 @@ source flow/common.tcl
 read_checkpoint
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(CLOCK_ROUTING_LAYERS)
 set_dont_use $::env(REPAIR_DONT_USE_CELLS)
 
 # SRAM clock pins off the tree
@@ -27,12 +27,43 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold 8 sinks at most.
 # The clock gates are sinks of the upper tree and roots of their own subtrees. Non-default
 # rules stay off, because repair_timing stops with ODB-0445 on nets that carry them.
-clock_tree_synthesis -sink_clustering_enable \
+set tree_args [list -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -apply_ndr none -dont_use_dummy_load
+    -apply_ndr none -dont_use_dummy_load]
+
+# Planned tree
+# Buffers are sized by level, and the trunk runs on Metal4 and Metal5. The router keeps only
+# the nets that drive no register on the clock layers, so the leaves stay on the signal layers,
+# and the builder's wire estimate is set to the trunk layers.
+if {$::env(CLOCK_TREE) eq "planned"} {
+    foreach corner {slow fast} {
+        set_wire_rc -clock -layers [split $::env(CLOCK_ROUTING_LAYERS) -] -corner $corner
+    }
+    lappend tree_args -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+        -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
+        -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
+        -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER)
+}
+clock_tree_synthesis {*}$tree_args
 report_clock_properties
+
+# Root at the pin
+# The port would drive the long wires to the builder's roots itself, through the driving cell
+# of the constraints, so a root buffer stands at the pin and drives them instead.
+if {$::env(CLOCK_TREE) eq "planned"} {
+    set port_net [[$block findBTerm clk] getNet]
+    set root_loads [lmap iterm [$port_net getITerms] {
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set core_y [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $root_loads -buffer_name clkbuf_root \
+        -net_name clknet_root -location [list $pin_x [expr {$core_y + 2.0}]]
+    puts "root buffer at the clk pin drives [llength $root_loads] tree roots"
+}
 
 # Long clock wires
 # The builder hangs a few sinks on upper tree nets, up to 600 um from their driver, which
@@ -237,6 +268,24 @@ foreach iterm $sram_clock_pins {
         [clock_arrival $pin slow] [clock_arrival $pin fast]]
 }
 puts [format "flop mean arrival: slow %.3f ns, fast %.3f ns" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+
+# Clock balance
+# The builder balances the gated branches against the register tree only coarsely, so with the
+# planned tree the leaves are evened out here rather than on the routed database. The tree is
+# legalized first, because legalization moves leaf buffers in the dense lag arrays far enough
+# to change their arrival.
+if {$::env(CLOCK_TREE) eq "planned"} {
+    detailed_placement
+    estimate_parasitics -placement
+    source flow/clock_balance.tcl
+    # A second pass puts another delay cell in front of registers that one cell left early.
+    foreach pass {1 2} {
+        balance_clock $::env(CTS_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY) 1
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "flop mean arrival after balance: slow %.3f ns" [mean_clock_arrival clk slow]]
+}
 
 # Timing repair at both corners
 # Setup repair can string dozens of rebuffer cells along one net and then fail on that path.

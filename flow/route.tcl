@@ -7,7 +7,7 @@ set_dont_use $::env(REPAIR_DONT_USE_CELLS)
 # Layers
 # TopMetal1 carries the grid and TopMetal2 is left to the chip.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Crowding Metal2, which carries the cell pins, slows the detailed router most, so global
 # routing keeps most of its tracks free and uses Metal4 and Metal5 nearly in full.

@@ -18,13 +18,13 @@ def fail(message):
     sys.exit(1)
 
 
-def read_budgets(path):
+def read_budgets(path, section):
     """(group, figure, corner) -> (lowest, highest) in ns, from the budget table of the specification."""
     with open(path) as handle:
         text = handle.read()
-    found = re.search(r"(?:^|\n)Clock tree budgets\n~+\n(.*?)(?=\n\S[^\n]*\n[~=-]{3,}\n|\Z)", text, re.S)
+    found = re.search(r"(?:^|\n)" + re.escape(section) + r"\n[~^]+\n(.*?)(?=\n\S[^\n]*\n[~=^-]{3,}\n|\Z)", text, re.S)
     if not found:
-        fail("{} has no section Clock tree budgets".format(path))
+        fail("{} has no section {}".format(path, section))
     lines = [line for line in found.group(1).splitlines() if line.strip()]
     rules = [index for index, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line)]
     if len(rules) != 3:
@@ -107,12 +107,13 @@ def main():
     parser.add_argument("--spef-dir", help="folder of DESIGN.CORNER.spef; a corner without one is extracted at nominal")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--spec", default=os.path.join(ROOT, "doc", "spec.rst"), help="specification with the budgets")
+    parser.add_argument("--budgets", default="Clock tree budgets", help="title of the budget section")
     parser.add_argument("--design", default="acq_top")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", default="build/clock-report", help="work folder")
     args = parser.parse_args()
 
-    budgets = read_budgets(args.spec)
+    budgets = read_budgets(args.spec, args.budgets)
     if not os.path.isfile(args.database):
         fail("database {} not found".format(args.database))
     work = os.path.join(ROOT, args.out)
