@@ -365,6 +365,20 @@ test-check-clock-power: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
 		{ echo "clock_power missed the limit"; exit 1; }
 	@echo "clock_power refused all three faulty power tables and the figure above its limit"
 
+# Clock arrivals and clock-tree power of a database before routing (DATABASE, by default the clock-tree
+# stage's), from placement parasitics: the slow corner without derates, as the clock report times the
+# final database, and the typical corner's power with the default activity, for comparing trees.
+DATABASE ?= $(CTS)
+
+.PHONY: clock-estimate
+clock-estimate:
+	mkdir -p $(BUILD)/clock-estimate
+	for corner in slow typ; do \
+		STAGE_DIR=$(BUILD)/clock-estimate INPUT=$(DATABASE) CORNER=$$corner \
+			$(OPENROAD) -log $(BUILD)/clock-estimate/$$corner.log scripts/clock_estimate.tcl > /dev/null || exit 1; \
+		grep -E '^(clk|pclk) registers|^SRAM clock pins|^clock pin slew|^clock-tree buffers' $(BUILD)/clock-estimate/$$corner.log; \
+	done
+
 # The kit's extra DRC rules, which a release leaves out above 10,000 cells, in a sign-off run of
 # their own on a copy of the configuration that turns them on. SIGNOFF_DEFINES points a revision's
 # configuration at its builds.

@@ -684,6 +684,78 @@ Below 0.35 ns the hold cells on the SRAM inputs are no longer enough, and above 
 loses more than it can spare. The ``pclk`` budgets are loose, since the APB paths have 11.78 ns inside
 the block, and they only catch a tree that has lost its balance.
 
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+Release 1.1 builds the ``clk`` tree from the plan below (``CLOCK_TREE=planned``). Release 1.0 was
+built with the tree builder's stock choice, which offered it one buffer, ``sg13g2_buf_16``, for the root,
+every level and every leaf. In run R3 that tree took 38.8 mW of the block's 101.9 mW, 1,640 of its 1,707
+buffers were ``sg13g2_buf_16``, and its slowest register clock arrived 2.230 ns after the pin at the
+slow corner. A leaf that drives eight flops over 60 um needs a fraction of that drive, and every oversized
+leaf loads the level above it.
+
+The tree has four parts. The register tree carries the 3,974 flops that no gate switches. The gate
+tree carries the 27 clock gates. Each gate drives a subtree of its own, and the SRAM branch carries the
+11 SRAM clock pins.
+
+=================== ==================== ============================================================
+level               cell                 load and wire
+=================== ==================== ============================================================
+root                ``sg13g2_buf_16``    at the ``clk`` pin on the south edge, drives the two trees'
+                                         roots over up to 700 um of Metal4 and Metal5
+register trunk      ``sg13g2_buf_16``    an H-tree of four levels over the whole core, one buffer in
+                                         600 um at most, Metal4 and Metal5
+register leaf       ``sg13g2_buf_4``     eight flops within 60 um, on the signal layers
+gate tree           ``sg13g2_buf_16``    two levels, each leaf drives two gates within 200 um
+clock gate          ``sg13g2_slgcp_1``   drives the root buffer of its subtree
+gated subtree       ``sg13g2_buf_16``    two levels above the leaves (32 leaves under a lag group's
+                                         gate), then ``sg13g2_buf_4`` leaves of eight flops
+SRAM branch         ``sg13g2_buf_4``     one at each SRAM clock pin, on the tree net that gives the lead
+balance             ``sg13g2_buf_2``     in front of a register that arrives early, one register or a
+                                         few close ones on each
+=================== ==================== ============================================================
+
+The nets that drive buffers, gates or other nets of the tree (the trunk) are routed on Metal4 and
+Metal5 only. The global router keeps the clock layers for such nets and routes the leaf nets on the
+signal layers, so the short wires to the flops' clock pins stay on Metal2 and Metal3. Metal4 has a
+quarter of Metal2's resistance, and with 600 um between buffers the trunk wire adds about 30 ps to a
+stage.
+
+The gated branches set the insertion delay. At the slow corner (placement parasitics of trial T13 in
+runs/README.rst) a branch to a lag group takes the root
+(0.16 ns), two gate-tree stages (0.44 ns), the gate (0.25 ns) and three subtree stages (0.53 ns), so
+1.38 ns. The register tree alone would be about 1.25 ns, and the tree builder delays its root by that
+difference with ``sg13g2_buf_16`` delay cells. The leaves are then evened out in the clock-tree stage
+itself, after the tree is legalized and before routing. A leaf that arrives late moves its input to an
+earlier net of its own branch, and a register that arrives early gets a ``sg13g2_buf_2`` in front of
+it, in two passes, within a window of 0.18 ns that holds most registers. Routing spreads the arrivals
+by about another 0.1 ns. This gives the targets of the planned tree at the slow corner: an insertion
+delay of at most 1.60 ns and a skew of at most 0.30 ns, against 2.230 and 0.467 ns in release 1.0.
+
+The SRAM branch is built as in release 1.0. Each SRAM pin's buffer taps the tree net near the SRAM
+whose arrival, with the buffer's own delay, is closest to the flops' mean arrival less 0.5 ns. The lead
+does not delay any flop, because the branch buffers hang on existing tree nets and the flops' arrival
+does not depend on them.
+
+A register added by an ECO joins a leaf net of this tree (see New registers), never a balance cell's
+net, so that the ECO cannot put a weak cell's slew on the clock pins.
+
+Planned clock tree budgets
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock report holds a ``CLOCK_TREE=planned`` build to this table, which tightens the one above to
+the plan. The typical and fast figures scale the slow ones by the same 0.63 and 0.43.
+
+=============================== ============= ============= =============
+figure                          slow          typical       fast
+=============================== ============= ============= =============
+clk registers, insertion        at most 1.60  at most 1.01  at most 0.69
+clk registers, skew             at most 0.30  at most 0.19  at most 0.13
+SRAM clock pins, lead           0.35 to 0.65  0.22 to 0.41  0.15 to 0.28
+pclk registers, insertion       at most 1.00  at most 0.63  at most 0.43
+pclk registers, skew            at most 0.30  at most 0.19  at most 0.13
+=============================== ============= ============= =============
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -1092,9 +1164,16 @@ New registers
 ^^^^^^^^^^^^^
 
 A new register becomes a scan flop of the base's kind (``sg13g2_sdfrbpq_1``) with the RTL's name. It
-joins the nearest clock leaf net of its clock that has fewer than eight loads, so the clock tree gains
-no cell, and it is stitched into the nearest scan chain of that clock between two neighbours. The chain
-order is written to ``scan_chains.tsv`` for the scan shift simulation.
+joins the nearest leaf net of its clock that is driven by a leaf buffer of the clock tree and has fewer
+than eight loads, because Liberty's fanout limit of 8 binds the clock too, so the clock tree gains no
+cell. A leaf net carries only register clock pins. Its buffer must have at least the drive of the tree's
+sink buffer, which is the cell that drives most of the tree's leaf nets, and the buffer's input must
+come from the clock pin, a clock gate or another buffer of at least that drive. Drive is the output's
+``max_capacitance`` in the slow Liberty. A balance cell, a repair buffer or a delay cell therefore never
+takes a new flop, and neither does an SRAM branch buffer, whose net carries a macro. When no leaf
+qualifies, the stage stops with an error. The register is then stitched into the nearest scan chain of
+that clock between two neighbours, and the chain order is written to ``scan_chains.tsv`` for the scan
+shift simulation. ``changes.rpt`` names each new register's leaf net, its buffer and the buffer's cell.
 
 Placement, repair and routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1139,7 +1218,7 @@ File                     Contents
 =======================  ============================================================
 
 The stage fails on an unmatched name, a cone input that the layout lacks, a sink that the self-check
-rejects, router markers, antenna violations, electrical violations, or any setup or hold violation of
+rejects, a new register without a qualifying clock leaf, router markers, antenna violations, electrical violations, or any setup or hold violation of
 the whole design with extracted parasitics. The last rule is that of sign-off, which takes the
 database as it stands, so a revision on a base that misses timing fails here as well. The slack of the
 paths through the patch is reported apart for that case.

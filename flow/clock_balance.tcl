@@ -145,9 +145,17 @@ proc balance_clock {width wire_delay_per_um {split 0}} {
         set iterm [[$block findInst $name] findITerm CLK]
         dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival]
     }
+    # With split set, a buffer is shared by two registers at most, because one sg13g2_buf_2 on
+    # more of a leaf's registers took their clock pins past 0.15 ns of slew.
     set work {}
     dict for {net_name group} $groups {
-        lappend work [list $net_name $group]
+        if {$split && [llength $group] > 2} {
+            foreach item $group {
+                lappend work [list $net_name [list $item]]
+            }
+        } else {
+            lappend work [list $net_name $group]
+        }
     }
     while {[llength $work] > 0} {
         set work [lassign $work entry]

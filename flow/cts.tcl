@@ -285,6 +285,24 @@ if {$::env(CLOCK_TREE) eq "planned"} {
         estimate_parasitics -placement
     }
     puts [format "flop mean arrival after balance: slow %.3f ns" [mean_clock_arrival clk slow]]
+
+    # Clock pin slew
+    # A leaf or delay cell whose clock pins see more than the limit at the slow corner is sized up
+    # one step. Legalization can put a delay cell some way from its register, and a few leaves
+    # of the divider's tree spread their eight flops wide.
+    set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set resized {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $::env(CTS_SLEW_LIMIT)} continue
+        set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {[dict exists $resized [$driver getName]] || ![dict exists $larger $master]} continue
+        $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        dict set resized [$driver getName] $master
+    }
+    puts "clock drivers sized up for slew: [dict size $resized]"
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # Timing repair at both corners

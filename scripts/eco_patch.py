@@ -29,6 +29,7 @@ class Cell:
         self.sequential = False
         self.clock_gate = False
         self.macro = False
+        self.max_capacitance = {}
 
     @property
     def outputs(self):
@@ -83,6 +84,8 @@ def read_liberty(path, macro, cells):
                 cell.pins.setdefault(("type", argument), value)
             if key == "function" and group == "pin" and len(stack) == 3:
                 cell.functions[argument] = value
+            if key == "max_capacitance" and group == "pin" and len(stack) == 3:
+                cell.max_capacitance[argument] = float(value)
     for cell in list(cells.values()):
         for key in [key for key in cell.pins if isinstance(key, tuple) and key[0] == "bus"]:
             direction = cell.pins.pop(key)
@@ -1242,6 +1245,54 @@ def sweep(patch, nets):
     return removed
 
 
+# Clock leaves
+
+def drive(cell):
+    """Largest load that Liberty allows on the cell's output, in pF."""
+    return max((cell.max_capacitance.get(pin, 0.0) for pin in cell.outputs), default=0.0)
+
+
+def leaf_driver(layout, net):
+    """The buffer of a net whose loads are all register clock pins, or None."""
+    driver = layout.drivers.get(net)
+    loads = layout.loads.get(net, ())
+    if driver is None or driver[0] == "port" or layout.role(driver[0]) != "buffer" or not loads:
+        return None
+    if any(load[0] == "port" or load[1] != "CLK" or layout.role(load[0]) != "register" for load in loads):
+        return None
+    return driver[0]
+
+
+def sink_buffers(layout):
+    """The sink buffer of each clock tree, by its root port: the cell that drives most of its leaf nets."""
+    counts = collections.defaultdict(collections.Counter)
+    for net in list(layout.drivers):
+        driver = leaf_driver(layout, net)
+        if driver is not None:
+            counts[clock_root(layout, net)][layout.masters[driver]] += 1
+    buffers = {}
+    for root, masters in counts.items():
+        cell = layout.cells[masters.most_common(1)[0][0]]
+        if drive(cell) <= 0.0:
+            raise PatchError(f"the sink buffer {cell.name} of the {root} tree has no max_capacitance in Liberty")
+        buffers[root] = cell
+    return buffers
+
+
+def is_leaf(layout, net, sink):
+    """A leaf net of the tree: only register clock pins, on a buffer with at least the sink buffer's
+    drive, whose input comes from the clock port, a clock gate or another buffer of that drive."""
+    driver = leaf_driver(layout, net)
+    if driver is None or drive(layout.cell(driver)) < drive(sink):
+        return False
+    upper = layout.drivers.get(layout.instances[driver].get("A"))
+    if upper is None:
+        return False
+    if upper[0] == "port" or layout.role(upper[0]) == "clock_gate":
+        return True
+    return layout.role(upper[0]) == "buffer" and drive(layout.cell(upper[0])) >= drive(sink)
+
+
 # Scan chains
 
 def trace_back(layout, net):
@@ -1433,25 +1484,30 @@ def main():
     for index, chain in enumerate(chains):
         roots[index] = clock_root(layout, layout.instances[chain[0]]["CLK"])
     clock_records = []
+    sinks_by_root = sink_buffers(layout)
     for name, flop in created.items():
         where = positions[flop]
         identity = new_value(new.instances[name]["CLK"])
+        clock_nets = patch.by_function.get(identity, [])
+        root = clock_root(layout, clock_nets[0]) if clock_nets else None
+        if root not in sinks_by_root:
+            raise PatchError(f"the clock of {name} has no tree with leaf buffers in the layout")
+        sink = sinks_by_root[root]
+
+        # A new flop goes only on a leaf buffer of the tree's own drive. The clock balance's delay
+        # cells and the repair buffers sit on the same clock but drive far less, so their slew grows
+        # fast with every load.
         leaves = []
-        for net in patch.by_function.get(identity, []):
-            loads = [load[0] for load in layout.loads.get(net, ()) if load[0] != "port"]
-            if not any(layout.role(load) in ("register", "macro") for load in loads):
-                continue
-            driver = layout.drivers.get(net)
-            if driver is None or driver[0] == "port":
-                continue
-            if fanout(layout, net) >= FANOUT_LIMIT:
-                continue
-            leaves.append((distance(layout.locations[driver[0]], where), net))
+        for net in clock_nets:
+            if fanout(layout, net) < FANOUT_LIMIT and is_leaf(layout, net, sink):
+                leaves.append((distance(layout.locations[layout.drivers[net][0]], where), net))
         if not leaves:
-            raise PatchError(f"no clock leaf of {functions.keys[identity]} has spare fanout for {name}")
+            raise PatchError(f"no leaf of {functions.keys[identity]} on a buffer as strong as {sink.name} "
+                             f"has spare fanout for {name}")
         leaf = min(leaves)[1]
         patch.connect(flop, "CLK", leaf)
-        clock_records.append((flop, leaf, fanout(layout, leaf)))
+        driver = layout.drivers[leaf][0]
+        clock_records.append((flop, leaf, driver, layout.masters[driver], fanout(layout, leaf)))
 
         enable = patch.source(new.port_nets.get("scan_en") or "scan_en", flop) if "scan_en" in new.port_nets \
             else None
@@ -1459,7 +1515,6 @@ def main():
             raise PatchError("the new netlist has no scan_en port")
         patch.pending_connect(flop, "SCE", enable)
 
-        root = clock_root(layout, leaf)
         best = None
         for index, chain in enumerate(chains):
             if roots[index] != root:
@@ -1543,8 +1598,8 @@ def main():
         handle.write(f"new registers: {len(new_registers)}\n")
         for name in new_registers:
             handle.write(f"  new\t{name}\n")
-        for flop, leaf, count in clock_records:
-            handle.write(f"  clock\t{flop}\t{leaf}\t{count} loads\n")
+        for flop, leaf, driver, master, count in clock_records:
+            handle.write(f"  clock\t{flop}\t{leaf}\t{driver} ({master})\t{count} loads\n")
         inverse = sum(1 for inverse, _ in patch.matches.values() if inverse)
         handle.write(f"cone nets matched by function: {len(patch.matches)} ({inverse} through an inverter)\n")
         handle.write(f"reused nets at the fanout limit: {len(patch.over_limit)}\n")
