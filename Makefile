@@ -433,3 +433,5 @@ pictures: $(FINAL)
 		$(OPENROAD_GUI) -threads 2 -log $(PICTURES)/pictures.log flow/layout_picture.tcl
 	convert $(PICTURES)/block.png -colors 64 PNG8:$(PICTURES)/$(DESIGN_NAME)_final.png
 	convert $(PICTURES)/edge.png -colors 64 PNG8:$(PICTURES)/$(DESIGN_NAME)_sram_edge.png
+	python3 scripts/clock_picture.py --def $(BUILD)/final/$(DESIGN_NAME).def --lef $(SRAM_MACROS:%=$(SRAM_DIR)/lef/%.lef) \
+		--out $(PICTURES)/$(DESIGN_NAME)_clock.png
