@@ -58,7 +58,7 @@ proc leaves_of {arrivals} {
 }
 
 # The arrivals carry the constraints' late derate of 1.05, so the limits are scaled by it.
-proc balance_clock {width wire_delay_per_um {split 0}} {
+proc balance_clock {width wire_delay_per_um {split 0} {placed 0}} {
     set block [ord::get_db_block]
     set arrivals [clock_register_arrivals]
     lassign [best_window $arrivals [expr {1.05 * $width}]] low high inside count
@@ -133,7 +133,7 @@ proc balance_clock {width wire_delay_per_um {split 0}} {
 
     # In the clock-tree stage the placement parasitics are estimated again after the moves, since
     # the buffers inserted below found them stale (EST-0104).
-    if {$split && $moved > 0} {
+    if {$placed && $moved > 0} {
         estimate_parasitics -placement
     }
 

@@ -71,7 +71,8 @@ ifeq ($(CLOCK_TREE),planned)
 export CLOCK_ROUTING_LAYERS ?= Metal4-Metal5
 export CTS_BUF_DISTANCE ?= 600
 export CLOCK_MAX_WIRE ?= 800
-export CLOCK_BALANCE ?= 0
+export CLOCK_SKEW_TARGET ?= 0.26
+export SRAM_CLOCK_LEAD_MAX ?= 0.58
 endif
 export CLOCK_ROUTING_LAYERS ?= $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

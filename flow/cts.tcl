@@ -280,7 +280,7 @@ if {$::env(CLOCK_TREE) eq "planned"} {
     source flow/clock_balance.tcl
     # A second pass puts another delay cell in front of registers that one cell left early.
     foreach pass {1 2} {
-        balance_clock $::env(CTS_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY) 1
+        balance_clock $::env(CTS_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY) 1 1
         detailed_placement
         estimate_parasitics -placement
     }
