@@ -58,10 +58,17 @@ proc leaves_of {arrivals} {
 }
 
 # The arrivals carry the constraints' late derate of 1.05, so the limits are scaled by it.
-proc balance_clock {width wire_delay_per_um {split 0} {placed 0}} {
+proc balance_clock {width wire_delay_per_um {split 0} {placed 0} {from_latest 0}} {
     set block [ord::get_db_block]
     set arrivals [clock_register_arrivals]
     lassign [best_window $arrivals [expr {1.05 * $width}]] low high inside count
+    # With from_latest set, the window ends at the latest register, for a tree whose late leaves
+    # have no earlier net within reach, so that every early register is brought up to it.
+    if {$from_latest} {
+        set high [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set low [expr {$high - 1.05 * $width}]
+        set inside [llength [lmap value [dict values $arrivals] {if {$value >= $low} {set value} else continue}]]
+    }
     puts [format "clock balance: window %.3f to %.3f ns holds %d of %d registers" $low $high $inside $count]
     set moved 0
     set delayed 0

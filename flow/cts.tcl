@@ -274,15 +274,36 @@ puts [format "flop mean arrival: slow %.3f ns, fast %.3f ns" [mean_clock_arrival
 # planned tree the leaves are evened out here rather than on the routed database. The tree is
 # legalized first, because legalization moves leaf buffers in the dense lag arrays far enough
 # to change their arrival.
+# With CTS_BALANCE_ROUTED=1 the balance reads global-route parasitics instead of the placement
+# estimate, because in run R12 the routed trunk nets around the SRAM columns carried up to 78% more
+# capacitance than the estimate gave them, and their branches arrived 0.13 ns late.
 if {$::env(CLOCK_TREE) eq "planned"} {
     detailed_placement
-    estimate_parasitics -placement
     source flow/clock_balance.tcl
+    set routed $::env(CTS_BALANCE_ROUTED)
+    if {$routed} {
+        set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+        set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+        set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+        global_route -congestion_iterations 50 -allow_congestion
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+
     # A second pass puts another delay cell in front of registers that one cell left early.
     foreach pass {1 2} {
-        balance_clock $::env(CTS_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY) 1 1
+        if {$routed} {
+            global_route -start_incremental
+        }
+        balance_clock $::env(CTS_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY) 1 [expr {!$routed}]
         detailed_placement
-        estimate_parasitics -placement
+        if {$routed} {
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+        } else {
+            estimate_parasitics -placement
+        }
     }
     puts [format "flop mean arrival after balance: slow %.3f ns" [mean_clock_arrival clk slow]]
 

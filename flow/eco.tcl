@@ -93,8 +93,11 @@ global_route -start_incremental
 # arrivals are evened out before hold repair sees them.
 if {$::env(CLOCK_BALANCE)} {
     source flow/clock_balance.tcl
-    # The planned tree's leaves drive fewer flops, so a shared delay cell is kept to two of them.
-    balance_clock $::env(CLOCK_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY) [expr {$::env(CLOCK_TREE) eq "planned"}]
+    # The planned tree's leaves drive fewer flops, so a shared delay cell is kept to two of them,
+    # and its late leaves have no earlier net within reach (run R13), so the window ends at the
+    # latest register.
+    set planned [expr {$::env(CLOCK_TREE) eq "planned"}]
+    balance_clock $::env(CLOCK_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY) $planned 0 $planned
 }
 
 # The timer counts antenna diodes as fanout. On run F1 repair_design split such nets with
