@@ -289,8 +289,9 @@ scan-shift: $(FINAL) $(SDF_DIR)/$(DESIGN_NAME).slow.sdf $(SDF_DIR)/$(DESIGN_NAME
 	@echo "scan_shift_sim found the broken chain"
 
 # Clock skew and insertion delay by group at three corners against the specification's
-# budgets. It must first refuse a copy of the database whose SRAM clock pins have lost their
-# lead, and a database that cannot be read.
+# budgets, with the figures that signoff/pending lists as misses. It must first refuse a copy of
+# the database whose SRAM clock pins have lost their lead, a database that cannot be read, and a
+# pending row whose figure is met.
 ifeq ($(CLOCK_TREE),planned)
 CLOCK_BUDGETS = Planned clock tree budgets
 else
@@ -312,7 +313,13 @@ clock-report: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
 	@grep -q "^CLOCK-REPORT FAIL: OpenROAD could not report" $(CLOCK_FAULTS)/truncated_report.log || \
 		{ echo "clock_report passed a database that cannot be read"; exit 1; }
 	@echo "clock_report refused both faulty databases"
-	$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --out $(BUILD)/clock-report/final
+	{ cat signoff/pending; echo "clock-report:pclk-registers-skew   planted row"; } > $(CLOCK_FAULTS)/pending
+	-$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --corners slow --pending $(CLOCK_FAULTS)/pending \
+		--out $(CLOCK_FAULTS)/pending_row > $(CLOCK_FAULTS)/pending_report.log 2>&1
+	@grep -q "^MISS signoff/pending lists clock-report:pclk-registers-skew, which meets its budgets" \
+		$(CLOCK_FAULTS)/pending_report.log || { echo "clock_report passed a pending row whose figure is met"; exit 1; }
+	@echo "clock_report refused a pending row whose figure is met"
+	$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --pending signoff/pending --out $(BUILD)/clock-report/final
 
 # Power of the clock-tree buffers and their nets in sign-off's power table, by level, cell and
 # kind. SIGNOFF_OUT is the output folder of a sign-off run on this build, whose power check ran the

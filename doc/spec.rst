@@ -744,13 +744,17 @@ Planned clock tree budgets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The clock report holds a ``CLOCK_TREE=planned`` build to this table, which tightens the one above to
-the plan. The typical and fast figures scale the slow ones by the same 0.63 and 0.43.
+the plan. The typical and fast insertion budgets scale the slow one by 0.66 and 0.48, the ratios of the
+latest register arrival in run R13. The skew of this tree does not scale with its arrival, because half
+of the registers hang below clock gates, and the gates speed up less than the buffers from the slow to
+the fast corner (run R13: skew ratios of 0.74 and 0.65 against 0.65 and 0.46 for the mean arrival), so
+the typical and fast skew budgets stay those of the stock tree.
 
 =============================== ============= ============= =============
 figure                          slow          typical       fast
 =============================== ============= ============= =============
-clk registers, insertion        at most 1.60  at most 1.01  at most 0.69
-clk registers, skew             at most 0.30  at most 0.19  at most 0.13
+clk registers, insertion        at most 1.60  at most 1.06  at most 0.77
+clk registers, skew             at most 0.30  at most 0.32  at most 0.22
 SRAM clock pins, lead           0.35 to 0.65  0.22 to 0.41  0.15 to 0.28
 pclk registers, insertion       at most 1.00  at most 0.63  at most 0.43
 pclk registers, skew            at most 0.30  at most 0.19  at most 0.13

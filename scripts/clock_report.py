@@ -56,6 +56,31 @@ def read_budgets(path, section):
     return budgets
 
 
+def miss_key(miss):
+    return "clock-report:{}-{}".format(miss[0].replace(" ", "-"), miss[1])
+
+
+def read_pending(path):
+    """Reasons of the clock report's rows in a pending list, by key."""
+    if not os.path.isfile(path):
+        fail("pending list {} not found".format(path))
+    listed = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split(None, 1)
+            if not words[0].startswith("clock-report:"):
+                continue
+            if words[0] not in ["clock-report:{}-{}".format(group.replace(" ", "-"), figure)
+                                for group, names in FIGURES.items() for figure in names]:
+                fail("pending row {} names no group and figure of the clock report".format(words[0]))
+            if len(words) < 2:
+                fail("pending row {} gives no reason".format(words[0]))
+            listed[words[0]] = words[1].strip()
+    return listed
+
+
 def measure(corner, args, work):
     """Clock arrivals of one corner by group, from an OpenROAD session of its own."""
     output = os.path.join(work, "arrivals_{}.tsv".format(corner))
@@ -108,6 +133,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--spec", default=os.path.join(ROOT, "doc", "spec.rst"), help="specification with the budgets")
     parser.add_argument("--budgets", default="Clock tree budgets", help="title of the budget section")
+    parser.add_argument("--pending", help="pending list whose clock-report rows are listed misses")
     parser.add_argument("--design", default="acq_top")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", default="build/clock-report", help="work folder")
@@ -153,15 +179,27 @@ def main():
                 lowest, highest = budgets[key]
                 low, high = figures[figure]
                 if high[0] > highest:
-                    misses.append("{} corner: {} {} {:.3f} ns, above {:.2f} ({})".format(
-                        corner, group, figure, high[0], highest, high[1]))
+                    misses.append((group, figure, "{} corner: {} {} {:.3f} ns, above {:.2f} ({})".format(
+                        corner, group, figure, high[0], highest, high[1])))
                 if lowest is not None and low[0] < lowest:
-                    misses.append("{} corner: {} {} {:.3f} ns, below {:.2f} ({})".format(
-                        corner, group, figure, low[0], lowest, low[1]))
+                    misses.append((group, figure, "{} corner: {} {} {:.3f} ns, below {:.2f} ({})".format(
+                        corner, group, figure, low[0], lowest, low[1])))
 
     with open(os.path.join(work, "clock_report.tsv"), "w") as handle:
         handle.write("corner\tgroup\tpins\tinsertion_min_ns\tinsertion_max_ns\tinsertion_mean_ns\tskew_ns\n")
         handle.write("\n".join(rows) + "\n")
+    # Figures of signoff/pending rows keyed clock-report:GROUP-FIGURE (spaces as hyphens) are
+    # listed misses at every corner. A row whose figure meets its budget fails the report.
+    listed = read_pending(args.pending) if args.pending else {}
+    open_misses = []
+    for key, (group, figure, text) in [(miss_key(miss), miss) for miss in misses]:
+        if key in listed:
+            print("LISTED MISS {} ({})".format(text, listed[key]))
+        else:
+            open_misses.append(text)
+    for key in sorted(set(listed) - {miss_key(miss) for miss in misses}):
+        open_misses.append("signoff/pending lists {}, which meets its budgets".format(key))
+    misses = open_misses
     for miss in misses:
         print("MISS " + miss)
     if misses:
