@@ -298,6 +298,10 @@ else
 CLOCK_BUDGETS = Clock tree budgets
 endif
 CLOCK_REPORT = python3 scripts/clock_report.py --threads $(THREADS) --budgets "$(CLOCK_BUDGETS)"
+# A revision's report is compared with the base's.
+ifneq ($(BUILD),build/$(DESIGN_NAME))
+CLOCK_BASE_REPORT ?= build/$(DESIGN_NAME)/clock-report/final/clock_report.tsv
+endif
 CLOCK_FAULTS = $(BUILD)/clock-report/faults
 
 clock-report: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
@@ -319,7 +323,16 @@ clock-report: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
 	@grep -q "^MISS signoff/pending lists clock-report:pclk-registers-skew, which meets its budgets" \
 		$(CLOCK_FAULTS)/pending_report.log || { echo "clock_report passed a pending row whose figure is met"; exit 1; }
 	@echo "clock_report refused a pending row whose figure is met"
-	$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --pending signoff/pending --out $(BUILD)/clock-report/final
+ifneq ($(CLOCK_BASE_REPORT),)
+	awk -F '\t' -v OFS='\t' 'NR > 1 { $$8 = $$8 - 0.1 } { print }' $(CLOCK_BASE_REPORT) > $(CLOCK_FAULTS)/fast_base.tsv
+	-$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --corners slow --pending signoff/pending \
+		--base-report $(CLOCK_FAULTS)/fast_base.tsv --out $(CLOCK_FAULTS)/fast_base > $(CLOCK_FAULTS)/fast_base_report.log 2>&1
+	@grep -q "^MISS slow corner: clk registers slew .* over the base's" $(CLOCK_FAULTS)/fast_base_report.log || \
+		{ echo "clock_report passed clock pins 0.1 ns slower than a base's"; exit 1; }
+	@echo "clock_report refused clock pins slower than the base's"
+endif
+	$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --pending signoff/pending \
+		$(if $(CLOCK_BASE_REPORT),--base-report $(CLOCK_BASE_REPORT)) --out $(BUILD)/clock-report/final
 
 # Power of the clock-tree buffers and their nets in sign-off's power table, by level, cell and
 # kind. SIGNOFF_OUT is the output folder of a sign-off run on this build, whose power check ran the

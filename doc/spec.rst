@@ -669,13 +669,17 @@ figure                          slow          typical       fast
 =============================== ============= ============= =============
 clk registers, insertion        at most 2.40  at most 1.50  at most 1.05
 clk registers, skew             at most 0.50  at most 0.32  at most 0.22
+clk registers, slew             at most 0.15  at most 0.15  at most 0.15
 SRAM clock pins, lead           0.35 to 0.65  0.22 to 0.41  0.15 to 0.28
 pclk registers, insertion       at most 1.00  at most 0.63  at most 0.43
 pclk registers, skew            at most 0.30  at most 0.19  at most 0.13
+pclk registers, slew            at most 0.15  at most 0.15  at most 0.15
 =============================== ============= ============= =============
 
-All figures are in ns. The slow corner's figures are the budgets, and the typical and fast ones scale
-them by 0.63 and 0.43, the ratios of the mean ``clk`` arrival in run F1 (1.273 and 0.861 ns against
+All figures are in ns. A group's slew is the worst slew at its clock pins, which sign-off holds to
+0.15 ns at the typical corner and these budgets at every corner. A revision's clock pins may also be
+at most 20 ps slower than the base's at each corner. The slow corner's other figures are the budgets, and
+the typical and fast ones scale them by 0.63 and 0.43, the ratios of the mean ``clk`` arrival in run F1 (1.273 and 0.861 ns against
 2.012 ns), because every cell and wire of the tree speeds up together. A ``clk`` skew of 0.5 ns is
 about 7% of the period, which the register-to-register paths can give up. Insertion is held to a third
 of the period, because the 5% OCV derates act on the clock paths below their common point and cost
@@ -755,9 +759,11 @@ figure                          slow          typical       fast
 =============================== ============= ============= =============
 clk registers, insertion        at most 1.60  at most 1.06  at most 0.77
 clk registers, skew             at most 0.30  at most 0.32  at most 0.22
+clk registers, slew             at most 0.15  at most 0.15  at most 0.15
 SRAM clock pins, lead           0.35 to 0.65  0.22 to 0.41  0.15 to 0.28
 pclk registers, insertion       at most 1.00  at most 0.63  at most 0.43
 pclk registers, skew            at most 0.30  at most 0.19  at most 0.13
+pclk registers, slew            at most 0.15  at most 0.15  at most 0.15
 =============================== ============= ============= =============
 
 Clock gates

@@ -10,7 +10,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = {"slow": "slow", "typ": "typical", "fast": "fast"}
 GROUPS = {"clk registers": ("register", "clk"), "SRAM clock pins": ("sram", "clk"), "pclk registers": ("register", "pclk")}
-FIGURES = {"clk registers": ("insertion", "skew"), "SRAM clock pins": ("lead",), "pclk registers": ("insertion", "skew")}
+FIGURES = {"clk registers": ("insertion", "skew", "slew"), "SRAM clock pins": ("lead",),
+           "pclk registers": ("insertion", "skew", "slew")}
 
 
 def fail(message):
@@ -81,6 +82,24 @@ def read_pending(path):
     return listed
 
 
+def read_base_report(path):
+    """Worst clock pin slew by corner and group from the base's clock_report.tsv."""
+    if not os.path.isfile(path):
+        fail("base report {} not found".format(path))
+    slews = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if "slew_max_ns" not in header:
+            fail("base report {} has no column slew_max_ns".format(path))
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                fail("base report {} line {} cannot be read".format(path, number))
+            row = dict(zip(header, fields))
+            slews[(row["corner"], row["group"])] = float(row["slew_max_ns"])
+    return slews
+
+
 def measure(corner, args, work):
     """Clock arrivals of one corner by group, from an OpenROAD session of its own."""
     output = os.path.join(work, "arrivals_{}.tsv".format(corner))
@@ -110,9 +129,9 @@ def measure(corner, args, work):
                 continue
             if fields[0] == "corner":
                 continue
-            if fields[0] != "pin" or len(fields) != 5:
+            if fields[0] != "pin" or len(fields) != 6:
                 fail("{} line {} cannot be read".format(output, number))
-            _, block, clock, arrival, name = fields
+            _, block, clock, arrival, slew, name = fields
             name = name.replace("\\", "")
             kind = "sram" if block == "1" else "register"
             groups = [group for group, key in GROUPS.items() if key == (kind, clock)]
@@ -120,9 +139,10 @@ def measure(corner, args, work):
                 fail("{} {} is clocked by '{}', which no group takes".format(kind, name, clock))
             try:
                 value = float(arrival)
+                slew_value = float(slew)
             except ValueError:
-                fail("{} {} has no clock arrival ('{}')".format(kind, name, arrival))
-            arrivals[groups[0]].append((value, name))
+                fail("{} {} has no clock arrival or slew ('{}', '{}')".format(kind, name, arrival, slew))
+            arrivals[groups[0]].append((value, name, slew_value))
     return arrivals, parasitics
 
 
@@ -134,6 +154,7 @@ def main():
     parser.add_argument("--spec", default=os.path.join(ROOT, "doc", "spec.rst"), help="specification with the budgets")
     parser.add_argument("--budgets", default="Clock tree budgets", help="title of the budget section")
     parser.add_argument("--pending", help="pending list whose clock-report rows are listed misses")
+    parser.add_argument("--base-report", help="the base's clock_report.tsv, for a revision's clock pin slew")
     parser.add_argument("--design", default="acq_top")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", default="build/clock-report", help="work folder")
@@ -147,30 +168,35 @@ def main():
 
     misses = []
     rows = []
+    worst_slew = {}
     for corner in args.corners:
         arrivals, parasitics = measure(corner, args, work)
         print("{} corner, {}".format(CORNERS[corner], parasitics))
         for group, values in arrivals.items():
             if not values:
                 fail("the {} corner has no {}".format(corner, group))
-        registers = [value for value, _ in arrivals["clk registers"]]
+        registers = [value for value, _, _ in arrivals["clk registers"]]
         mean = sum(registers) / len(registers)
         for group, values in arrivals.items():
             earliest, latest = min(values), max(values)
-            mean_group = sum(value for value, _ in values) / len(values)
+            mean_group = sum(value for value, _, _ in values) / len(values)
+            slowest = max((slew, name) for _, name, slew in values)
             text = "{:<16} {:>5} pins  insertion {:.3f} to {:.3f} ns, mean {:.3f}  skew {:.3f} ns".format(
                 group, len(values), earliest[0], latest[0], mean_group, latest[0] - earliest[0])
 
             # Each figure as its lowest and highest value, with the pins that set them
             spread = (latest[0] - earliest[0], "{} to {}".format(earliest[1], latest[1]))
-            figures = {"insertion": (latest, latest), "skew": (spread, spread)}
+            figures = {"insertion": (latest, latest), "skew": (spread, spread), "slew": (slowest, slowest)}
+            if group != "SRAM clock pins":
+                text += "  slew {:.3f} ns".format(slowest[0])
+                worst_slew[(corner, group)] = slowest[0]
             if group == "SRAM clock pins":
-                leads = sorted((mean - value, name) for value, name in values)
+                leads = sorted((mean - value, name) for value, name, _ in values)
                 figures["lead"] = (leads[0], leads[-1])
                 text += "  lead {:.3f} to {:.3f} ns".format(leads[0][0], leads[-1][0])
             print("  " + text)
-            rows.append("{}\t{}\t{}\t{:.4f}\t{:.4f}\t{:.4f}\t{:.4f}".format(
-                corner, group, len(values), earliest[0], latest[0], mean_group, latest[0] - earliest[0]))
+            rows.append("{}\t{}\t{}\t{:.4f}\t{:.4f}\t{:.4f}\t{:.4f}\t{:.4f}".format(
+                corner, group, len(values), earliest[0], latest[0], mean_group, latest[0] - earliest[0], slowest[0]))
 
             for figure in FIGURES[group]:
                 key = (group, figure, corner)
@@ -185,12 +211,23 @@ def main():
                     misses.append((group, figure, "{} corner: {} {} {:.3f} ns, below {:.2f} ({})".format(
                         corner, group, figure, low[0], lowest, low[1])))
 
+    # A revision's clock pins may be at most 20 ps slower than its base's at each corner.
+    if args.base_report:
+        base = read_base_report(args.base_report)
+        for (corner, group), value in sorted(worst_slew.items()):
+            if (corner, group) not in base:
+                fail("{} has no {} at the {} corner".format(args.base_report, group, corner))
+            if value > base[(corner, group)] + 0.020:
+                misses.append((group, "slew against the base", "{} corner: {} slew {:.3f} ns, {:.3f} ns over the base's {:.3f}".format(
+                    corner, group, value, value - base[(corner, group)], base[(corner, group)])))
+
     with open(os.path.join(work, "clock_report.tsv"), "w") as handle:
-        handle.write("corner\tgroup\tpins\tinsertion_min_ns\tinsertion_max_ns\tinsertion_mean_ns\tskew_ns\n")
+        handle.write("corner\tgroup\tpins\tinsertion_min_ns\tinsertion_max_ns\tinsertion_mean_ns\tskew_ns\tslew_max_ns\n")
         handle.write("\n".join(rows) + "\n")
     # Figures of signoff/pending rows keyed clock-report:GROUP-FIGURE (spaces as hyphens) are
     # listed misses at every corner. A row whose figure meets its budget fails the report.
     listed = read_pending(args.pending) if args.pending else {}
+    all_misses = list(misses)
     open_misses = []
     for key, (group, figure, text) in [(miss_key(miss), miss) for miss in misses]:
         if key in listed:
@@ -205,7 +242,9 @@ def main():
     if misses:
         print("CLOCK-REPORT FAIL ({}): {} figures outside their budgets".format(args.database, len(misses)))
         return 1
-    print("CLOCK-REPORT PASS ({}): {} corners, every group within its budget".format(args.database, len(args.corners)))
+    listed_count = sum(1 for miss in all_misses if miss_key(miss) in listed)
+    print("CLOCK-REPORT PASS ({}): {} corners, every group within its budget{}".format(
+        args.database, len(args.corners), ", {} listed misses".format(listed_count) if listed_count else ""))
     return 0
 
 

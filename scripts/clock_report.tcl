@@ -60,6 +60,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     set arrival [get_property $pin arrival_max_rise]
-    puts $handle "pin\t[$master isBlock]\t[join $clocks ,]\t$arrival\t[$inst getName]"
+    puts $handle "pin\t[$master isBlock]\t[join $clocks ,]\t$arrival\t[get_property $pin slew_max]\t[$inst getName]"
 }
 close $handle
