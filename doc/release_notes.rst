@@ -1,22 +1,45 @@
 Arranmore-ACQ release notes
 ===========================
 
+Releases are named by their commit. The repository carries no tag.
+
+Release 1.1
+-----------
+
+Release 1.1 builds the same RTL, constraints, ECO patches and bench as release 1.0 with a planned clock
+tree (``doc/spec.rst``, Clock tree plan). It is built with ``CLOCK_TREE=planned``, which the Makefile
+takes by default from this release on, and rebuilt from a clean clone by::
+
+    make signoff CLOCK_TREE=planned THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release
+
+The release databases are those of run R14 and its revisions (``runs/README.rst``). @@RELEASE_SUMMARY@@
+
+Rebuilding release 1.0
+----------------------
+
+Release 1.0 is commit 8b011e8, with revision A's bench corrected in commit 9ac94a9 and its record in
+c39b63b. Its layouts are rebuilt from a clean clone of c39b63b by::
+
+    make signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release
+
+At later commits ``CLOCK_TREE=stock`` builds release 1.0's tree with the same flow, but the committed
+views and ``runs/signoff.csv`` are those of release 1.1, so that build fails sign-off's comparison of
+the views and the record.
+
 Release 1.0
 -----------
 
-Release 1.0 is tagged ``v1.0``. The base, revision A and revision AB were built from a clean clone of
-commit f0b81ec by ``make signoff`` (run R3 in ``runs/README.rst``), and ``signoff run --release`` passed
-for each of them on R3's databases (run V2). The project's own checks passed on all three in R3. The
-tagged commit adds to f0b81ec only the record of these runs, the documents, the layout pictures, the
-rule that draws them (``make pictures``) and a comment in the Makefile. None of these changes what the
-flow builds or what sign-off checks.
+The base, revision A and revision AB were built from a clean clone of commit f0b81ec by ``make signoff``
+(run R3 in ``runs/README.rst``), and ``signoff run --release`` passed for each of them on R3's databases
+(run V2). The project's own checks passed on all three in R3. Commit 8b011e8 adds to f0b81ec only the
+record of these runs, the documents, the layout pictures, the rule that draws them (``make pictures``)
+and a comment in the Makefile. None of these changes what the flow builds or what sign-off checks.
 
 R3's ``make signoff`` was given ``--record`` and ``--release`` together, which sign-off refuses, so its
 sign-off runs stopped before they checked anything, and V2 ran them again with ``--release`` alone.
-Nothing is open in ``signoff/pending``.
 
 After 1.0
----------
+~~~~~~~~~
 
 The bench of revision A (``eco/a/bench.patch``, which revision AB applies too) now compares the
 noncoherent window after each abort in the ``sidelobe`` run with the scoreboard's sums of the aborted

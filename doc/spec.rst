@@ -726,15 +726,25 @@ quarter of Metal2's resistance, and with 600 um between buffers the trunk wire a
 stage.
 
 The gated branches set the insertion delay. At the slow corner (placement parasitics of trial T13 in
-runs/README.rst) a branch to a lag group takes the root
-(0.16 ns), two gate-tree stages (0.44 ns), the gate (0.25 ns) and three subtree stages (0.53 ns), so
-1.38 ns. The register tree alone would be about 1.25 ns, and the tree builder delays its root by that
-difference with ``sg13g2_buf_16`` delay cells. The leaves are then evened out in the clock-tree stage
-itself, after the tree is legalized and before routing. A leaf that arrives late moves its input to an
-earlier net of its own branch, and a register that arrives early gets a ``sg13g2_buf_2`` in front of
-it, in two passes, within a window of 0.18 ns that holds most registers. Routing spreads the arrivals
-by about another 0.1 ns. This gives the targets of the planned tree at the slow corner: an insertion
-delay of at most 1.60 ns and a skew of at most 0.30 ns, against 2.230 and 0.467 ns in release 1.0.
+runs/README.rst) a branch to a lag group takes the root (0.16 ns), two gate-tree stages (0.44 ns), the
+gate (0.25 ns) and three subtree stages (0.53 ns), so 1.38 ns. The register tree alone would be about
+1.25 ns, and the tree builder delays its root by that difference with ``sg13g2_buf_16`` delay cells.
+The leaves are then evened out in the clock-tree stage itself, after the tree is legalized and before
+routing. A leaf that arrives late moves its input to an earlier net of its own branch, and a register
+that arrives early gets a ``sg13g2_buf_2`` in front of it, in two passes, within a window of 0.18 ns
+that holds most registers. A delay cell serves two registers at most, and a leaf or delay cell whose
+clock pins see more than 0.13 ns of slew is sized up one step. Routing spreads the arrivals by about
+another 0.1 ns, so the ECO stage balances the routed tree once more, with a window of 0.26 ns that
+ends at the latest register. This gives the targets of the planned tree at the slow corner: an
+insertion delay of at most 1.60 ns and a skew of at most 0.30 ns, against 2.230 and 0.467 ns in
+release 1.0.
+
+The skew target is met (0.275 ns in run R14) and the insertion target is not (1.758 ns). The latest
+registers sit under the east branch of the register trunk, whose nets, kept to Metal4 and Metal5, go
+round the east SRAM column and carried up to 78% more capacitance when routed than the estimate gave
+them. No net with room for another load lies within reach of those leaves, so neither balance can
+move them up. A trunk that crosses the SRAM column on other layers, or a branch of its own for the
+east column, is the next step.
 
 The SRAM branch is built as in release 1.0. Each SRAM pin's buffer taps the tree net near the SRAM
 whose arrival, with the buffer's own delay, is closest to the flops' mean arrival less 0.5 ns. The lead
@@ -1177,7 +1187,7 @@ A new register becomes a scan flop of the base's kind (``sg13g2_sdfrbpq_1``) wit
 joins the nearest leaf net of its clock that is driven by a leaf buffer of the clock tree and has fewer
 than eight loads, because Liberty's fanout limit of 8 binds the clock too, so the clock tree gains no
 cell. A leaf net carries only register clock pins. Its buffer must have at least the drive of the tree's
-sink buffer, which is the cell that drives most of the tree's leaf nets, and the buffer's input must
+sink buffer, which is the cell that drives most of the register clock pins on the tree's leaf nets, and the buffer's input must
 come from the clock pin, a clock gate or another buffer of at least that drive. Drive is the output's
 ``max_capacitance`` in the slow Liberty. A balance cell, a repair buffer or a delay cell therefore never
 takes a new flop, and neither does an SRAM branch buffer, whose net carries a macro. When no leaf

@@ -1264,12 +1264,14 @@ def leaf_driver(layout, net):
 
 
 def sink_buffers(layout):
-    """The sink buffer of each clock tree, by its root port: the cell that drives most of its leaf nets."""
+    """The sink buffer of each clock tree, by its root port: the cell that drives most of its register
+    clock pins on leaf nets. Counted by nets, the planned tree's delay cells, each on one or two
+    registers, would outnumber its leaves."""
     counts = collections.defaultdict(collections.Counter)
     for net in list(layout.drivers):
         driver = leaf_driver(layout, net)
         if driver is not None:
-            counts[clock_root(layout, net)][layout.masters[driver]] += 1
+            counts[clock_root(layout, net)][layout.masters[driver]] += len(layout.loads.get(net, ()))
     buffers = {}
     for root, masters in counts.items():
         cell = layout.cells[masters.most_common(1)[0][0]]
