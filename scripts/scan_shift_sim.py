@@ -111,11 +111,13 @@ def read_sdf(path):
     condition = None
     with open(path) as handle:
         for line in handle:
-            found = re.match(r"\s*\(INTERCONNECT \S+ (\S+) (\([^)]*\)) (\([^)]*\))", line)
+            # One triple stands for both edges, as the writer gives it where rise and fall are equal.
+            found = re.match(r"\s*\(INTERCONNECT \S+ (\S+) (\([^)]*\))(?: (\([^)]*\)))?\)\s*$", line)
             if found:
                 split = re.match(r"(.*[^\\])\.(\w+)$", found.group(1))
                 if split:
-                    wires[(plain_name(split.group(1)), split.group(2))] = (value(found.group(2)), value(found.group(3)))
+                    fall = found.group(3) or found.group(2)
+                    wires[(plain_name(split.group(1)), split.group(2))] = (value(found.group(2)), value(fall))
                 continue
             found = re.match(r"\s*\(INSTANCE (.+)\)$", line)
             if found:
@@ -126,10 +128,10 @@ def read_sdf(path):
             if found:
                 condition = found.group(1).strip()
                 continue
-            found = re.match(r"\s*\(IOPATH (\w+) (\w+) (\([^)]*\)) (\([^)]*\))", line)
+            found = re.match(r"\s*\(IOPATH (\w+) (\w+) (\([^)]*\))(?: (\([^)]*\)))?\)\s*$", line)
             if found and instance is not None:
                 arc = (found.group(1), found.group(2))
-                delays = (value(found.group(3)), value(found.group(4)))
+                delays = (value(found.group(3)), value(found.group(4) or found.group(3)))
 
                 # The unconditional arc, or the one for the scan input where a register has it
                 if condition is None and arc not in cells[instance] or condition == "SCE == 1'b1":
