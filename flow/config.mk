@@ -65,8 +65,8 @@ export MAX_ROUTING_LAYER ?= Metal5
 # Clock tree
 # CLOCK_TREE=planned builds the tree of release 1.1 (doc/spec.rst, Clock tree plan): buffers
 # sized by level, the trunk on Metal4 and Metal5, the clock gates on leaves of their own and
-# the balance in this stage. CLOCK_TREE=stock builds release 1.0's tree.
-export CLOCK_TREE ?= stock
+# the balance in this stage and the ECO stage. CLOCK_TREE=stock builds release 1.0's tree.
+export CLOCK_TREE ?= planned
 ifeq ($(CLOCK_TREE),planned)
 export CLOCK_ROUTING_LAYERS ?= Metal4-Metal5
 export CTS_BUF_DISTANCE ?= 600
