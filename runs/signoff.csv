@@ -2,48 +2,48 @@ name,figure,value
 acq_top,bench_dwell_turnaround,1186
 acq_top,bench_pointing_latency,19
 acq_top,bench_search_cycles,2560
-acq_top,cell_area_um2,1.18592e+06
+acq_top,cell_area_um2,1.15389e+06
 acq_top,core_area_um2,2.61775e+06
 acq_top,die_area_um2,2.7095e+06
-acq_top,excepted_endpoints,6714
+acq_top,excepted_endpoints,6712
 acq_top,exceptions,12
-acq_top,hold_slack_ns,0.030335
+acq_top,hold_slack_ns,0.051154
 acq_top,max_delays_ns,77.299
 acq_top,period_ns,7.299
-acq_top,power_mw,101.921
-acq_top,setup_slack_ns,0.5743
+acq_top,power_mw,84.9266
+acq_top,setup_slack_ns,0.621884
 acq_top,synth_cells,50970
-acq_top,timed_endpoints,38687
-acq_top,wire_length_um,3.20377e+06
+acq_top,timed_endpoints,38686
+acq_top,wire_length_um,3.18984e+06
 acq_top_eco_a,bench_dwell_turnaround,1444
 acq_top_eco_a,bench_pointing_latency,19
 acq_top_eco_a,bench_search_cycles,2560
-acq_top_eco_a,cell_area_um2,1.18805e+06
+acq_top_eco_a,cell_area_um2,1.1561e+06
 acq_top_eco_a,core_area_um2,2.61775e+06
 acq_top_eco_a,die_area_um2,2.7095e+06
-acq_top_eco_a,excepted_endpoints,6732
+acq_top_eco_a,excepted_endpoints,6730
 acq_top_eco_a,exceptions,12
-acq_top_eco_a,hold_slack_ns,0.030329
+acq_top_eco_a,hold_slack_ns,0.049367
 acq_top_eco_a,max_delays_ns,77.299
 acq_top_eco_a,period_ns,7.299
-acq_top_eco_a,power_mw,101.407
-acq_top_eco_a,setup_slack_ns,0.580673
+acq_top_eco_a,power_mw,84.4768
+acq_top_eco_a,setup_slack_ns,0.631185
 acq_top_eco_a,synth_cells,51056
-acq_top_eco_a,timed_endpoints,38741
-acq_top_eco_a,wire_length_um,3.22617e+06
+acq_top_eco_a,timed_endpoints,38740
+acq_top_eco_a,wire_length_um,3.21162e+06
 acq_top_eco_ab,bench_dwell_turnaround,1444
 acq_top_eco_ab,bench_pointing_latency,19
 acq_top_eco_ab,bench_search_cycles,2560
-acq_top_eco_ab,cell_area_um2,1.18891e+06
+acq_top_eco_ab,cell_area_um2,1.15698e+06
 acq_top_eco_ab,core_area_um2,2.61775e+06
 acq_top_eco_ab,die_area_um2,2.7095e+06
-acq_top_eco_ab,excepted_endpoints,6732
+acq_top_eco_ab,excepted_endpoints,6730
 acq_top_eco_ab,exceptions,12
-acq_top_eco_ab,hold_slack_ns,0.03183
+acq_top_eco_ab,hold_slack_ns,0.049359
 acq_top_eco_ab,max_delays_ns,77.299
 acq_top_eco_ab,period_ns,7.299
-acq_top_eco_ab,power_mw,101.549
-acq_top_eco_ab,setup_slack_ns,0.580668
+acq_top_eco_ab,power_mw,84.6241
+acq_top_eco_ab,setup_slack_ns,0.631185
 acq_top_eco_ab,synth_cells,51099
-acq_top_eco_ab,timed_endpoints,38741
-acq_top_eco_ab,wire_length_um,3.24016e+06
+acq_top_eco_ab,timed_endpoints,38740
+acq_top_eco_ab,wire_length_um,3.2266e+06
