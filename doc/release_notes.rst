@@ -12,7 +12,15 @@ takes by default from this release on, and rebuilt from a clean clone by::
 
     make signoff CLOCK_TREE=planned THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release
 
-The release databases are those of run R14 and its revisions (``runs/README.rst``). @@RELEASE_SUMMARY@@
+The release databases are those of run R14 and its revisions (``runs/README.rst``). Runs S1 and S2 signed them off: ``signoff run --release`` passed
+for the base (31 checks), revision A and revision AB (32 each) at commit 6809aa0, and every own check
+of the project passed on all three. The planned tree meets its targets for clock-tree power (22.15 mW
+on the base, 38.83 mW in release 1.0), total power (84.93 mW against 101.92), skew (0.275 ns against
+0.467), SRAM lead, clock pin slew and hold cells (164 against 292). Its insertion delay of 1.758 ns
+misses the planned 1.60 ns (2.230 ns in release 1.0), and is listed in ``signoff/pending``. The kit's
+extra DRC rules ran once on each revision's GDS with no marker (runs X2 to X4). The single command
+above has not yet been run from a clean clone of the release commit. R12 built the base from a clean
+clone up to routing, and R14 continued from its routed database (``runs/README.rst``).
 
 Rebuilding release 1.0
 ----------------------
@@ -49,6 +57,21 @@ for the base and both revisions with the new bench.
 Deliverables
 ------------
 
+Release 1.1 (run R14, signed off by runs S1 and S2):
+
+============ ============================ ============= ==================================================================
+revision     GDS (built)                  size (bytes)  SHA-256 of the GDS from run R14
+============ ============================ ============= ==================================================================
+base         ``build/acq_top/final/``     72,720,456    ``cae399c1b904f0160c0d16fa1f791b7730170874983efbb630aceecb0abae6d5``
+base plus A  ``build/eco_a/final/``       73,013,812    ``1df5c4c35f67c70c4da870d3f7ff0fc69a5c9eea7d727cdaa10785cc9b4a9945``
+base plus AB ``build/eco_ab/final/``      73,156,368    ``ecc5108891f57503d1ebba0a5a4accb3da81d27941ca02c256a58f080d7bd26b``
+============ ============================ ============= ==================================================================
+
+The LEF of every revision is the same file as in release 1.0, and the Liberty files under ``views/`` are
+R14's. A clean build of the release commit has not been run yet, so these SHA-256s are R14's alone.
+
+Release 1.0 (runs R3 and V2):
+
 Each revision is built by ``make signoff``. The LEF and Liberty files are committed under ``views/``,
 and sign-off compares them with the rebuilt ones. The stream script writes no time into the GDS, so
 a rebuild gives the same SHA-256: R3, R2 and the stage-by-stage runs CB1, A4 and AB2 gave the same files.
@@ -62,7 +85,7 @@ base plus AB ``build/eco_ab/final/``      72,525,630    ``3fdb85af62bf65f07dbc10
 ============ ============================ ============= ==================================================================
 
 ============ ================================================================= ====================
-revision     views (run M1, equal to R3's)                                     sign-off (run V2)
+revision     views (run M1, equal to R3's, at commit c39b63b)                  sign-off (run V2)
 ============ ================================================================= ====================
 base         ``views/acq_top.lef``, ``acq_top_slow.lib``, ``acq_top_fast.lib`` ``SIGNOFF PASS``, 31
 base plus A  ``views/eco_a/`` (same abstract)                                  ``SIGNOFF PASS``, 32

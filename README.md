@@ -17,27 +17,64 @@ Metal5 red, Metal2 and Metal3 green and blue), beside those of release 1.0 in
 
 Releases are named by their commit, and the repository carries no tag.
 
-**Release 1.1 (planned clock tree): @@STATUS@@**
+**Release 1.1 (planned clock tree): the base and both revisions pass sign-off with the release bars (run S2) on the layouts of run R14, with every project check passing (run S1); the clock-tree power, total power, skew, SRAM lead, slew and hold-cell targets are met, and the insertion-delay target is missed and listed in `signoff/pending`.**
 
 ## Release 1.0 and release 1.1
 
 Release 1.0 is commit 8b011e8 (with the revision A bench of 9ac94a9), built by run R3 at f0b81ec and
 signed off by run V2. Release 1.1 is the planned clock tree of `doc/spec.rst` (`CLOCK_TREE=planned`),
-built by run R14 and its revisions at commit d4e203a from run R12's routed base (commit 0ef6476, from a
-clean clone), and signed off by runs S1 and S2 at commit @@S2COMMIT@@. The clock tree power is the
+built by run R14: R12 routed the base from a clean clone of commit 0ef6476, R14 took it through the ECO
+stage of d4e203a and built both revisions at 28a1c4b, and runs S1 (at 28a1c4b) and S2 (at 6809aa0)
+signed them off. The clock tree power is the
 buffers traced from the clock ports by `make clock-power` on sign-off's `workload` power table, and
 insertion and skew are the clock report's slow-corner figures without derates.
 
 | figure | base 1.0 | base 1.1 | A 1.0 | A 1.1 | AB 1.0 | AB 1.1 |
 |---|---|---|---|---|---|---|
-@@TABLE@@
+| power, `workload` (mW) | 101.92 | 84.93 | 101.41 | 84.48 | 101.55 | 84.62 |
+| clock-tree buffers and their nets (mW) | 38.83 | 22.15 | 38.62 | 22.01 | 38.63 | 22.01 |
+| `clk` insertion, slow (ns) | 2.230 | 1.758 | 2.230 | 1.760 | 2.230 | 1.760 |
+| `clk` skew, slow (ns) | 0.467 | 0.275 | 0.467 | 0.276 | 0.467 | 0.276 |
+| worst clock pin slew, slow / typical (ps) | 124 / 82 | 116 / 73 | 223 / 137 | 116 / 73 | not measured / 137 | 116 / 73 |
+| hold cells | 292 | 164 | 292 | 164 | 292 | 164 |
+| setup slack, slow, OCV (ns) | +0.574 | +0.622 | +0.581 | +0.631 | +0.581 | +0.631 |
+| hold slack, fast (ns) | +0.030 | +0.051 | +0.030 | +0.049 | +0.032 | +0.049 |
+| cells in the layout, without fill and diodes | 64,647 | 65,635 | 64,804 | 65,798 | 64,860 | 65,855 |
+| wire length (um) | 3,203,770 | 3,189,840 | 3,226,170 | 3,211,620 | 3,240,160 | 3,226,600 |
+| run and commit | R3, V2 (f0b81ec) | R14, S1, S2 (28a1c4b, 6809aa0) | R3, V2 (f0b81ec) | R14, S1, S2 (28a1c4b, 6809aa0) | R3, V2 (f0b81ec) | R14, S1, S2 (28a1c4b, 6809aa0) |
 
 ## Targets and results
 
 The 1.1 figures come from sign-off runs S1 and S2 on run R14's databases and from the project's checks
 in S1, described in [runs/README.rst](runs/README.rst).
 
-@@TARGETS@@
+| target | required | base | base plus A | base plus A and B |
+|---|---|---|---|---|
+| core clock, slow corner, 5% OCV | setup slack >= 0 at 7.299 ns | +0.622 ns | +0.631 ns | +0.631 ns |
+| hold, fast corner, func and shift | slack >= 0 | +0.051 ns | +0.049 ns | +0.049 ns |
+| clock pin slew (sign-off, typical corner) | at most 150 ps | 73 ps | 73 ps | 73 ps |
+| clock pin slew (own clock report) | at most 150 ps at every corner, a revision at most 20 ps over its base | 116, 73, 48 ps | 116, 73, 48 ps | 116, 73, 48 ps |
+| clock-tree power (`make clock-power`) | at most 26 mW (1.0: 38.83 mW) | 22.15 mW | 22.01 mW | 22.01 mW |
+| power, `workload` run | lower than 1.0 (101.92, 101.41, 101.55 mW) | 84.93 mW | 84.48 mW | 84.62 mW |
+| `clk` register insertion, slow, no derates | at most 1.60 ns (1.0: 2.230) | **1.758 ns, missed** | **1.760 ns, missed** | **1.760 ns, missed** |
+| `clk` register skew, slow, no derates | at most 0.30 ns (1.0: 0.467) | 0.275 ns | 0.276 ns | 0.276 ns |
+| SRAM clock lead, slow | 0.35 to 0.65 ns | 0.492 to 0.592 ns | 0.494 to 0.593 ns | 0.494 to 0.593 ns |
+| hold cells | fewer than 1.0's 292 | 164 | 164 | 164 |
+| APB clock | 20 ns, 8 ns port budget | met | met | met |
+| port budgets (fe 4.75, dm 2.9, gc 3.65, apb 8 ns) | from the mean clock arrival | pass (port skew 0.144 ns) | pass (0.147 ns) | pass (0.147 ns) |
+| slew, capacitance, fanout | within the library's limits | pass at every corner | pass | pass |
+| search time | at most 2,560 cycles | 2,560 | 2,560 | 2,560 |
+| pointing latency | at most 24 cycles | 19 | 19 | 19 |
+| outline | die fixed at RTL freeze | 2,016.00 x 1,344.00 um | same | same |
+| cells | 31,000 planned, 62,000 at most | 50,970 synthesized | 51,056 | 51,099 |
+| ECO size | at most 250 cells added or moved | | 184 added, 0 moved (21 removed) | 141 added, 0 moved (84 removed) |
+| static IR drop | 3% per rail | 0.18% (2.14 mV) | 0.18% | 0.18% |
+| DRC, LVS | clean | 0, 0 | 0, 0 | 0, 0 |
+| the kit's extra DRC rules (`make drc-extra`, not a release) | no marker | 0 (X2) | 0 (X3) | 0 (X4) |
+| coverage | 90% of lines and branches | 99.5%, 97.8% | 99.5%, 97.8% | 99.5%, 97.8% |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| timing models (own Liberty check) | within 10 ps or 2% of the database | all 4,990 agree at both corners | all 4,990 agree at both corners | all 4,990 agree at both corners |
+| scan shift with the layout's SDF, four-state reset | every chain, no X | pass (9 chains, 7,803 flops; 2,355 samples) | pass (7,812 flops; own RTL too) | pass (7,812 flops; own RTL too) |
 
 The cell count is above the statement's 31,000, because the library has no full-adder cell and the lag
 array alone holds 192 16-bit accumulators with their dump shift. The specification explains the count
@@ -45,11 +82,64 @@ by unit and why `LAGS` stays at 32.
 
 ## Status
 
-@@CLOSED@@
+Closed for release 1.1, each by `SIGNOFF PASS` with `--release` in run S2 on R14's databases: the base,
+revision A and revision AB, with every check that release 1.0 passed (bench, coverage, mutants,
+gate-level simulation, equivalence, structure, crossings, constraints and exceptions, placement,
+macros, grid, antennas, power, static IR drop, setup and hold in both modes at every corner, slew,
+capacitance and fanout, clocks and port skew, routing, DRC, LVS, the rebuilt views, the record, and
+for the revisions the frozen clock tree, pins, outline and placement with the 250-cell goals). The
+project's own checks passed on all three in run S1: the Liberty check of all six timing models, the
+four-state simulation, the scan shift with both SDFs, the kept-register check and the clock report,
+and each refused its planted fault. The planned tree's targets are met but one: clock-tree power
+22.15 mW on the base against at most 26 (1.0: 38.83), total power 84.93 mW against 101.92, skew
+0.275 ns against at most 0.30 (1.0: 0.467), the SRAM lead within 0.35 to 0.65 ns, clock pin slew
+within 150 ps at every corner with no revision more than 20 ps over the base, and 164 hold cells
+against 292. The kit's extra DRC rules ran once on each revision's GDS (runs X2 to X4, no marker); the
+density rules were not run.
+
+Open:
+
+- `clk` insertion delay is 1.758 ns at the slow corner against the plan's 1.60 (1.0: 2.230), listed in
+  `signoff/pending` and read by the clock report as a listed miss at the three corners. The latest
+  registers are under the east branch of the register trunk, which must go round the east SRAM
+  column on Metal4 and Metal5, and no net with room for another load lies within reach of their
+  leaves. Three balances missed it (runs R12, R13 and R14, and trial T17 at global route).
+- Release 1.1 has not yet been built by the single command `make signoff SIGNOFF_FLAGS=--release`
+  from a clean clone. R12 built the base from a clean clone of 0ef6476 up to its routed database,
+  R14 took that database through the ECO stage, the views and both revisions at d4e203a and 28a1c4b
+  (commits whose changes after 0ef6476 leave the clock-tree stage and routing as R12 ran them), and
+  S1 and S2 signed them off. A clean build at the release commit should give the same files, as R3
+  gave R2's for release 1.0, but that has not been run.
 
 Known weaknesses:
 
-@@WEAK@@
+- The planned tree's 1,295 delay cells (2.67 mW of the 22.15) balance early registers one or two at a
+  time, 798 of them placed by the ECO stage on the routed database. They meet the skew target but
+  add cells where a trunk that reached the late east leaves earlier would need none.
+- The ECO stage's leaf rule tells the tree's leaves from its delay cells by drive and by the register
+  pins that each cell type drives. A tree whose delay cells were as strong as its leaves would pass
+  that test, and the rule sets no limit on a new flop's distance from its leaf (up to 157 um in a trial
+  on release 1.0's base).
+- The typical and fast insertion budgets of the planned tree scale the slow one by ratios measured on
+  run R13, and its skew budgets at those corners stay those of release 1.0, because this tree's skew
+  does not scale with its arrival.
+- ECO A runs the second scan after every dwell, which lengthens every dwell's turnaround by 258 cycles.
+- The mutant survivors (four of 30 in each draw, and of 20 in control logic two on the base and one
+  on each revision in release 1.0) reach no pin by the reasons in `tb/README.rst`, which rest on
+  reading the RTL and on output traces of three runs with each mutant, not on proofs. Only the C/N0
+  saturation survivor is proved (`make mutant-proofs`).
+- For the output tables, the Liberty check times the database the same way as the rule that wrote
+  them, so it confirms the tables rather than a second method.
+- Revision A's `sidelobe` run checks the noncoherent window after an abort at the last pass boundary
+  against the scoreboard only because the previous acquisition ran the same case, so it does not show
+  which words an abort leaves unwritten.
+- The flow's own SPEF corners scale capacitance only.
+- `make clock-power` is not part of `make signoff`. The 1.1 figures come from `scripts/clock_power.py`
+  run by hand on S1's power tables, and its planted-fault test (`make test-check-clock-power`) ran on
+  release 1.0's power table only.
+- The clock-tree power figure counts the buffers and the nets they drive. Flop and SRAM clock-pin
+  power sits in their own internal power and is not in it, and the kinds of buffer in its breakdown
+  partly rest on the names the tools give them.
 
 ## Building and testing
 
@@ -64,7 +154,8 @@ planted faults, and the proof of the one mutant survivor that is equivalent by c
 views, and runs the whole sign-off, the project's own scripts (Liberty against its database, four-state,
 scan shift with the layout's delays, kept registers, clock report), then builds and signs off both
 revisions with the same own scripts. Results go under `build/`. A release takes
-`make signoff SIGNOFF_FLAGS=--release`, which compares every figure with `runs/signoff.csv`. To renew
+`make signoff SIGNOFF_FLAGS=--release`, which compares every figure with `runs/signoff.csv` (written
+by run S1 for release 1.1). To renew
 that file, run `signoff run CONFIG --record` on the built revisions, since sign-off refuses the two
 flags in one run. `make pictures` draws the layout pictures of `runs/` from the final database.
 
@@ -88,7 +179,9 @@ own.
 
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
-Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures`.
+Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures` and
+the clock-net picture. The test command passed at commit 6ee3e4a (`.ci/run` with an empty `HOME`,
+"ci: 6 passed, 0 failed").
 
 ## Contents
 
@@ -98,7 +191,7 @@ Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` fo
 | `tb/`, `model/`, `tests/cases/` | self-checking testbench, Python reference model, generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | floorplan and scan check, four-state reset simulation, scan shift simulation, kept-register check, clock report, Liberty check, ECO patch |
+| `scripts/` | floorplan and scan check, four-state reset simulation, scan shift simulation, kept-register check, clock report, clock estimate, clock-tree power, clock-net picture, Liberty check, ECO patch |
 | `tests/mutants/` | the induction proof of an equivalent mutant |
 | `eco/` | ECO A and ECO B as patches of the RTL, model and bench, their generator and the netlist count |
 | `signoff/` | sign-off configurations of the base and both revisions, locked limits and the pending list |
