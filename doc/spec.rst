@@ -739,6 +739,20 @@ ends at the latest register. This gives the targets of the planned tree at the s
 insertion delay of at most 1.60 ns and a skew of at most 0.30 ns, against 2.230 and 0.467 ns in
 release 1.0.
 
+================================================ ===================== ======================
+figure                                           release 1.0 (run R3)  plan of release 1.1
+================================================ ===================== ======================
+clock-tree buffers and their nets, ``workload``  38.83 mW              at most 26 mW
+total power, sign-off's ``power_mw``             101.92 mW             lower than 1.0
+``clk`` register insertion, slow, no derates     2.230 ns              at most 1.60 ns
+``clk`` register skew, slow, no derates          0.467 ns              at most 0.30 ns
+SRAM clock lead, slow                            0.538 to 0.603 ns     0.35 to 0.65 ns
+clock pin slew, every corner                     124 ps (slow, base)   at most 150 ps, and a
+                                                                       revision at most 20 ps
+                                                                       over its base
+hold cells                                       292                   fewer
+================================================ ===================== ======================
+
 The skew target is met (0.275 ns in run R14) and the insertion target is not (1.758 ns). The latest
 registers sit under the east branch of the register trunk, whose nets, kept to Metal4 and Metal5, go
 round the east SRAM column and carried up to 78% more capacitance when routed than the estimate gave
