@@ -183,6 +183,11 @@ signoff:
 	$(MAKE) gds views
 	$(MAKE) -j 2 -k signoff-base signoff-revisions
 
+# Sign-off's default output folder for the base, whose power table the clock-tree power reads, and
+# the plan's bound on that power in mW
+SIGNOFF_BASE_OUT = build/signoff/$(DESIGN_NAME)
+CLOCK_POWER_TARGET = 26
+
 signoff-base:
 	status=0; \
 	$(MAKE) check-liberty || status=1; \
@@ -192,6 +197,8 @@ signoff-base:
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) kept-registers || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-power SIGNOFF_OUT=$(SIGNOFF_BASE_OUT) CLOCK_POWER_LIMIT=$(CLOCK_POWER_TARGET) || status=1; \
+	$(MAKE) test-check-clock-power SIGNOFF_OUT=$(SIGNOFF_BASE_OUT) || status=1; \
 	exit $$status
 
 # A failing check of revision A leaves revision AB to be built and checked all the same.

@@ -138,6 +138,8 @@ eco-a-check:
 		-j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) BUILD=$(ECO_A_BUILD) -o $(ECO_A_FINAL) check-liberty || status=1; \
 	$(MAKE) eco-a-own || status=1; \
+	$(MAKE) BUILD=$(ECO_A_BUILD) -o $(ECO_A_FINAL) clock-power SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco_a \
+		CLOCK_POWER_LIMIT=$(CLOCK_POWER_TARGET) || status=1; \
 	exit $$status
 
 eco-ab-check:
@@ -146,6 +148,8 @@ eco-ab-check:
 		-j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) BUILD=$(ECO_AB_BUILD) -o $(ECO_AB_FINAL) check-liberty || status=1; \
 	$(MAKE) eco-ab-own || status=1; \
+	$(MAKE) BUILD=$(ECO_AB_BUILD) -o $(ECO_AB_FINAL) clock-power SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco_ab \
+		CLOCK_POWER_LIMIT=$(CLOCK_POWER_TARGET) || status=1; \
 	exit $$status
 
 # The project's own scripts on a revision, as on the base: four-state reset simulation of its RTL and
