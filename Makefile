@@ -28,7 +28,7 @@ GDS = $(BUILD)/final/$(DESIGN_NAME).gds
 VIEWS_DIR = $(BUILD)/views
 VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
 
-.PHONY: synth floorplan scan pdn place cts route eco finish gds views pictures signoff signoff-base signoff-revisions ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
+.PHONY: synth floorplan scan pdn place cts route eco finish gds views pictures clock-map signoff signoff-base signoff-revisions ci ci-signoff ci-flow ci-early ci-floorplan test-check-floorplan clean
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -462,3 +462,12 @@ pictures: $(FINAL)
 	convert $(PICTURES)/edge.png -colors 64 PNG8:$(PICTURES)/$(DESIGN_NAME)_sram_edge.png
 	python3 scripts/clock_picture.py --def $(BUILD)/final/$(DESIGN_NAME).def --lef $(SRAM_MACROS:%=$(SRAM_DIR)/lef/%.lef) \
 		--out $(PICTURES)/$(DESIGN_NAME)_clock.png
+
+# The clock report's slow-corner register arrivals drawn over the die, 40 ps a colour band from
+# 1.45 ns (blue) to 1.77 ns (red), and the same arrivals by tile in a table
+clock-map: $(FINAL)
+	@test -f $(BUILD)/clock-report/final/arrivals_slow.tsv || { echo "run make clock-report first"; exit 1; }
+	mkdir -p $(PICTURES)
+	python3 scripts/clock_arrival_map.py --def $(BUILD)/final/$(DESIGN_NAME).def --lef $(SRAM_MACROS:%=$(SRAM_DIR)/lef/%.lef) \
+		--arrivals $(BUILD)/clock-report/final/arrivals_slow.tsv --scale 1.45 1.77 \
+		--out $(PICTURES)/$(DESIGN_NAME)_clock_arrivals.png --table $(PICTURES)/clock_arrivals_slow.tsv
