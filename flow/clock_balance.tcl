@@ -58,7 +58,7 @@ proc leaves_of {arrivals} {
 }
 
 # The arrivals carry the constraints' late derate of 1.05, so the limits are scaled by it.
-proc balance_clock {width wire_delay_per_um {split 0} {placed 0} {from_latest 0}} {
+proc balance_clock {width wire_delay_per_um {split 0} {placed 0} {from_latest 0} {lead_max ""}} {
     set block [ord::get_db_block]
     set arrivals [clock_register_arrivals]
     lassign [best_window $arrivals [expr {1.05 * $width}]] low high inside count
@@ -205,12 +205,16 @@ proc balance_clock {width wire_delay_per_um {split 0} {placed 0} {from_latest 0}
             [expr {$low - [tcl::mathfunc::min {*}[lmap item $group {lindex $item 1}]]}] [$buffer getName] $added]
     }
 
-    # SRAM clock pins that lead the registers' mean by more than the limit
+    # SRAM clock pins that lead the registers' mean by more than the limit, SRAM_CLOCK_LEAD_MAX
+    # unless the caller gives another
+    if {$lead_max eq ""} {
+        set lead_max $::env(SRAM_CLOCK_LEAD_MAX)
+    }
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set lead [expr {$mean - [pin_arrival $inst A_CLK]}]
-        if {$lead <= 1.05 * $::env(SRAM_CLOCK_LEAD_MAX)} continue
+        if {$lead <= 1.05 * $lead_max} continue
         set iterm [$inst findITerm A_CLK]
         lassign [$iterm getAvgXY] - x y
         set units [$block getDbUnitsPerMicron]

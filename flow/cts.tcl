@@ -296,7 +296,8 @@ if {$::env(CLOCK_TREE) eq "planned"} {
         if {$routed} {
             global_route -start_incremental
         }
-        balance_clock $::env(CTS_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY) 1 [expr {!$routed}]
+        balance_clock $::env(CTS_SKEW_TARGET) $::env(CLOCK_WIRE_DELAY) 1 [expr {!$routed}] 0 \
+            $::env(CTS_SRAM_CLOCK_LEAD_MAX)
         detailed_placement
         if {$routed} {
             global_route -end_incremental
