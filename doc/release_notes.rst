@@ -6,21 +6,28 @@ Releases are named by their commit. The repository carries no tag.
 Release 1.1
 -----------
 
-Release 1.1 builds the same RTL, constraints, ECO patches and bench as release 1.0 with a planned clock
-tree (``doc/spec.rst``, Clock tree plan). It is built with ``CLOCK_TREE=planned``, which the Makefile
-takes by default from this release on, and rebuilt from a clean clone by::
+Release 1.1 is commit a034d75. It builds the same RTL, constraints, ECO patches and bench as release
+1.0 with a planned clock tree (``doc/spec.rst``, Clock tree plan). It is built with
+``CLOCK_TREE=planned``, which the Makefile takes by default from this release on, and rebuilt from a
+clean clone by::
 
-    make signoff CLOCK_TREE=planned THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release
+    make signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release
 
-The release databases are those of run R14 and its revisions (``runs/README.rst``). Runs S1 and S2 signed them off: ``signoff run --release`` passed
-for the base (31 checks), revision A and revision AB (32 each) at commit 6809aa0, and every own check
-of the project passed on all three. The planned tree meets its targets for clock-tree power (22.15 mW
-on the base, 38.83 mW in release 1.0), total power (84.93 mW against 101.92), skew (0.275 ns against
+Run R15 ran that command in a fresh clone of a034d75 on an empty ``build/`` and ended with exit status
+0 after 1 h 36 min: ``SIGNOFF PASS`` with ``--release`` for the base (31 checks), revision A and revision
+AB (32 each), and every own check of the project passed on all three, the clock-tree power against the
+plan's 26 mW among them. Its databases are those of run R14 and its revisions (``runs/README.rst``),
+which runs S1 (``--record``) and S2 (``--release``, commit 6809aa0) had signed off before: the base's
+placed, clock-tree and routed databases are the same files as run R12's, its ECO-stage and final
+databases the same as R14's, and the three GDS files have R14's SHA-256s.
+
+The planned tree meets its targets for clock-tree power (22.15 mW on the base, 38.83 mW in release 1.0), total power (84.93 mW against 101.92), skew (0.275 ns against
 0.467), SRAM lead, clock pin slew and hold cells (164 against 292). Its insertion delay of 1.758 ns
 misses the planned 1.60 ns (2.230 ns in release 1.0), and is listed in ``signoff/pending``. The kit's
-extra DRC rules ran once on each revision's GDS with no marker (runs X2 to X4). The single command
-above has not yet been run from a clean clone of the release commit. R12 built the base from a clean
-clone up to routing, and R14 continued from its routed database (``runs/README.rst``).
+extra DRC rules ran once on each revision's GDS with no marker (runs X2 to X4).
+
+The commits on main after a034d75 add the record of run R15, the arrival map and documents; none of
+them changes what the flow builds or what sign-off checks.
 
 Rebuilding release 1.0
 ----------------------
@@ -57,10 +64,10 @@ for the base and both revisions with the new bench.
 Deliverables
 ------------
 
-Release 1.1 (run R14, signed off by runs S1 and S2):
+Release 1.1 (runs R14 and R15, signed off by runs S1, S2 and R15):
 
 ============ ============================ ============= ==================================================================
-revision     GDS (built)                  size (bytes)  SHA-256 of the GDS from run R14
+revision     GDS (built)                  size (bytes)  SHA-256 of the GDS from runs R14 and R15
 ============ ============================ ============= ==================================================================
 base         ``build/acq_top/final/``     72,720,456    ``cae399c1b904f0160c0d16fa1f791b7730170874983efbb630aceecb0abae6d5``
 base plus A  ``build/eco_a/final/``       73,013,812    ``1df5c4c35f67c70c4da870d3f7ff0fc69a5c9eea7d727cdaa10785cc9b4a9945``
@@ -68,7 +75,7 @@ base plus AB ``build/eco_ab/final/``      73,156,368    ``ecc5108891f57503d1ebba
 ============ ============================ ============= ==================================================================
 
 The LEF of every revision is the same file as in release 1.0, and the Liberty files under ``views/`` are
-R14's. A clean build of the release commit has not been run yet, so these SHA-256s are R14's alone.
+R14's, which R15 rebuilt unchanged (sign-off's ``rebuilt`` check).
 
 Release 1.0 (runs R3 and V2):
 

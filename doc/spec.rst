@@ -753,12 +753,19 @@ clock pin slew, every corner                     124 ps (slow, base)   at most 1
 hold cells                                       292                   fewer
 ================================================ ===================== ======================
 
-The skew target is met (0.275 ns in run R14) and the insertion target is not (1.758 ns). The latest
-registers sit under the east branch of the register trunk, whose nets, kept to Metal4 and Metal5, go
-round the east SRAM column and carried up to 78% more capacitance when routed than the estimate gave
-them. No net with room for another load lies within reach of those leaves, so neither balance can
-move them up. A trunk that crosses the SRAM column on other layers, or a branch of its own for the
-east column, is the next step.
+The skew target is met (0.275 ns in runs R14 and R15) and the insertion target is not (1.758 ns).
+``make clock-map`` draws the routed tree's slow-corner register arrivals over the die and tables them
+by tile (``runs/acq_top_clock_arrivals.png`` and ``runs/clock_arrivals_slow.tsv``, run R15). Of the
+7,712 registers, 2,529 arrive after 1.60 ns. The 2,089 registers east of x = 1,260 um, in and beside the
+east SRAM column, arrive at 1.640 ns on average, and the 625 in the strip east of that column's north
+half at 1.688 ns. They sit under the east branch of the register trunk, whose nets, kept to Metal4 and
+Metal5, go round the east SRAM column and carried up to 78% more capacitance when routed than the
+estimate gave them. No net with room for another load lies within reach of those leaves, so neither
+balance can move them up. The rest of the tree is late as well: the 5,623 registers west of 1,260 um
+arrive at 1.562 ns on average, so a bound of 1.60 ns would leave them 40 ps above their mean, where
+the balances hold a window of 0.18 to 0.26 ns. Meeting the target takes a shorter trunk for the whole
+core as well as a branch of its own, or a trunk that crosses the SRAM column on other layers, for the
+east.
 
 The SRAM branch is built as in release 1.0. Each SRAM pin's buffer taps the tree net near the SRAM
 whose arrival, with the buffer's own delay, is closest to the flops' mean arrival less 0.5 ns. The lead

@@ -13,19 +13,22 @@ SRAMs in the west column, code, coherent and noncoherent SRAMs in the east colum
 them. `runs/acq_top_sram_edge.png` shows the lower left corner of one SRAM. Release 1.1 keeps the
 floorplan and placement; its clock nets are drawn in `runs/acq_top_clock.png` (run R14, Metal4 orange,
 Metal5 red, Metal2 and Metal3 green and blue), beside those of release 1.0 in
-`runs/acq_top_clock_stock.png`.
+`runs/acq_top_clock_stock.png`, and its register clock arrivals at the slow corner in
+`runs/acq_top_clock_arrivals.png` (run R15, `make clock-map`, 40 ps a colour band from 1.45 ns in blue
+to 1.77 ns in red).
 
 Releases are named by their commit, and the repository carries no tag.
 
-**Release 1.1 (planned clock tree): the base and both revisions pass sign-off with the release bars (run S2) on the layouts of run R14, with every project check passing (run S1); the clock-tree power, total power, skew, SRAM lead, slew and hold-cell targets are met, and the insertion-delay target is missed and listed in `signoff/pending`.**
+**Release 1.1 (planned clock tree), commit a034d75: `make signoff SIGNOFF_FLAGS=--release` from a clean clone (run R15) rebuilt the base and both revisions with R14's layouts and GDS files and ended in `SIGNOFF PASS` for all three, with every project check passing; the clock-tree power, total power, skew, SRAM lead, slew and hold-cell targets are met, and the insertion-delay target is missed and listed in `signoff/pending`.**
 
 ## Release 1.0 and release 1.1
 
 Release 1.0 is commit 8b011e8 (with the revision A bench of 9ac94a9), built by run R3 at f0b81ec and
-signed off by run V2. Release 1.1 is the planned clock tree of `doc/spec.rst` (`CLOCK_TREE=planned`),
-built by run R14: R12 routed the base from a clean clone of commit 0ef6476, R14 took it through the ECO
-stage of d4e203a and built both revisions at 28a1c4b, and runs S1 (at 28a1c4b) and S2 (at 6809aa0)
-signed them off. The clock tree power is the
+signed off by run V2. Release 1.1 is commit a034d75, the planned clock tree of `doc/spec.rst`
+(`CLOCK_TREE=planned`). R12 routed the base from a clean clone of commit 0ef6476, R14 took it through
+the ECO stage of d4e203a and built both revisions at 28a1c4b, runs S1 (at 28a1c4b, `--record`) and S2
+(at 6809aa0, `--release`) signed them off, and run R15 rebuilt all three from a clean clone of a034d75
+with the same databases and GDS files and signed them off with `--release`. The clock tree power is the
 buffers traced from the clock ports by `make clock-power` on sign-off's `workload` power table, and
 insertion and skew are the clock report's slow-corner figures without derates.
 
@@ -41,12 +44,13 @@ insertion and skew are the clock report's slow-corner figures without derates.
 | hold slack, fast (ns) | +0.030 | +0.051 | +0.030 | +0.049 | +0.032 | +0.049 |
 | cells in the layout, without fill and diodes | 64,647 | 65,635 | 64,804 | 65,798 | 64,860 | 65,855 |
 | wire length (um) | 3,203,770 | 3,189,840 | 3,226,170 | 3,211,620 | 3,240,160 | 3,226,600 |
-| run and commit | R3, V2 (f0b81ec) | R14, S1, S2 (28a1c4b, 6809aa0) | R3, V2 (f0b81ec) | R14, S1, S2 (28a1c4b, 6809aa0) | R3, V2 (f0b81ec) | R14, S1, S2 (28a1c4b, 6809aa0) |
+| run and commit | R3, V2 (f0b81ec) | R14, S1, S2, R15 (28a1c4b, 6809aa0, a034d75) | R3, V2 (f0b81ec) | R14, S1, S2, R15 (28a1c4b, 6809aa0, a034d75) | R3, V2 (f0b81ec) | R14, S1, S2, R15 (28a1c4b, 6809aa0, a034d75) |
 
 ## Targets and results
 
 The 1.1 figures come from sign-off runs S1 and S2 on run R14's databases and from the project's checks
-in S1, described in [runs/README.rst](runs/README.rst).
+in S1, described in [runs/README.rst](runs/README.rst). Run R15 rebuilt the same databases from a clean
+clone of a034d75, and its sign-off and project checks gave the same figures.
 
 | target | required | base | base plus A | base plus A and B |
 |---|---|---|---|---|
@@ -54,7 +58,7 @@ in S1, described in [runs/README.rst](runs/README.rst).
 | hold, fast corner, func and shift | slack >= 0 | +0.051 ns | +0.049 ns | +0.049 ns |
 | clock pin slew (sign-off, typical corner) | at most 150 ps | 73 ps | 73 ps | 73 ps |
 | clock pin slew (own clock report) | at most 150 ps at every corner, a revision at most 20 ps over its base | 116, 73, 48 ps | 116, 73, 48 ps | 116, 73, 48 ps |
-| clock-tree power (`make clock-power`) | at most 26 mW (1.0: 38.83 mW) | 22.15 mW | 22.01 mW | 22.01 mW |
+| clock-tree power (`make clock-power`, part of `make signoff` from commit 510b9ce) | at most 26 mW (1.0: 38.83 mW) | 22.15 mW | 22.01 mW | 22.01 mW |
 | power, `workload` run | lower than 1.0 (101.92, 101.41, 101.55 mW) | 84.93 mW | 84.48 mW | 84.62 mW |
 | `clk` register insertion, slow, no derates | at most 1.60 ns (1.0: 2.230) | **1.758 ns, missed** | **1.760 ns, missed** | **1.760 ns, missed** |
 | `clk` register skew, slow, no derates | at most 0.30 ns (1.0: 0.467) | 0.275 ns | 0.276 ns | 0.276 ns |
@@ -82,15 +86,16 @@ by unit and why `LAGS` stays at 32.
 
 ## Status
 
-Closed for release 1.1, each by `SIGNOFF PASS` with `--release` in run S2 on R14's databases: the base,
+Closed for release 1.1, each by `SIGNOFF PASS` with `--release` in run S2 on R14's databases and again
+in run R15, which rebuilt them from a clean clone of a034d75 by the single `make signoff` command: the base,
 revision A and revision AB, with every check that release 1.0 passed (bench, coverage, mutants,
 gate-level simulation, equivalence, structure, crossings, constraints and exceptions, placement,
 macros, grid, antennas, power, static IR drop, setup and hold in both modes at every corner, slew,
 capacitance and fanout, clocks and port skew, routing, DRC, LVS, the rebuilt views, the record, and
 for the revisions the frozen clock tree, pins, outline and placement with the 250-cell goals). The
-project's own checks passed on all three in run S1: the Liberty check of all six timing models, the
-four-state simulation, the scan shift with both SDFs, the kept-register check and the clock report,
-and each refused its planted fault. The planned tree's targets are met but one: clock-tree power
+project's own checks passed on all three in runs S1 and R15: the Liberty check of all six timing
+models, the four-state simulation, the scan shift with both SDFs, the kept-register check, the clock
+report and (in R15) the clock-tree power against 26 mW, and each refused its planted fault. The planned tree's targets are met but one: clock-tree power
 22.15 mW on the base against at most 26 (1.0: 38.83), total power 84.93 mW against 101.92, skew
 0.275 ns against at most 0.30 (1.0: 0.467), the SRAM lead within 0.35 to 0.65 ns, clock pin slew
 within 150 ps at every corner with no revision more than 20 ps over the base, and 164 hold cells
@@ -103,13 +108,11 @@ Open:
   `signoff/pending` and read by the clock report as a listed miss at the three corners. The latest
   registers are under the east branch of the register trunk, which must go round the east SRAM
   column on Metal4 and Metal5, and no net with room for another load lies within reach of their
-  leaves. Three balances missed it (runs R12, R13 and R14, and trial T17 at global route).
-- Release 1.1 has not yet been built by the single command `make signoff SIGNOFF_FLAGS=--release`
-  from a clean clone. R12 built the base from a clean clone of 0ef6476 up to its routed database,
-  R14 took that database through the ECO stage, the views and both revisions at d4e203a and 28a1c4b
-  (commits whose changes after 0ef6476 leave the clock-tree stage and routing as R12 ran them), and
-  S1 and S2 signed them off. A clean build at the release commit should give the same files, as R3
-  gave R2's for release 1.0, but that has not been run.
+  leaves. Three balances missed it (runs R12, R13 and R14, and trial T17 at global route). The arrival
+  map of run R15 (`runs/clock_arrivals_slow.tsv`) shows that the rest of the tree is close to the
+  bound too: 2,529 of the 7,712 registers arrive after 1.60 ns, the 2,089 east of x = 1,260 um at
+  1.640 ns on average and the 5,623 west of it at 1.562 ns, so the target needs a shorter trunk for
+  the whole core as well as a better east branch.
 
 Known weaknesses:
 
@@ -134,9 +137,6 @@ Known weaknesses:
   against the scoreboard only because the previous acquisition ran the same case, so it does not show
   which words an abort leaves unwritten.
 - The flow's own SPEF corners scale capacitance only.
-- `make clock-power` is not part of `make signoff`. The 1.1 figures come from `scripts/clock_power.py`
-  run by hand on S1's power tables, and its planted-fault test (`make test-check-clock-power`) ran on
-  release 1.0's power table only.
 - The clock-tree power figure counts the buffers and the nets they drive. Flop and SRAM clock-pin
   power sits in their own internal power and is not in it, and the kinds of buffer in its breakdown
   partly rest on the names the tools give them.
@@ -152,8 +152,9 @@ placement, `signoff run --early` on the placed database, the floorplan and scan 
 planted faults, and the proof of the one mutant survivor that is equivalent by construction
 (`make mutant-proofs`). `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off
 views, and runs the whole sign-off, the project's own scripts (Liberty against its database, four-state,
-scan shift with the layout's delays, kept registers, clock report), then builds and signs off both
-revisions with the same own scripts. Results go under `build/`. A release takes
+scan shift with the layout's delays, kept registers, clock report, clock-tree power from sign-off's
+power table against the plan's 26 mW), then builds and signs off both revisions with the same own
+scripts. Run R15 took 1 h 36 min for all of it at `THREADS=8 SIGNOFF_JOBS=4`. Results go under `build/`. A release takes
 `make signoff SIGNOFF_FLAGS=--release`, which compares every figure with `runs/signoff.csv` (written
 by run S1 for release 1.1). To renew
 that file, run `signoff run CONFIG --record` on the built revisions, since sign-off refuses the two
@@ -173,15 +174,15 @@ layout.
 `CLOCK_TREE=planned`, the default, builds release 1.1's tree. `CLOCK_TREE=stock` builds release 1.0's
 tree with the same flow, and the committed views and record then no longer match (see the release
 notes for rebuilding 1.0). `make clock-estimate` times and estimates the tree of the clock-tree
-stage, `make clock-power SIGNOFF_OUT=...` sums the tree's power from a sign-off run, and
-`make drc-extra` runs the kit's extra DRC rules, which a release leaves out, in a sign-off run of its
+stage, `make clock-power SIGNOFF_OUT=...` sums the tree's power from a sign-off run, `make clock-map`
+draws and tables the clock report's register arrivals over the die, and `make drc-extra` runs the kit's extra DRC rules, which a release leaves out, in a sign-off run of its
 own.
 
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
 Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures` and
-the clock-net picture. The test command passed at commit 6ee3e4a (`.ci/run` with an empty `HOME`,
-"ci: 6 passed, 0 failed").
+the clock-net and arrival pictures. The test command passed at commit 0c940ec (`.ci/run` with an
+empty `HOME`, "ci: 6 passed, 0 failed").
 
 ## Contents
 
