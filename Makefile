@@ -46,27 +46,29 @@ $(SYNTH): $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.mk
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) /usr/bin/time -f "synth %e s" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
-$(FLOORPLAN): $(SYNTH) flow/floorplan.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
+$(FLOORPLAN): $(SYNTH) flow/floorplan.tcl flow/common.tcl flow/config.mk constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "floorplan %e s" $(OPENROAD_PLACE) -log $(@D)/floorplan.log flow/floorplan.tcl
 
-$(SCAN): $(FLOORPLAN) flow/scan.tcl flow/common.tcl
+$(SCAN): $(FLOORPLAN) flow/scan.tcl flow/common.tcl flow/config.mk
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "scan %e s" $(OPENROAD_PLACE) -log $(@D)/scan.log flow/scan.tcl
 
-$(PDN): $(SCAN) flow/pdn.tcl flow/common.tcl
+$(PDN): $(SCAN) flow/pdn.tcl flow/common.tcl flow/config.mk
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "pdn %e s" $(OPENROAD_PLACE) -log $(@D)/pdn.log flow/pdn.tcl
 
-$(PLACE): $(PDN) flow/place.tcl flow/stitch.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
+$(PLACE): $(PDN) flow/place.tcl flow/stitch.tcl flow/common.tcl flow/config.mk constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< QT_QPA_PLATFORM=offscreen /usr/bin/time -f "place %e s" $(OPENROAD_PLACE) -log $(@D)/place.log flow/place.tcl
 
-$(CTS): $(PLACE) flow/cts.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
+# Every layout stage reads its settings from flow/config.mk, and the clock-tree and ECO stages the
+# clock balance, so a change to either makes the stage again.
+$(CTS): $(PLACE) flow/cts.tcl flow/clock_balance.tcl flow/common.tcl flow/config.mk constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "cts %e s" $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
 
-$(ROUTE): $(CTS) flow/route.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
+$(ROUTE): $(CTS) flow/route.tcl flow/common.tcl flow/config.mk constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "route %e s" $(OPENROAD) -log $(@D)/route.log flow/route.tcl
 
@@ -74,7 +76,7 @@ $(ROUTE): $(CTS) flow/route.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 $(ROUTE_SPEF): $(ROUTE) flow/extract.tcl flow/common.tcl
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "route extraction %e s" $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 
-$(ECO): $(ROUTE) $(ROUTE_SPEF) flow/eco.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
+$(ECO): $(ROUTE) $(ROUTE_SPEF) flow/eco.tcl flow/clock_balance.tcl flow/common.tcl flow/config.mk constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< SPEF_DIR=$(BUILD)/route MARKERS=$(BUILD)/route/route_drc.rpt \
 		/usr/bin/time -f "eco %e s" $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
