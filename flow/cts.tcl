@@ -65,6 +65,35 @@ if {$::env(CLOCK_TREE) eq "planned"} {
     puts "root buffer at the clk pin drives [llength $root_loads] tree roots"
 }
 
+# Root delay cells of the register tree
+# The builder delays the register tree's root by a chain of delay cells (delaybuf_*) to match the
+# gated branches: three sg13g2_buf_16, 0.36 ns at the slow corner in run R15. CTS_REGISTER_ROOT_DELAYS,
+# unless "all", keeps that many of them and removes the rest, so that the register tree and its late
+# east branch come earlier (trials T18a to T18d in runs/README.rst).
+if {$::env(CLOCK_TREE) eq "planned" && $::env(CTS_REGISTER_ROOT_DELAYS) ne "all"} {
+    set register_root ""
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_regs_* [$inst getName]]} {
+            set register_root $inst
+        }
+    }
+    if {$register_root eq ""} {
+        error "no root buffer of the register tree (clkbuf_regs_*)"
+    }
+    set chain {}
+    set driver [[[$register_root findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+        set chain [linsert $chain 0 [[$driver getInst] getName]]
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set removed [lrange $chain $::env(CTS_REGISTER_ROOT_DELAYS) end]
+    puts "register tree root delay cells: [llength $chain] ([join $chain {, }]), removing [llength $removed]"
+    # remove_buffers with no names would strip every buffer, so it runs only on a list.
+    if {[llength $removed] > 0} {
+        remove_buffers {*}$removed
+    }
+}
+
 # Long clock wires
 # The builder hangs a few sinks on upper tree nets, up to 600 um from their driver, which
 # took one clock pin past the slew limit. Wires beyond the limit below get a buffer. These
