@@ -101,8 +101,10 @@ proc balance_clock {width wire_delay_per_um {split 0} {placed 0} {from_latest 0}
                 set span [distance $upper $inst]
                 set estimate [expr {[pin_arrival $driver A] + $wire_delay_per_um * $span}]
                 set saving [expr {$here - $estimate}]
-                if {$loads < 8 && $saving >= $need && $earliest - $saving >= $low - $::env(CLOCK_BALANCE_TOLERANCE) \
-                    && $span <= 400} {
+                # Only a buffer's net takes the leaf: on a clock gate's output net the weak gate would
+                # drive it (trial T18a).
+                if {[string match sg13g2_buf_* [[$upper getMaster] getName]] && $loads < 8 && $saving >= $need \
+                    && $earliest - $saving >= $low - $::env(CLOCK_BALANCE_TOLERANCE) && $span <= 400} {
                     set chosen $upper_net
                     break
                 }
