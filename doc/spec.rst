@@ -765,7 +765,10 @@ balance can move them up. The rest of the tree is late as well: the 5,623 regist
 arrive at 1.562 ns on average, so a bound of 1.60 ns would leave them 40 ps above their mean, where
 the balances hold a window of 0.18 to 0.26 ns. Meeting the target takes a shorter trunk for the whole
 core as well as a branch of its own, or a trunk that crosses the SRAM column on other layers, for the
-east.
+east. Taking out the three delay cells that the tree builder puts in front of the register tree to
+match the gated branches (0.36 ns) does not do it: the gated lag branches then set the insertion,
+1.711 ns in trial T18c against 1.689 ns for the release tree in the same estimate, since each
+one-drive clock gate drives a ``sg13g2_buf_16``.
 
 The SRAM branch is built as in release 1.0. Each SRAM pin's buffer taps the tree net near the SRAM
 whose arrival, with the buffer's own delay, is closest to the flops' mean arrival less 0.5 ns. The lead

@@ -112,7 +112,10 @@ Open:
   map of run R15 (`runs/clock_arrivals_slow.tsv`) shows that the rest of the tree is close to the
   bound too: 2,529 of the 7,712 registers arrive after 1.60 ns, the 2,089 east of x = 1,260 um at
   1.640 ns on average and the 5,623 west of it at 1.562 ns, so the target needs a shorter trunk for
-  the whole core as well as a better east branch.
+  the whole core as well as a better east branch. A fourth attempt took the register tree's root
+  delay cells out at the clock-tree stage (trials T18a to T18d, estimated): the gated lag branches,
+  whose one-drive clock gates each drive a `sg13g2_buf_16`, then set the insertion at 1.711 ns
+  against the release tree's 1.689 ns in the same estimate.
 
 Known weaknesses:
 
