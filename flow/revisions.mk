@@ -165,6 +165,11 @@ eco-ab-own:
 
 revisions: eco-a-count eco-ab-count eco-a-gds eco-ab-gds
 
+# Distance of each register that ECO A adds to the clock buffer that drives it
+.PHONY: eco-a-leaf-distance
+eco-a-leaf-distance: $(ECO_A_FINAL)
+	openroad -python -exit scripts/eco_leaf_distance.py $(ECO_A_FINAL) $(ECO_A_BUILD)/final/edits.tsv
+
 # Pictures of each ECO region, before and after, with the added cells highlighted
 .PHONY: eco-a-picture eco-ab-picture
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash

@@ -125,7 +125,9 @@ Known weaknesses:
 - The ECO stage's leaf rule tells the tree's leaves from its delay cells by drive and by the register
   pins that each cell type drives. A tree whose delay cells were as strong as its leaves would pass
   that test, and the rule sets no limit on a new flop's distance from its leaf (up to 157 um in a trial
-  on release 1.0's base).
+  on release 1.0's base). In release 1.1's revision A (run R15, `make eco-a-leaf-distance`) the nine
+  new flops sit 28 to 108 um from their `sg13g2_buf_4` leaves, against the plan's 60 um leaf
+  clusters, with the clock pin slew equal to the base's.
 - The typical and fast insertion budgets of the planned tree scale the slow one by ratios measured on
   run R13, and its skew budgets at those corners stay those of release 1.0, because this tree's skew
   does not scale with its arrival.
