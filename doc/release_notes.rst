@@ -26,8 +26,12 @@ The planned tree meets its targets for clock-tree power (22.15 mW on the base, 3
 misses the planned 1.60 ns (2.230 ns in release 1.0), and is listed in ``signoff/pending``. The kit's
 extra DRC rules ran once on each revision's GDS with no marker (runs X2 to X4).
 
-The commits on main after a034d75 add the record of run R15, the arrival map and documents; none of
-them changes what the flow builds or what sign-off checks.
+The commits on main after a034d75 add the record of run R15 and later trials, the arrival map, two
+report scripts and documents, make every layout stage depend on the flow settings, add a trial
+setting whose default keeps the tree, and keep the clock balance's leaf moves to buffers' nets. Run
+R16 ran the command above from a clean clone of bd89a22, which holds all of these but the
+leaf-distance report (490fe10) and the record of trial T20a, and rebuilt the same GDS files with
+``SIGNOFF PASS`` for all three revisions (``runs/README.rst``).
 
 Rebuilding release 1.0
 ----------------------
@@ -64,10 +68,10 @@ for the base and both revisions with the new bench.
 Deliverables
 ------------
 
-Release 1.1 (runs R14 and R15, signed off by runs S1, S2 and R15):
+Release 1.1 (runs R14, R15 and R16, signed off by runs S1, S2, R15 and R16):
 
 ============ ============================ ============= ==================================================================
-revision     GDS (built)                  size (bytes)  SHA-256 of the GDS from runs R14 and R15
+revision     GDS (built)                  size (bytes)  SHA-256 of the GDS from runs R14 to R16
 ============ ============================ ============= ==================================================================
 base         ``build/acq_top/final/``     72,720,456    ``cae399c1b904f0160c0d16fa1f791b7730170874983efbb630aceecb0abae6d5``
 base plus A  ``build/eco_a/final/``       73,013,812    ``1df5c4c35f67c70c4da870d3f7ff0fc69a5c9eea7d727cdaa10785cc9b4a9945``

@@ -28,7 +28,9 @@ signed off by run V2. Release 1.1 is commit a034d75, the planned clock tree of `
 (`CLOCK_TREE=planned`). R12 routed the base from a clean clone of commit 0ef6476, R14 took it through
 the ECO stage of d4e203a and built both revisions at 28a1c4b, runs S1 (at 28a1c4b, `--record`) and S2
 (at 6809aa0, `--release`) signed them off, and run R15 rebuilt all three from a clean clone of a034d75
-with the same databases and GDS files and signed them off with `--release`. The clock tree power is the
+with the same databases and GDS files and signed them off with `--release`. Run R16 did the same at
+bd89a22, after the flow changes that followed (stage dependences, a trial setting at its default,
+the clock balance's rule for leaf moves). The clock tree power is the
 buffers traced from the clock ports by `make clock-power` on sign-off's `workload` power table, and
 insertion and skew are the clock report's slow-corner figures without derates.
 
@@ -186,7 +188,7 @@ own.
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
 Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures` and
-the clock-net and arrival pictures. The test command passed at commit 0c940ec (`.ci/run` with an
+the clock-net and arrival pictures. The test command passed at commit bd89a22 (`.ci/run` with an
 empty `HOME`, "ci: 6 passed, 0 failed").
 
 ## Contents
