@@ -89,15 +89,16 @@ by unit and why `LAGS` stays at 32.
 ## Status
 
 Closed for release 1.1, each by `SIGNOFF PASS` with `--release` in run S2 on R14's databases and again
-in run R15, which rebuilt them from a clean clone of a034d75 by the single `make signoff` command: the base,
+in runs R15 and R16, which rebuilt them from clean clones of a034d75 and bd89a22 by the single
+`make signoff` command: the base,
 revision A and revision AB, with every check that release 1.0 passed (bench, coverage, mutants,
 gate-level simulation, equivalence, structure, crossings, constraints and exceptions, placement,
 macros, grid, antennas, power, static IR drop, setup and hold in both modes at every corner, slew,
 capacitance and fanout, clocks and port skew, routing, DRC, LVS, the rebuilt views, the record, and
 for the revisions the frozen clock tree, pins, outline and placement with the 250-cell goals). The
-project's own checks passed on all three in runs S1 and R15: the Liberty check of all six timing
+project's own checks passed on all three in runs S1, R15 and R16: the Liberty check of all six timing
 models, the four-state simulation, the scan shift with both SDFs, the kept-register check, the clock
-report and (in R15) the clock-tree power against 26 mW, and each refused its planted fault. The planned tree's targets are met but one: clock-tree power
+report and (in R15 and R16) the clock-tree power against 26 mW, and each refused its planted fault. The planned tree's targets are met but one: clock-tree power
 22.15 mW on the base against at most 26 (1.0: 38.83), total power 84.93 mW against 101.92, skew
 0.275 ns against at most 0.30 (1.0: 0.467), the SRAM lead within 0.35 to 0.65 ns, clock pin slew
 within 150 ps at every corner with no revision more than 20 ps over the base, and 164 hold cells
@@ -117,7 +118,8 @@ Open:
   the whole core as well as a better east branch. A fourth attempt took the register tree's root
   delay cells out at the clock-tree stage (trials T18a to T18d, estimated): the gated lag branches,
   whose one-drive clock gates each drive a `sg13g2_buf_16`, then set the insertion at 1.711 ns
-  against the release tree's 1.689 ns in the same estimate.
+  against the release tree's 1.689 ns in the same estimate. Lighter `sg13g2_buf_8` tree roots, to
+  unload those gates, made the tree 0.245 ns later (trial T20a).
 
 Known weaknesses:
 
