@@ -190,7 +190,7 @@ own.
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
 Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures` and
-the clock-net and arrival pictures. The test command passed at commit bd89a22 (`.ci/run` with an
+the clock-net and arrival pictures. The test command passed at commits bd89a22 and 4ee19b7 (`.ci/run` with an
 empty `HOME`, "ci: 6 passed, 0 failed").
 
 ## Contents
