@@ -58,7 +58,7 @@ def read_budgets(path, section):
 
 
 def miss_key(miss):
-    return "clock-report:{}-{}".format(miss[0].replace(" ", "-"), miss[1])
+    return "clock-report-{}-{}".format(miss[0].replace(" ", "-"), miss[1])
 
 
 def read_pending(path):
@@ -71,9 +71,12 @@ def read_pending(path):
             if not line.strip() or line.startswith("#"):
                 continue
             words = line.split(None, 1)
-            if not words[0].startswith("clock-report:"):
+            # A colon marks a sign-off check's row, so an own script's key has none.
+            if words[0].startswith("clock-report:"):
+                fail("pending row {} has a colon; the clock report's keys are clock-report-GROUP-FIGURE".format(words[0]))
+            if not words[0].startswith("clock-report-"):
                 continue
-            if words[0] not in ["clock-report:{}-{}".format(group.replace(" ", "-"), figure)
+            if words[0] not in ["clock-report-{}-{}".format(group.replace(" ", "-"), figure)
                                 for group, names in FIGURES.items() for figure in names]:
                 fail("pending row {} names no group and figure of the clock report".format(words[0]))
             if len(words) < 2:
@@ -161,6 +164,7 @@ def main():
     args = parser.parse_args()
 
     budgets = read_budgets(args.spec, args.budgets)
+    listed = read_pending(args.pending) if args.pending else {}
     if not os.path.isfile(args.database):
         fail("database {} not found".format(args.database))
     work = os.path.join(ROOT, args.out)
@@ -224,9 +228,8 @@ def main():
     with open(os.path.join(work, "clock_report.tsv"), "w") as handle:
         handle.write("corner\tgroup\tpins\tinsertion_min_ns\tinsertion_max_ns\tinsertion_mean_ns\tskew_ns\tslew_max_ns\n")
         handle.write("\n".join(rows) + "\n")
-    # Figures of signoff/pending rows keyed clock-report:GROUP-FIGURE (spaces as hyphens) are
+    # Figures of signoff/pending rows keyed clock-report-GROUP-FIGURE (spaces as hyphens) are
     # listed misses at every corner. A row whose figure meets its budget fails the report.
-    listed = read_pending(args.pending) if args.pending else {}
     all_misses = list(misses)
     open_misses = []
     for key, (group, figure, text) in [(miss_key(miss), miss) for miss in misses]:
