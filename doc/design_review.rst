@@ -166,3 +166,59 @@ review and adds its rows here.
      - They are kept as scanned registers in the base netlist, with ECO B as the reason. The ECO is
        counted again before netlist freeze.
      - netlist check of the kept calibration registers
+
+Release 1.2: spare cells, revision code and a metal-only revision A
+--------------------------------------------------------------------
+
+The plan's release 1.2 section was read once by a reviewer who had no part in it, working cases
+through it against the plan and the block as it stood at release 1.1. The four findings below held,
+and the plan was changed for each before the base was rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The fine spare grid was planned for the east strip, the north edge and the west strip, while
+       ECO A's detector logic lay between x 1,080 and 1,400 um and y 640 and 960 um in the full-layer
+       revisions. Its 141 gates and 8 flops would have taken spares 100 to 450 um away, at about 0.1 ns
+       per 100 um for a fixed-size gate, against at most +0.62 ns of slack on the patch paths.
+     - blocks revision A
+     - The fine pitch goes where the ECO A and ECO B cones lie in the placed base, a coarse grid
+       elsewhere, and none in an SRAM halo. ECO A is mapped onto the placed spares and its patch paths
+       are timed at the slow corner before the base is frozen.
+     - trial of the metal-only stage on a base with spares (patch-path slack at the slow corner in its
+       run record), and the spare distance report of revision A
+   * - S2
+     - ECO A's nine new flops are reset asynchronously, and one drives ``STATUS`` bit 16. A spare flop
+       with its reset pin tied high and only D and Q rewired keeps its power-up value through a core
+       reset, which equivalence also catches. A spare on a lag group's gated leaf gets no clock during
+       the detector scan, so no dwell is ever rejected, and the frozen tree cannot move it.
+     - breaks function
+     - Spare flops are reset from the core's synchronized reset and hang only on ungated leaves. A used
+       spare keeps its clock, reset and scan pins, and an enable is a spare MUX2 holding loop.
+     - revision A bench: core reset alone in mid-dwell, then ``STATUS`` in the first access after it;
+       equivalence of revision A; the floorplan and scan check of every spare flop's clock and reset
+   * - S3
+     - The tie-cell step moves each used tie cell to the centre of its loads and leaves the unused
+       partner where global placement put it, so the pairs come apart. From 0x11 to 0x20 bits 0, 4 and
+       5 change, and the full-layer stage's cone copy would make new tie cells for them, which synthesis
+       can fold into the read multiplexer, while its sweep removes tie cells whose net lost its loads.
+     - defeats later metal revisions
+     - Each pair is one fixed and kept unit that the tie step skips. Every ECO stage sets code bits by
+       moving the bit's net between its pair's outputs, outside the cone copy and the sweep.
+     - ``REVISION`` read in every revision's bench, and the pair check on every revision's database
+   * - S4
+     - Spare flops on a fine grid in the east strip load the latest branch of the tree, where 2,089
+       registers arrive at 1.640 ns on average in run R15 and the listed insertion miss lies. Every
+       eight of them need another leaf there, which makes the trunk later and puts more delay cells on
+       the early registers, at about 5.5 uW a spare flop against a power band of 1.70 mW.
+     - costs insertion and power
+     - Spare flops go only where a known cone lies, in the number it needs, and none east of
+       x = 1,260 um. The tree is estimated with the spares present before the base is frozen.
+     - clock estimate and clock report of base 1.2 against release 1.1
