@@ -25,6 +25,7 @@
     "rtl/acq_log_ratio.sv",
     "rtl/acq_discriminator.sv",
     "rtl/acq_outputs.sv",
+    "rtl/acq_revision_code.sv",
     "rtl/acq_registers.sv",
     "rtl/acq_apb_bridge_pclk.sv",
     "rtl/acq_apb_bridge_core.sv",

@@ -50,7 +50,10 @@ if {$::env(ABC_SCRIPT) eq "area"} {
 setundef -zero
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
-insbuf -buf sg13g2_buf_1 A X
+
+# The revision code wrapper is left out, because a buffer there would stand between each code bit
+# and its tie-cell pair. Its port and its cell outputs are merged into one net at flattening.
+insbuf -buf sg13g2_buf_1 A X * acq_revision_code* %d
 opt_clean -purge
 
 # Cells by unit, before flattening
@@ -59,6 +62,31 @@ tee -o $output/cells_by_unit.txt stat -liberty $library -hierarchy -top $::env(D
 # Flat netlist
 flatten
 opt_clean -purge
+
+# Revision code pairs. The cell of a pair that the code does not select is left with its output
+# unconnected, so that a metal revision moves one net and removes none. Synthesis keeps both
+# cells (keep attribute), and hilomap never sees these bits, because a tie cell drives them.
+set pairs "c:*u_revision_code* t:sg13g2_tiehi t:sg13g2_tielo %u %i"
+set pair_cells [split [string trim [tee -q -s result.string select -list {*}$pairs]] \n]
+if {[llength $pair_cells] != 16} {
+    error "expected 16 revision code cells, found [llength $pair_cells]"
+}
+set outputs "$pairs %co1 w:* %i"
+set unused [split [string trim [tee -q -s result.string select -list {*}$outputs %s {*}$outputs t:* %ci1 w:* %i %i %d]] \n]
+if {[llength $unused] != 8} {
+    error "expected 8 unused revision code outputs, found [llength $unused]"
+}
+foreach wire $unused {
+    set wire [lindex [split $wire /] 1]
+    set cell [lindex [split [string trim [tee -q -s result.string select -list w:$wire %ci1 t:* %i]] /] 1]
+    if {[string match *u_high $cell]} {
+        connect -port $cell L_HI {}
+    } else {
+        connect -port $cell L_LO {}
+    }
+}
+opt_clean -purge
+
 check -assert
 tee -o $output/cells.txt stat -liberty $library
 write_verilog -noattr -noexpr -nohex -nodec $output/$::env(DESIGN_NAME).v

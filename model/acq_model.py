@@ -16,7 +16,11 @@ REGISTER_OFFSETS = {
     "RESULT_PHASE": 0x040, "RESULT_DOPPLER": 0x044, "RESULT_QUALITY": 0x048,
     "RESULT_ERRORS": 0x04C, "PEAK": 0x050, "PEAK_INDEX": 0x054, "NOISE_MEAN": 0x058,
     "AGC_STATE": 0x05C, "CAPTURE_INFO": 0x060, "SEARCH_INFO": 0x064, "IDENT": 0x068,
+    "REVISION": 0x07C,
 }
+
+# full-layer steppings in bits 7:4, metal revisions of the stepping in bits 3:0
+REVISION = 0x10
 
 # writable settings: reset value and field mask
 SETTINGS = {

@@ -110,6 +110,7 @@ module acq_registers #(
     localparam logic [10:0] CAPTURE_INFO = 11'h018;
     localparam logic [10:0] SEARCH_INFO = 11'h019;
     localparam logic [10:0] IDENT = 11'h01A;
+    localparam logic [10:0] REVISION = 11'h01F;
 
     logic        write_access;
     logic        reset_active;
@@ -121,6 +122,7 @@ module acq_registers #(
     logic        read_only;
     logic [31:0] register_value;
     logic        memory_waiting;
+    logic [7:0]  revision_code;
 
     assign write_access = reg_request && reg_write;
 
@@ -135,7 +137,7 @@ module acq_registers #(
     always_comb begin
         register_error = 1'b0;
         read_only = 1'b0;
-        if ((reg_address[7:0] > 8'h1A) || (reg_address[7:0] == 8'h0F)) begin
+        if (((reg_address[7:0] > 8'h1A) && (reg_address[7:0] != 8'h1F)) || (reg_address[7:0] == 8'h0F)) begin
             register_error = 1'b1;
         end
         if ((reg_address[7:0] == 8'h01) || (reg_address[7:0] >= 8'h10)) begin
@@ -414,6 +416,13 @@ module acq_registers #(
         end
     end
 
+    // Revision code
+    acq_revision_code #(
+        .CODE (8'h10)
+    ) u_revision_code (
+        .code (revision_code)
+    );
+
     // Register read
     always_comb begin
         register_value = '0;
@@ -446,6 +455,7 @@ module acq_registers #(
             CAPTURE_INFO: register_value = {capture_count, 2'd0, capture_time};
             SEARCH_INFO: register_value = {search_count, 2'd0, search_time};
             IDENT: register_value = {24'h414351, 8'(LAGS)};
+            REVISION: register_value = {24'd0, revision_code};
             default: register_value = '0;
         endcase
     end
