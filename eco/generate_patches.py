@@ -20,7 +20,7 @@ PARTS = {"rtl": ["rtl"], "model": ["model"]}
 
 
 # ECO A: a second scan of the noncoherent buffer after every dwell's scan, with the non-adjacent peak
-# test, and STATUS bit 16
+# test, STATUS bit 16, and the revision code 0x11
 
 DETECTOR_SECOND_SCAN = """
     // Second scan. A value more than one hypothesis from the peak that reaches half of it sets the
@@ -144,6 +144,8 @@ ECO_A = {
          "    input  logic              status_sidelobe_rejected,\n"),
         ("                register_value = {16'd0, status_bin, status_agc_settled,",
          "                register_value = {15'd0, status_sidelobe_rejected, status_bin, status_agc_settled,"),
+        ("        .CODE (8'h10)\n",
+         "        .CODE (8'h11)\n"),
     ],
     "rtl/acq_top.sv": [
         ("    logic               scan_done;\n",
@@ -195,6 +197,8 @@ ECO_A = {
         ("    result[\"running_mean\"] = running_mean\n",
          "    result[\"sidelobe_rejected\"] = any(d.sidelobe_rejected for d in dwells)\n"
          "    result[\"running_mean\"] = running_mean\n"),
+        ("REVISION = 0x10\n",
+         "REVISION = 0x11\n"),
     ],
     "model/make_cases.py": [
         ("        words[LAYOUT[\"flags\"]] = int(result[\"found\"]) | int(result[\"not_found\"]) << 1"
@@ -209,7 +213,8 @@ ECO_A = {
 }
 
 
-# ECO B: round-half-even ahead of the saturation in the third calibration stage
+# ECO B: round-half-even ahead of the saturation in the third calibration stage, and the revision
+# code 0x20 of the next stepping
 
 ECO_B = {
     "rtl/acq_calibration_axis.sv": [
@@ -263,6 +268,12 @@ ECO_B = {
          "    sample_q = clip127(sample_q)\n"
          "    out_i = shift_round_half_even(sample_i * real - sample_q * imaginary)\n"
          "    out_q = shift_round_half_even(sample_i * imaginary + sample_q * real)\n"),
+        ("REVISION = 0x11\n",
+         "REVISION = 0x20\n"),
+    ],
+    "rtl/acq_registers.sv": [
+        ("        .CODE (8'h11)\n",
+         "        .CODE (8'h20)\n"),
     ],
 }
 

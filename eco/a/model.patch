@@ -1,7 +1,16 @@
 diff -ruN a/model/acq_model.py b/model/acq_model.py
 --- a/model/acq_model.py
 +++ b/model/acq_model.py
-@@ -173,6 +173,18 @@
+@@ -20,7 +20,7 @@
+ }
+ 
+ # full-layer steppings in bits 7:4, metal revisions of the stepping in bits 3:0
+-REVISION = 0x10
++REVISION = 0x11
+ 
+ # writable settings: reset value and field mask
+ SETTINGS = {
+@@ -177,6 +177,18 @@
      return 16 * peak > settings.threshold * running_mean and running_mean >= settings.noise_floor
  
  
@@ -20,7 +29,7 @@ diff -ruN a/model/acq_model.py b/model/acq_model.py
  # discriminator, quality and C/N0
  
  def pointing_error(numerator, power):
-@@ -280,8 +292,7 @@
+@@ -284,8 +296,7 @@
      for bin_number in range(settings.bin_count):
          dwell = run_dwell(settings, bin_number, segment_source)
          running_mean = update_mean(running_mean, dwell.mean, not dwells)
@@ -30,7 +39,7 @@ diff -ruN a/model/acq_model.py b/model/acq_model.py
          dwells.append(dwell)
          if dwell.passed and (best is None or dwell.peak > best.peak):
              best = dwell
-@@ -290,8 +301,7 @@
+@@ -294,8 +305,7 @@
      if best is not None:
          dwell = run_dwell(settings, best.bin, segment_source)
          running_mean = update_mean(running_mean, dwell.mean, False)
@@ -40,7 +49,7 @@ diff -ruN a/model/acq_model.py b/model/acq_model.py
          dwell.confirmation = True
          dwells.append(dwell)
          if dwell.passed:
-@@ -308,6 +318,7 @@
+@@ -312,6 +322,7 @@
                  "quality": ratio,
                  "cn0": cn0(ratio, settings.cn0_bias),
              })

@@ -120,7 +120,16 @@ diff -ruN a/rtl/acq_registers.sv b/rtl/acq_registers.sv
      input  logic [7:0]        status_bin,
      input  logic              dm_valid,
      input  logic              gc_valid,
-@@ -419,7 +420,7 @@
+@@ -418,7 +419,7 @@
+ 
+     // Revision code
+     acq_revision_code #(
+-        .CODE (8'h10)
++        .CODE (8'h11)
+     ) u_revision_code (
+         .code (revision_code)
+     );
+@@ -428,7 +429,7 @@
          register_value = '0;
          case (reg_address)
              STATUS: begin

@@ -1,7 +1,16 @@
 diff -ruN a/model/acq_model.py b/model/acq_model.py
 --- a/model/acq_model.py
 +++ b/model/acq_model.py
-@@ -83,12 +83,21 @@
+@@ -20,7 +20,7 @@
+ }
+ 
+ # full-layer steppings in bits 7:4, metal revisions of the stepping in bits 3:0
+-REVISION = 0x11
++REVISION = 0x20
+ 
+ # writable settings: reset value and field mask
+ SETTINGS = {
+@@ -87,12 +87,21 @@
  
  # calibration
  

@@ -46,3 +46,15 @@ diff -ruN a/rtl/acq_calibration_axis.sv b/rtl/acq_calibration_axis.sv
          end
      end
  
+diff -ruN a/rtl/acq_registers.sv b/rtl/acq_registers.sv
+--- a/rtl/acq_registers.sv
++++ b/rtl/acq_registers.sv
+@@ -419,7 +419,7 @@
+ 
+     // Revision code
+     acq_revision_code #(
+-        .CODE (8'h11)
++        .CODE (8'h20)
+     ) u_revision_code (
+         .code (revision_code)
+     );
