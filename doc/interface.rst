@@ -135,9 +135,12 @@ offset name               acc fields                                            
 0x060  ``CAPTURE_INFO``   R   13:0 first sample number of the last capture, 31:16 captures since reset (wraps)       0
 0x064  ``SEARCH_INFO``    R   13:0 sample number at the start of the last search, 31:16 searches since reset (wraps) 0
 0x068  ``IDENT``          R   7:0 ``LAGS``, 31:8 0x414351                                                            0x41435120
+0x07C  ``REVISION``       R   7:0 revision code, 7:4 full-layer stepping, 3:0 metal revision of the stepping         0x10
 ====== ================== === ====================================================================================== ==========
 
-A count of 0 in ``COUNTS`` acts as 1. The ``IDENT`` reset value shown is for ``LAGS`` = 32.
+A count of 0 in ``COUNTS`` acts as 1. The ``IDENT`` reset value shown is for ``LAGS`` = 32. ``REVISION``
+is fixed in the layout, so no reset changes it. The value shown is the base's, and the codes of the
+other revisions are given under Revisions.
 
 ``STATUS`` bits:
 
@@ -181,7 +184,8 @@ Error responses
 
 An access completes with ``apb_pslverr`` high, and has no effect, when:
 
-- it addresses 0x1800 or above, or a register offset not in the table (0x03C, 0x06C to 0x3FC);
+- it addresses 0x1800 or above, or a register offset not in the table (0x03C, 0x06C to 0x078, 0x080 to
+  0x3FC);
 - it writes a read-only register or a read-only window;
 - it reaches any memory window while ``busy`` is set;
 - the core is in reset, or enters reset, during the access (see below).
@@ -320,11 +324,23 @@ AB        ``acq_top_eco_ab``   A, and round-half-even in the difference-channel 
 ========= ==================== ===========================================================
 
 Everything above holds for every revision except where this section says otherwise. Ports, the
-register map, ``IDENT`` and every cycle count outside the dwell turnaround are the same in all three,
-so software can tell revision A from the base only by its behaviour.
+register map, ``IDENT`` and every cycle count outside the dwell turnaround are the same in all three.
+Software tells the revisions apart by ``REVISION``. Bits 7:4 count the full-layer steppings and bits
+3:0 the metal-only revisions made on that stepping. A metal-only change adds one to bits 3:0, and a new
+stepping adds one to bits 7:4 and clears bits 3:0.
+
+========= ============================================= ============
+revision  built as                                      ``REVISION``
+========= ============================================= ============
+base      all layers                                    0x10
+A         metal layers only, on the base                0x11
+AB        all layers, on revision A                     0x20
+========= ============================================= ============
 
 Non-adjacent peak test (revisions A and AB)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A reads 0x11 in ``REVISION``.
 
 A code's cross-correlation sidelobes can lift a hypothesis well away from the true phase, so a dwell
 must also show a peak that stands clear of the rest of its window. After every dwell's detector scan
@@ -399,6 +415,8 @@ revision).
 
 Round-half-even calibration (revision AB)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision AB reads 0x20 in ``REVISION``.
 
 Truncation toward minus infinity biases every calibrated difference sample by half a step on average,
 which shows as a pointing bias. Revision AB rounds to the nearest integer instead, with ties to the

@@ -416,6 +416,26 @@ core reset, and for an access that starts in the first 16 ``pclk`` cycles after 
 of those 16 cycles can still give ``apb_pslverr`` has not been measured. The resets run checks the rule
 over a sweep of the reset phase.
 
+Revision code
+~~~~~~~~~~~~~
+
+``REVISION`` reads the 8-bit code of the revision from ``u_registers.u_revision_code``, an
+``acq_revision_code`` wrapper that takes the code as its parameter ``CODE``. Each bit ``i`` has a pair of
+tie cells, ``bits[i].u_high`` (``sg13g2_tiehi``) and ``bits[i].u_low`` (``sg13g2_tielo``). The bit's net
+(``u_registers.revision_code[i]`` in the netlist) is on the output that ``CODE`` selects, and the other
+output is left unconnected. Both cells are kept, because a metal revision changes a bit by moving its net
+to the other output of the pair, with no new cell and no change below the metal layers. Each revision's
+patched RTL states its own ``CODE``, so the equivalence check of a revision also proves its code.
+
+Synthesis keeps both cells of every pair (a ``keep`` attribute), and no buffer goes between a pair and
+the read multiplexer. Yosys does not know the tie cells' outputs as constants, so it cannot fold the code
+into the multiplexer and adds no tie cell of its own for these bits. In the layout the two cells of a pair
+sit side by side beside the register read multiplexer as one fixed and kept unit, and the tie-cell
+placement step leaves them alone. That step moves every other tie cell to the centre of its loads, which
+would take the used cell of a pair away from its partner. Every ECO stage, metal-only or full-layer, sets
+the code bits by moving nets within their pairs, outside its cone copy and dead-gate sweep, so that every
+revision keeps all eight pairs for the next metal change.
+
 Word widths and saturation
 --------------------------
 
@@ -1007,11 +1027,11 @@ they are, so the base database can always be rebuilt, and each ECO is a set of p
 file                         contents
 ============================ =================================================================
 ``eco/a/rtl.patch``          ECO A in ``acq_detector``, ``acq_sequencer``, ``acq_registers``
-                             and ``acq_top``
+                             and ``acq_top``, and the revision code 0x11
 ``eco/a/model.patch``        the non-adjacent test in the reference model and its flags in the
-                             case files
-``eco/b/rtl.patch``          ECO B in ``acq_calibration_axis``
-``eco/b/model.patch``        round-half-even in the reference model
+                             case files, and ``REVISION`` 0x11
+``eco/b/rtl.patch``          ECO B in ``acq_calibration_axis``, and the revision code 0x20
+``eco/b/model.patch``        round-half-even in the reference model, and ``REVISION`` 0x20
 ``eco/a/bench.patch``,       the bench runs ``sidelobe`` and ``rounding`` with their cases
 ``eco/b/bench.patch``
 ``eco/generate_patches.py``  writes the four RTL and model patches from the base sources
