@@ -72,7 +72,7 @@ if {[llength $pair_cells] != 16} {
     error "expected 16 revision code cells, found [llength $pair_cells]"
 }
 set outputs "$pairs %co1 w:* %i"
-set unused [split [string trim [tee -q -s result.string select -list {*}$outputs %s {*}$outputs t:* %ci1 w:* %i %i %d]] \n]
+set unused [split [string trim [tee -q -s result.string select -list {*}$outputs {*}$outputs t:* %ci1 w:* %i %i %d]] \n]
 if {[llength $unused] != 8} {
     error "expected 8 unused revision code outputs, found [llength $unused]"
 }
