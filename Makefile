@@ -198,6 +198,7 @@ signoff-base:
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) kept-registers || status=1; \
+	$(MAKE) revision-pairs || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-power SIGNOFF_OUT=$(SIGNOFF_BASE_OUT) CLOCK_POWER_LIMIT=$(CLOCK_POWER_TARGET) || status=1; \
 	$(MAKE) test-check-clock-power SIGNOFF_OUT=$(SIGNOFF_BASE_OUT) || status=1; \
@@ -450,6 +451,28 @@ kept-registers: $(SYNTH)
 	@if python3 scripts/check_kept_registers.py $(SYNTH) --drop "u_azimuth.sum_q_fraction[3]"; then \
 		echo "check_kept_registers passed a netlist without a kept register"; exit 1; fi
 	@echo "check_kept_registers refused the netlist without a kept register"
+
+# The revision-code pairs of the final database: all eight side by side, fixed, kept and beside the
+# read multiplexer, and the code that their outputs give against the revision's. A copy with bit 2's
+# u_low moved 20 um away, and the database against a code with bit 0 flipped, must both fail.
+REVISION_CODE ?= 0x10
+CHECK_REVISION_PAIRS = openroad -python -exit scripts/check_revision_pairs.py
+REVISION_PAIR_FAULTS = $(BUILD)/revision-pairs
+
+.PHONY: revision-pairs
+revision-pairs: $(FINAL)
+	mkdir -p $(REVISION_PAIR_FAULTS)
+	INPUT=$(FINAL) OUTPUT=$(REVISION_PAIR_FAULTS)/apart.odb $(OPENROAD) -log $(REVISION_PAIR_FAULTS)/apart.log \
+		tests/cases/revision_pair_faults.tcl
+	@if $(CHECK_REVISION_PAIRS) $(REVISION_PAIR_FAULTS)/apart.odb --code $(REVISION_CODE) \
+		> $(REVISION_PAIR_FAULTS)/apart_check.log 2>&1; then echo "check_revision_pairs passed a pair moved apart"; exit 1; fi
+	@grep -q "^FAIL pair/2/side_by_side: apart" $(REVISION_PAIR_FAULTS)/apart_check.log || \
+		{ echo "check_revision_pairs missed the pair moved apart"; exit 1; }
+	@if $(CHECK_REVISION_PAIRS) $(FINAL) --code $$(( $(REVISION_CODE) ^ 1 )) > $(REVISION_PAIR_FAULTS)/code_check.log 2>&1; then \
+		echo "check_revision_pairs passed a code with bit 0 flipped"; exit 1; fi
+	@grep -q "^FAIL code: " $(REVISION_PAIR_FAULTS)/code_check.log || { echo "check_revision_pairs missed the wrong code"; exit 1; }
+	@echo "check_revision_pairs refused the pair moved apart and the wrong code"
+	$(CHECK_REVISION_PAIRS) $(FINAL) --code $(REVISION_CODE)
 
 # Layout pictures for runs/: the whole routed block and the lower left corner of one SRAM, cut to
 # 64 colours (ImageMagick) to keep them small
