@@ -89,6 +89,16 @@ proc set_revision_code {block code} {
         set terminal [lindex [dict get $::revision_code_sides $other] 1]
         set target [[dict get $cells $other] findITerm $terminal]
 
+        # The database refuses to connect a pin of a dont_touch cell, so the pair and the net
+        # drop the attribute for the move and take it back after.
+        set kept {}
+        foreach object [list [dict get $cells u_high] [dict get $cells u_low] $net] {
+            if {[$object isDoNotTouch]} {
+                lappend kept $object
+                $object setDoNotTouch 0
+            }
+        }
+
         # A dangling net on the free output goes, so that the bit's net can take the pin.
         set dangling [$target getNet]
         if {$dangling ne "NULL"} {
@@ -99,6 +109,9 @@ proc set_revision_code {block code} {
         }
         [[dict get $cells $side] findITerm [lindex [dict get $::revision_code_sides $side] 1]] disconnect
         $target connect $net
+        foreach object $kept {
+            $object setDoNotTouch 1
+        }
         puts "revision code bit $bit: $value to $wanted, net [$net getName] moves from $from to $other/$terminal"
         lappend moved $net
     }
