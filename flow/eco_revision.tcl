@@ -1,5 +1,6 @@
 # Functional ECO: the revision's changed cones patched into the previous revision's final database
 source flow/common.tcl
+source flow/revision_code.tcl
 set ::clock_tree_built 1
 read_checkpoint
 set_dont_use $::env(REPAIR_DONT_USE_CELLS)
@@ -134,6 +135,17 @@ foreach edit $edits {
 global_connect
 puts "patch: [llength $added] cells added, $removed removed"
 
+# Revision code
+# The patch treats both outputs of a pair as one signal, so the code bits that the revision
+# changes are set here, by moving each bit's net to the other output of its pair.
+set previous_code [revision_code_of_netlist $::env(BASE_NETLIST)]
+if {[revision_code_of_block $block] != $previous_code} {
+    error [format "the database reads revision code 0x%02X, its netlist 0x%02X" \
+        [revision_code_of_block $block] $previous_code]
+}
+set code [revision_code_of_netlist $::env(NETLIST)]
+set code_moves [llength [set_revision_code $block $code]]
+
 # Room for the new cells
 # Each new cell goes to the nearest run of fill that is wide enough for it, and only the fill
 # under it is taken out, so that the detailed placer has legal sites to start from.
@@ -267,6 +279,8 @@ puts "largest moves from the targets (um): [lrange $displacements 0 4]"
 # those nets stay free too, because a buffer can't go in front of a dont_touch pin. Each of
 # them that is sized is listed in resized.txt for the frozen comparison.
 estimate_parasitics -placement
+set kept_cells [lmap inst [$block getInsts] {if {![$inst isDoNotTouch]} continue; $inst getName}]
+set kept_nets [lmap net [$block getNets] {if {![$net isDoNotTouch]} continue; $net getName}]
 set free {}
 dict for {name value} $touched {
     set net [$block findNet $name]
@@ -328,6 +342,15 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+
+# The base's own dont_touch cells and nets (revision code pairs and spares) keep it.
+foreach name $kept_cells {
+    [$block findInst $name] setDoNotTouch 1
+}
+foreach name $kept_nets {
+    [$block findNet $name] setDoNotTouch 1
+}
+puts "dont_touch kept: [llength $kept_cells] cells, [llength $kept_nets] nets"
 
 # Room for the repair's buffers and for the cells that it sized up, which may no longer fit
 # between their neighbours
@@ -526,6 +549,7 @@ puts $handle "cells added: [llength $new_names] (patch [llength $added], repair 
 puts $handle "cells moved: [llength $moved]"
 puts $handle "cells resized: [llength $resized]"
 puts $handle "cells removed: [llength $removed] (fill taken out: $cleared)"
+puts $handle [format "revision code: 0x%02X from 0x%02X, %d bits moved" $code $previous_code $code_moves]
 puts $handle "nets routed again: [dict size $reroute]"
 puts $handle "router markers: $markers"
 puts $handle "antenna nets: $antenna_nets"

@@ -127,6 +127,15 @@ def family(master):
     return re.sub(r"_\d+$", "", master)
 
 
+REVISION_CODE_CELL = re.compile(r"(.*u_revision_code.*)\.(u_high|u_low)$")
+
+
+def revision_pair(name):
+    """The revision-code pair of a cell, by its name without escapes, or None."""
+    match = REVISION_CODE_CELL.match(name.replace("\\", ""))
+    return match.group(1) if match else None
+
+
 # Netlists
 
 def db_name(token):
@@ -423,6 +432,10 @@ class Functions:
                 return functions.intern(("register", register_key(name), pin))
             if role in ("macro", "clock_gate"):
                 return functions.intern((role, name, pin))
+            # A code bit is the same signal on either output of its pair, so a revision that
+            # changes the code leaves the read multiplexer's cone alone. The stage moves the net.
+            if role in ("tie0", "tie1") and revision_pair(name):
+                return functions.intern(("revision_code", revision_pair(name)))
             if role == "tie1":
                 return functions.intern(("const", "1"))
             if role == "tie0":
@@ -893,6 +906,8 @@ class Patch:
             return output
         driver = self.new.drivers.get(net)
         key = self.functions.keys[identity]
+        if key[0] == "revision_code":
+            raise PatchError(f"revision code pair {key[1]} of the new netlist drives no net of the layout")
         if key[0] == "const":
             master = "sg13g2_tiehi" if key[1] == "1" else "sg13g2_tielo"
             tie = self.create_instance(master)
@@ -1232,7 +1247,7 @@ def sweep(patch, nets):
             patch.edits.append(("remove", load[0]))
             layout.remove(load[0])
         if driver is not None and driver[0] != "port":
-            if layout.role(driver[0]) in ("register", "macro", "clock_gate"):
+            if layout.role(driver[0]) in ("register", "macro", "clock_gate") or revision_pair(driver[0]):
                 continue
             inputs = [layout.instances[driver[0]].get(pin) for pin in layout.cell(driver[0]).inputs]
             removed.append(driver[0])
@@ -1380,6 +1395,12 @@ def main():
     layout = read_layout(args.layout)
     for netlist in (base, new, layout):
         netlist.connect_graph(cells)
+    pairs = {}
+    for netlist in (base, new, layout):
+        pairs[netlist.label] = {revision_pair(name) for name in netlist.instances if revision_pair(name)}
+    if not pairs["base"] == pairs["new"] == pairs["layout"]:
+        raise PatchError("the revision code pairs differ: " +
+                         ", ".join(f"{label} {len(found)}" for label, found in pairs.items()))
     functions = Functions()
     base_value = functions.evaluate(base, register_key)
     new_value = functions.evaluate(new, register_key)
@@ -1609,6 +1630,7 @@ def main():
             handle.write(f"  full\t{net}\n")
         handle.write(f"cells added by the patch: {len(patch.added)}\n")
         handle.write(f"cells removed by the sweep: {len(removed)}\n")
+        handle.write(f"revision code pairs, outside the patch: {len(pairs['layout'])}\n")
     print(f"patch: {len(changed)} changed sinks, {len(new_registers)} new registers, "
           f"{len(patch.added)} cells added, {len(removed)} removed")
 
