@@ -756,6 +756,12 @@ class Patch:
         for net in list(layout.drivers) + [net for net in layout.loads if layout.loads[net]]:
             if net.startswith("const"):
                 continue
+            # The tie nets of the spare groups hold the unused spares' inputs, so no pin of the patch
+            # joins them.
+            driver = layout.drivers.get(net)
+            if driver is not None and driver[0] != "port" and driver[0].startswith("spare_") \
+                    and layout.role(driver[0]) in ("tie0", "tie1"):
+                continue
             try:
                 identity = layout_value(net)
             except KeyError:
