@@ -106,13 +106,15 @@ eco-ab-layout: $(ECO_AB_FINAL)
 
 # The GDS and views below are made with the final database marked old (-o), so a new layout first
 # removes those of the last one, which would otherwise stay (run S1).
-$(ECO_A_FINAL): $(FINAL) $(ECO_A_SYNTH) $(SYNTH) flow/eco_revision.tcl scripts/eco_patch.py flow/common.tcl constraints/$(DESIGN_NAME).sdc
+$(ECO_A_FINAL): $(FINAL) $(ECO_A_SYNTH) $(SYNTH) flow/eco_revision.tcl flow/revision_code.tcl scripts/eco_patch.py flow/common.tcl \
+		constraints/$(DESIGN_NAME).sdc
 	rm -rf $(@D)/$(DESIGN_NAME).gds $(ECO_A_BUILD)/views
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(FINAL) NETLIST=$(ECO_A_SYNTH) BASE_NETLIST=$(SYNTH) QT_QPA_PLATFORM=offscreen \
 		/usr/bin/time -f "eco_a layout %e s" $(OPENROAD) -log $(@D)/eco_revision.log flow/eco_revision.tcl
 
-$(ECO_AB_FINAL): $(ECO_A_FINAL) $(ECO_AB_SYNTH) $(ECO_A_SYNTH) flow/eco_revision.tcl scripts/eco_patch.py flow/common.tcl constraints/$(DESIGN_NAME).sdc
+$(ECO_AB_FINAL): $(ECO_A_FINAL) $(ECO_AB_SYNTH) $(ECO_A_SYNTH) flow/eco_revision.tcl flow/revision_code.tcl scripts/eco_patch.py \
+		flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	rm -rf $(@D)/$(DESIGN_NAME).gds $(ECO_AB_BUILD)/views
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(ECO_A_FINAL) NETLIST=$(ECO_AB_SYNTH) BASE_NETLIST=$(ECO_A_SYNTH) QT_QPA_PLATFORM=offscreen \

@@ -16,8 +16,9 @@ SIDES = {"u_high": ("sg13g2_tiehi", "L_HI", 1), "u_low": ("sg13g2_tielo", "L_LO"
 CELL = re.compile(r".*u_revision_code.*\.bits\[(\d+)\]\.(u_high|u_low)$")
 
 # Every load of a code bit lies within this distance of its pair (Manhattan, centre to centre).
-# The place stage puts the pairs at the centre of the read multiplexer's gates for the eight bits.
-MULTIPLEXER_DISTANCE_UM = 60.0
+# The place stage puts the eight pairs in one row at the centre of the loads of all eight code
+# nets, and those gates of the read multiplexer spread up to about 90 um from it.
+MULTIPLEXER_DISTANCE_UM = 100.0
 
 results = []
 
@@ -115,7 +116,8 @@ def check_pair(block, bit, cells):
         distances.append((abs(x - pair_x) + abs(y - pair_y), f"port {bterm.getName()}"))
     farthest = max(distances)
     check(f"pair/{bit}/beside_multiplexer", farthest[0] <= MULTIPLEXER_DISTANCE_UM,
-          f"{len(distances)} loads of {net.getName()}, the farthest {farthest[1]} at {farthest[0]:.1f} um "
+          f"{len(distances)} load{'s' if len(distances) > 1 else ''} of {net.getName()}, the farthest "
+          f"{farthest[1]} at {farthest[0]:.1f} um "
           f"(limit {MULTIPLEXER_DISTANCE_UM:g} um)")
     return SIDES[side][2]
 
