@@ -106,13 +106,15 @@ eco-ab-layout: $(ECO_AB_FINAL)
 
 # The GDS and views below are made with the final database marked old (-o), so a new layout first
 # removes those of the last one, which would otherwise stay (run S1).
-$(ECO_A_FINAL): $(FINAL) $(ECO_A_SYNTH) $(SYNTH) flow/eco_revision.tcl scripts/eco_patch.py flow/common.tcl constraints/$(DESIGN_NAME).sdc
+$(ECO_A_FINAL): $(FINAL) $(ECO_A_SYNTH) $(SYNTH) flow/eco_revision.tcl flow/revision_code.tcl scripts/eco_patch.py flow/common.tcl \
+		constraints/$(DESIGN_NAME).sdc
 	rm -rf $(@D)/$(DESIGN_NAME).gds $(ECO_A_BUILD)/views
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(FINAL) NETLIST=$(ECO_A_SYNTH) BASE_NETLIST=$(SYNTH) QT_QPA_PLATFORM=offscreen \
 		/usr/bin/time -f "eco_a layout %e s" $(OPENROAD) -log $(@D)/eco_revision.log flow/eco_revision.tcl
 
-$(ECO_AB_FINAL): $(ECO_A_FINAL) $(ECO_AB_SYNTH) $(ECO_A_SYNTH) flow/eco_revision.tcl scripts/eco_patch.py flow/common.tcl constraints/$(DESIGN_NAME).sdc
+$(ECO_AB_FINAL): $(ECO_A_FINAL) $(ECO_AB_SYNTH) $(ECO_A_SYNTH) flow/eco_revision.tcl flow/revision_code.tcl scripts/eco_patch.py \
+		flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	rm -rf $(@D)/$(DESIGN_NAME).gds $(ECO_AB_BUILD)/views
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(ECO_A_FINAL) NETLIST=$(ECO_AB_SYNTH) BASE_NETLIST=$(ECO_A_SYNTH) QT_QPA_PLATFORM=offscreen \
@@ -153,15 +155,21 @@ eco-ab-check:
 	exit $$status
 
 # The project's own scripts on a revision, as on the base: four-state reset simulation of its RTL and
-# netlists, scan shift through its chains with its delays, kept registers and clock report
+# netlists, scan shift through its chains with its delays, kept registers, revision-code pairs and
+# clock report
+ECO_A_REVISION_CODE = 0x11
+ECO_AB_REVISION_CODE = 0x20
+
 .PHONY: eco-a-own eco-ab-own
 eco-a-own:
 	$(MAKE) BUILD=$(ECO_A_BUILD) SCAN_CHAINS=$(ECO_A_BUILD)/final/scan_chains.tsv FOUR_STATE_DESIGN=$(ECO_A_SRC)/design.json \
-		-o $(ECO_A_FINAL) -o $(ECO_A_SYNTH) four-state scan-shift kept-registers clock-report
+		REVISION_CODE=$(ECO_A_REVISION_CODE) -o $(ECO_A_FINAL) -o $(ECO_A_SYNTH) \
+		four-state scan-shift kept-registers revision-pairs clock-report
 
 eco-ab-own:
 	$(MAKE) BUILD=$(ECO_AB_BUILD) SCAN_CHAINS=$(ECO_AB_BUILD)/final/scan_chains.tsv FOUR_STATE_DESIGN=$(ECO_AB_SRC)/design.json \
-		-o $(ECO_AB_FINAL) -o $(ECO_AB_SYNTH) four-state scan-shift kept-registers clock-report
+		REVISION_CODE=$(ECO_AB_REVISION_CODE) -o $(ECO_AB_FINAL) -o $(ECO_AB_SYNTH) \
+		four-state scan-shift kept-registers revision-pairs clock-report
 
 revisions: eco-a-count eco-ab-count eco-a-gds eco-ab-gds
 
