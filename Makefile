@@ -40,7 +40,7 @@ route: $(ROUTE)
 eco: $(ECO_TIMING)
 finish: $(FINAL)
 gds: $(GDS)
-views: $(VIEWS)
+views: $(VIEWS) $(VIEWS_DIR)/$(DESIGN_NAME)_spares.tsv
 
 $(SYNTH): $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/config.mk
 	mkdir -p $(@D)
@@ -58,7 +58,7 @@ $(PDN): $(SCAN) flow/pdn.tcl flow/common.tcl flow/config.mk
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "pdn %e s" $(OPENROAD_PLACE) -log $(@D)/pdn.log flow/pdn.tcl
 
-$(PLACE): $(PDN) flow/place.tcl flow/stitch.tcl flow/common.tcl flow/config.mk constraints/$(DESIGN_NAME).sdc
+$(PLACE): $(PDN) flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/common.tcl flow/config.mk constraints/$(DESIGN_NAME).sdc
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< QT_QPA_PLATFORM=offscreen /usr/bin/time -f "place %e s" $(OPENROAD_PLACE) -log $(@D)/place.log flow/place.tcl
 
@@ -135,6 +135,30 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spe
 		--odb $< --spef $(@D)/$(DESIGN_NAME).$*.spef --sdc $(@D)/$(DESIGN_NAME)_views.sdc --out $@ \
 		--work $(@D)/model_outputs_$* --threads $(THREADS) > $(@D)/model_outputs_$*.log || { cat $(@D)/model_outputs_$*.log; exit 1; }
 	cat $(@D)/model_outputs_$*.log
+
+# The spare cells of the final database, with their place and whether a change has used them,
+# next to the abstract for a later metal change
+SPARE_LIST = openroad -python -exit scripts/spare_list.py
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_spares.tsv: $(FINAL) scripts/spare_list.py flow/config.mk
+	mkdir -p $(@D)
+	$(SPARE_LIST) $< --out $@
+
+# Cells that ECO A and ECO B add to the modules they change, as generic gates and mapped onto the
+# spare functions, from which the specification derives the spare mix
+SPARE_CONE_MODULES = acq_detector acq_sequencer acq_registers acq_calibration_axis
+
+.PHONY: spare-cones
+spare-cones: $(ECO_A_SRC)/design.json $(ECO_AB_SRC)/design.json
+	python3 scripts/spare_cones.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--change eco_a design.json $(ECO_A_SRC)/design.json --change eco_b $(ECO_A_SRC)/design.json $(ECO_AB_SRC)/design.json \
+		--modules $(SPARE_CONE_MODULES) --out $(BUILD)/spare-cones
+
+# A list of the spares of any database (SPARE_DATABASE, by default the placed one)
+.PHONY: spare-list
+spare-list:
+	mkdir -p $(BUILD)/spares
+	$(SPARE_LIST) $(or $(SPARE_DATABASE),$(PLACE)) --out $(BUILD)/spares/$(DESIGN_NAME)_spares.tsv
 
 # Each timing model against timing of its own database at the same corner
 CHECK_LIBERTY = python3 scripts/check_liberty.py --odb $(FINAL) --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc
@@ -241,7 +265,7 @@ ci-floorplan: ci-flow
 # The floorplan check must find each fault planted in a copy of the placed database.
 PLANTED = settings/CORE_ASPECT settings/MACRO_HALO settings/MAX_ROUTING_LAYER halo/u_code.u_mem.u_mem \
 	facing/u_coherent_az.u_mem.u_mem pins/edges scan/connected scan/clk rows/u_coherent_el.u_mem.u_mem \
-	outline/frozen
+	outline/frozen spares/keep-out spares/flops
 
 test-check-floorplan: ci-flow
 	mkdir -p $(BUILD)/tests

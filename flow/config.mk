@@ -62,6 +62,31 @@ export TIE_FANOUT ?= 8
 export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
 
+# Spare cells (doc/spec.rst, Spare cells): masters by function, the cells of one group, the
+# registers that mark each fine region, the pitches in um and the spare flops by region
+export SPARE_MASTERS ?= nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 and2 sg13g2_and2_1 \
+	or2 sg13g2_or2_1 xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 aoi21 sg13g2_a21oi_1 \
+	oai21 sg13g2_o21ai_1 buffer sg13g2_buf_2 delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp \
+	tielo sg13g2_tielo tiehi sg13g2_tiehi flop sg13g2_sdfrbp_1
+export SPARE_GROUP ?= nand2 6 nor2 3 inv 2 and2 1 or2 1 xor2 1 xnor2 1 mux2 1 aoi21 2 oai21 2 buffer 1 delay 1 diode 2
+export SPARE_REGIONS ?= detector registers calibration_azimuth calibration_elevation
+export SPARE_CONE_DETECTOR ?= u_detector.scan_peak* u_detector.scan_index* u_detector.address_stage* \
+	u_detector.read_stage* u_detector.issuing* u_detector.spacing* u_detector.next_address* u_detector.scan_read* \
+	u_detector.scan_address* u_detector.scan_mean* u_detector.*total*
+export SPARE_CONE_REGISTERS ?= u_registers.* u_sequencer.status* u_sequencer.pass* u_apb.u_core_side.response_data*
+export SPARE_CONE_CALIBRATION_AZIMUTH ?= u_calibration.u_azimuth.corrected* u_calibration.u_azimuth.sum_?_whole*
+export SPARE_CONE_CALIBRATION_ELEVATION ?= u_calibration.u_elevation.corrected* u_calibration.u_elevation.sum_?_whole*
+export SPARE_PERCENTILE ?= 10
+export SPARE_REGION_MARGIN ?= 20
+export SPARE_KEEP_OUT_MARGIN ?= 10
+export SPARE_GROUP_WIDTH ?= 24
+export SPARE_PITCH ?= detector 50 registers 100 calibration_azimuth 50 calibration_elevation 50 coarse 240
+export SPARE_FLOPS ?= detector 12 registers 4
+export SPARE_FLOP_EAST_LIMIT ?= 1260
+export SPARE_CORE_RESET ?= u_core_reset.second_stage*
+# Cells of the revision-code pairs, which the place stage puts side by side and keeps
+export REVISION_CODE_CELLS ?= *u_revision_code*
+
 # Clock tree
 # CLOCK_TREE=planned builds the tree of release 1.1 (doc/spec.rst, Clock tree plan): buffers
 # sized by level, the trunk on Metal4 and Metal5, the clock gates on leaves of their own and

@@ -13,6 +13,100 @@ constrain_pins
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2
 global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven
 
+# Revision-code pairs
+# Each bit's tie-high and tie-low cells stand side by side, the eight pairs in one row at the
+# centre of the loads of the eight code nets, beside the register read multiplexer. They are
+# fixed and kept, so that a metal revision can move a bit's net from one output to the other.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set code_pairs {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(REVISION_CODE_CELLS) [$inst getName]] &&
+        [regexp {bits\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit side]} {
+        dict set code_pairs $bit $side $inst
+    }
+}
+if {[dict size $code_pairs] == 0} {
+    puts "revision code: no cell matches $::env(REVISION_CODE_CELLS)"
+} else {
+    if {[lsort -integer [dict keys $code_pairs]] ne {0 1 2 3 4 5 6 7}} {
+        error "revision code: bits [dict keys $code_pairs] found, not 0 to 7"
+    }
+    set load_x 0.0
+    set load_y 0.0
+    set load_count 0
+    dict for {bit pair} $code_pairs {
+        if {[dict size $pair] != 2} {
+            error "revision code: bit $bit lacks its tie-high or tie-low cell"
+        }
+        foreach {side pin} {high L_HI low L_LO} {
+            set net [[[dict get $pair $side] findITerm $pin] getNet]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [$iterm getAvgXY] - x y
+                set load_x [expr {$load_x + $x}]
+                set load_y [expr {$load_y + $y}]
+                incr load_count
+            }
+        }
+    }
+    if {$load_count == 0} {
+        error "revision code: the code nets have no loads"
+    }
+    set centre_x [expr {$load_x / $load_count}]
+    set centre_y [expr {$load_y / $load_count}]
+
+    # The row nearest the centre that holds the whole run of sixteen cells clear of every blockage
+    set run_width 0
+    dict for {bit pair} $code_pairs {
+        dict for {side inst} $pair {
+            incr run_width [[$inst getMaster] getWidth]
+        }
+    }
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set x [expr {round(($centre_x - $run_width / 2.0 - [$box xMin]) / $site_width) * $site_width + [$box xMin]}]
+        set x [expr {max([$box xMin], min($x, [$box xMax] - $run_width))}]
+        if {$x + $run_width > [$box xMax]} continue
+        set blocked 0
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {$x < [$area xMax] && [$area xMin] < $x + $run_width && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+                set blocked 1
+                break
+            }
+        }
+        if {$blocked} continue
+        set cost [expr {abs([$box yMin] - $centre_y) + abs($x + $run_width / 2.0 - $centre_x)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row $x]
+        }
+    }
+    if {$best eq ""} {
+        error "revision code: no row holds the pairs"
+    }
+    lassign $best - row x
+    set y [[$row getBBox] yMin]
+    foreach bit {0 1 2 3 4 5 6 7} {
+        foreach side {high low} {
+            set inst [dict get $code_pairs $bit $side]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            $inst setDoNotTouch 1
+            puts [format "revision code bit %d %s: %s at (%.2f, %.2f) um" $bit $side [$inst getName] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            incr x [[$inst getMaster] getWidth]
+        }
+    }
+}
+
+# Spare cells, before stitching so that the spare flops join the chains
+source flow/spares.tcl
+
 # Scan chains by location
 stitch_scan_chains $stage_dir/scan_chains.tsv
 
@@ -20,12 +114,14 @@ stitch_scan_chains $stage_dir/scan_chains.tsv
 # Every IHP register has a reset pin, so one tie cell can hold hundreds of them high, and
 # repair_tie_fanout reads its -max_fanout option but ignores it. The tied pins of each tie net are split by
 # location into groups within the fanout limit, each with a tie cell of its own at its
-# centre. Ports stay on the synthesized tie cell.
+# centre. Ports stay on the synthesized tie cell. Spare ties stay in their groups and the
+# revision-code pairs stay side by side, so this step leaves both alone.
 set block [ord::get_db_block]
 set tie_count 0
 foreach tie [$block getInsts] {
     set master [$tie getMaster]
     if {![string match sg13g2_tie* [$master getName]]} continue
+    if {[string match spare_* [$tie getName]] || [string match $::env(REVISION_CODE_CELLS) [$tie getName]]} continue
     set output [lindex [lmap iterm [$tie getITerms] {
         if {![$iterm isOutputSignal]} continue
         set iterm
@@ -106,6 +202,7 @@ report_design_area
 
 write_checkpoint
 write_verilog $stage_dir/$design.v
+write_spare_table $stage_dir/spares.tsv
 
 # Picture of the placed block
 save_image -width 1200 -display_option {Layers/TopMetal1 false} $stage_dir/$design.png

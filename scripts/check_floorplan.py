@@ -5,6 +5,7 @@ Run with: openroad -python -exit scripts/check_floorplan.py PLACED.odb [--floorp
 """
 
 import argparse
+import collections
 import re
 import sys
 
@@ -401,11 +402,288 @@ def check_scan(block):
     check("scan/domains", not others, "one clock a chain" if not others else f"chains on {others}")
 
 
+# Spares
+
+SPARE_GATE = re.compile(r"spare_(?P<group>(?P<region>.+)_\d+)_(?P<function>[a-z0-9]+)_\d+$")
+SPARE_FLOP = re.compile(r"spare_(?P<region>.+)_flop_\d+$")
+
+
+def pairs(text):
+    words = text.split()
+    return dict(zip(words[0::2], words[1::2]))
+
+
+def centre(block, inst):
+    x1, y1, x2, y2 = box_um(block, inst.getBBox())
+    return ((x1 + x2) / 2, (y1 + y2) / 2)
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[int(round(fraction * (len(ordered) - 1)))]
+
+
+def glob(pattern):
+    return re.compile(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."))
+
+
+def spare_regions(block, settings):
+    """Each fine region as the flow draws it: the middle of its cone's placed registers, widened."""
+    low = float(settings["SPARE_PERCENTILE"]) / 100.0
+    margin = float(settings["SPARE_REGION_MARGIN"])
+    core = box_um(block, block.getCoreArea())
+    regions = {}
+    for region in settings["SPARE_REGIONS"].split():
+        patterns = [glob(p) for p in settings[f"SPARE_CONE_{region.upper()}"].split()]
+        points = [box_um(block, inst.getBBox())[:2] for inst in block.getInsts()
+                  if any(p.fullmatch(inst.getName()) for p in patterns)]
+        if not points:
+            regions[region] = None
+            continue
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        regions[region] = (max(core[0], percentile(xs, low) - margin), max(core[1], percentile(ys, low) - margin),
+                           min(core[2], percentile(xs, 1 - low) + margin), min(core[3], percentile(ys, 1 - low) + margin))
+    return regions
+
+
+def trace_back(net, through):
+    """The net reached from a pin's net back through buffers (and, for through='clock', nothing
+    else), with the cells passed."""
+    passed = []
+    for _ in range(64):
+        if net is None:
+            return None, passed
+        if any(b.getIoType() == "INPUT" for b in net.getBTerms()):
+            return net, passed
+        source = driver(net)
+        if source is None:
+            return net, passed
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if not (master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate")):
+            return net, passed
+        passed.append(inst)
+        net = inst.findITerm("A").getNet()
+    return None, passed
+
+
+def core_reset_net(block, settings):
+    """The net beside the core's reset synchronizer that resets the most registers, followed
+    through the buffers of its tree back to its source."""
+    pattern = glob(settings["SPARE_CORE_RESET"])
+    found = [inst for inst in block.getInsts() if pattern.fullmatch(inst.getName())]
+    if len(found) != 1:
+        return None
+    first = found[0].findITerm("Q").getNet()
+    candidates = [first] + [out.getNet() for iterm in first.getITerms() if iterm.isInputSignal()
+                            for out in iterm.getInst().getITerms() if out.isOutputSignal() and out.getNet() is not None]
+    return candidates
+
+
+def check_spares(block, settings):
+    masters = pairs(settings["SPARE_MASTERS"])
+    functions = {master: function for function, master in masters.items()}
+    mix = {function: int(count) for function, count in pairs(settings["SPARE_GROUP"]).items()}
+    pitches = {region: float(pitch) for region, pitch in pairs(settings["SPARE_PITCH"]).items()}
+    flop_counts = {region: int(count) for region, count in pairs(settings["SPARE_FLOPS"]).items()}
+    east_limit = float(settings["SPARE_FLOP_EAST_LIMIT"])
+    tie_fanout = int(settings["TIE_FANOUT"])
+
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    check("spares/present", bool(spares), f"{len(spares)} spare cells")
+    if not spares:
+        return
+
+    # Keep-outs: every blockage, SRAM and SRAM halo
+    keep_outs = [(f"blockage at {tuple(round(v) for v in box_um(block, b.getBBox()))}", box_um(block, b.getBBox()))
+                 for b in block.getBlockages()]
+    for inst in macro_list(block):
+        keep_outs.append((inst.getName(), box_um(block, inst.getBBox())))
+        keep_outs.append((f"halo of {inst.getName()}", pin_side_box(block, inst, HALO_UM)))
+    inside = []
+    for inst in spares:
+        box = box_um(block, inst.getBBox())
+        for name, keep_out in keep_outs:
+            if overlaps(box, keep_out):
+                inside.append(f"{inst.getName()} in {name}")
+                break
+    check("spares/keep-out", not inside, "no spare in an SRAM, halo, strip or channel" if not inside
+          else f"{len(inside)} spares in keep-outs: {'; '.join(inside[:3])}")
+
+    # Masters, the mix of every group, ties and dont_touch
+    groups = {}
+    flops = []
+    wrong = []
+    for inst in spares:
+        name = inst.getName()
+        function = functions.get(inst.getMaster().getName())
+        flop = SPARE_FLOP.fullmatch(name)
+        gate = SPARE_GATE.fullmatch(name)
+        if flop and function == "flop":
+            flops.append((inst, flop.group("region")))
+        elif gate and gate.group("function") == function:
+            groups.setdefault((gate.group("group"), gate.group("region")), []).append((inst, function))
+        else:
+            wrong.append(f"{name} ({inst.getMaster().getName()})")
+    mixes = []
+    for (group, region), members in groups.items():
+        counts = collections.Counter(function for _, function in members)
+        for function, count in mix.items():
+            if counts[function] != count:
+                mixes.append(f"{group} has {counts[function]} {function} (plan {count})")
+        if counts["tielo"] < 1 or counts["tiehi"] < 1:
+            mixes.append(f"{group} lacks a tie cell")
+    check("spares/names", not wrong, f"{len(spares)} spares named by group and function" if not wrong
+          else f"{len(wrong)} spares whose name and master disagree: {', '.join(wrong[:3])}")
+    check("spares/mix", not mixes, f"{len(groups)} groups, each with the planned mix" if not mixes
+          else "; ".join(mixes[:3]))
+
+    untied = []
+    loose = []
+    for (group, region), members in groups.items():
+        for inst, function in members:
+            if not inst.isDoNotTouch():
+                loose.append(inst.getName())
+            if function in ("tielo", "tiehi"):
+                net = inst.findITerm("L_LO" if function == "tielo" else "L_HI").getNet()
+                if net is not None:
+                    loads = [i for i in net.getITerms() if i.isInputSignal()]
+                    if len(loads) > tie_fanout:
+                        untied.append(f"{inst.getName()} ties {len(loads)} pins")
+                continue
+            if function == "diode":
+                continue
+            for iterm in inst.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                net = iterm.getNet()
+                source = driver(net) if net is not None else None
+                if source is None or not source.getInst().getName().startswith(f"spare_{group}_tie"):
+                    untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check("spares/ties", not untied, "every spare gate input on a tie cell of its group, within the fanout limit"
+          if not untied else f"{len(untied)} faults: {', '.join(untied[:3])}")
+    check("spares/dont_touch", not loose, "gates and ties kept" if not loose
+          else f"{len(loose)} spare gates or ties without dont_touch: {', '.join(loose[:3])}")
+
+    # Pitch by region: every point of a fine region, and of the core for the coarse grid, where a
+    # group could stand lies within one pitch of a spare group.
+    centres = {}
+    for (group, region), members in groups.items():
+        points = [centre(block, inst) for inst, _ in members]
+        centres.setdefault(region, []).append((sum(p[0] for p in points) / len(points),
+                                               sum(p[1] for p in points) / len(points)))
+    # A group needs its keep-out margin and half its width on every side.
+    margin = float(settings["SPARE_KEEP_OUT_MARGIN"]) + float(settings["SPARE_GROUP_WIDTH"]) / 2
+    clearances = [(k[0] - margin, k[1] - margin, k[2] + margin, k[3] + margin) for _, k in keep_outs]
+    core = box_um(block, block.getCoreArea())
+    rows = [box_um(block, row.getBBox()) for row in block.getRows()]
+
+    def usable(x, y):
+        point = (x, y, x, y)
+        return (not any(overlaps(point, k) or (k[0] <= x <= k[2] and k[1] <= y <= k[3]) for k in clearances)
+                and any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in rows))
+
+    def coverage(name, box, points, pitch, step):
+        worst = 0.0
+        where = None
+        x = box[0] + step / 2
+        while x < box[2]:
+            y = box[1] + step / 2
+            while y < box[3]:
+                if usable(x, y):
+                    distance = min((((x - px) ** 2 + (y - py) ** 2) ** 0.5 for px, py in points), default=float("inf"))
+                    if distance > worst:
+                        worst, where = distance, (x, y)
+                y += step
+            x += step
+        check(f"spares/pitch/{name}", worst <= pitch,
+              f"{len(points)} groups, farthest usable point {worst:.0f} um from a group"
+              + (f" at ({where[0]:.0f}, {where[1]:.0f})" if where else "") + f" (pitch {pitch:g} um)")
+
+    regions = spare_regions(block, settings)
+    for region, box in regions.items():
+        if box is None:
+            check(f"spares/pitch/{region}", False, "no placed register matches the region's cone")
+            continue
+        coverage(region, box, centres.get(region, []), pitches[region], 10.0)
+    every = [point for points in centres.values() for point in points]
+    coverage("coarse", core, every, pitches["coarse"], 40.0)
+
+    # Spare flops: ungated clk, the core's synchronized reset, tied D, scan enable, and their count
+    # and place by region
+    reset_sources = core_reset_net(block, settings)
+    faults = []
+    by_region = collections.Counter()
+    for inst, region in flops:
+        by_region[region] += 1
+        name = inst.getName()
+        x1, _, x2, _ = box_um(block, inst.getBBox())
+        if x2 > east_limit:
+            faults.append(f"{name} reaches x = {x2:.0f} um, east of {east_limit:g}")
+        if inst.isDoNotTouch():
+            faults.append(f"{name} carries dont_touch")
+        clock, passed = trace_back(inst.findITerm("CLK").getNet(), "clock")
+        if clock is None or not any(b.getName() == "clk" and b.getIoType() == "INPUT" for b in clock.getBTerms()):
+            stop = driver(clock).getInst().getName() if clock is not None and driver(clock) else "nothing"
+            faults.append(f"{name} is not clocked from clk through buffers alone (stops at {stop})")
+        reset, _ = trace_back(inst.findITerm("RESET_B").getNet(), "reset")
+        if reset_sources is None:
+            faults.append(f"{name}: SPARE_CORE_RESET matches no single register")
+        elif reset is None or reset.getName() not in {net.getName() for net in reset_sources}:
+            stop = driver(reset).getInst().getName() if reset is not None and driver(reset) else "nothing"
+            faults.append(f"{name} is not reset from the core's synchronized reset (driven by {stop})")
+        data = inst.findITerm("D").getNet()
+        source = driver(data) if data is not None else None
+        if source is None or not source.getInst().getMaster().getName().startswith("sg13g2_tie"):
+            faults.append(f"{name} has its D on no tie cell")
+        enable, _ = trace_back(inst.findITerm("SCE").getNet(), "scan")
+        if enable is None or not any(b.getName() == "scan_en" for b in enable.getBTerms()):
+            faults.append(f"{name} has its SCE off scan_en")
+    for region in set(flop_counts) | set(by_region):
+        if by_region[region] != flop_counts.get(region, 0):
+            faults.append(f"{by_region[region]} spare flops in {region} (plan {flop_counts.get(region, 0)})")
+    check("spares/flops", not faults, f"{len(flops)} spare flops, each on the ungated clk net, the core's "
+          f"synchronized reset, a tie and scan_en, west of x = {east_limit:g} um" if not faults
+          else f"{len(faults)} faults: {'; '.join(faults[:3])}")
+
+
+def check_revision_code(block, settings):
+    """Eight tie-high and tie-low pairs, each side by side in one row and fixed."""
+    pattern = glob(settings["REVISION_CODE_CELLS"])
+    cells = [inst for inst in block.getInsts() if pattern.fullmatch(inst.getName())]
+    bits = {}
+    for inst in cells:
+        match = re.search(r"bits\\?\[(\d+)\\?\]\.u_(high|low)$", inst.getName())
+        if match:
+            bits.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+    faults = []
+    if sorted(bits) != list(range(8)) or any(len(pair) != 2 for pair in bits.values()):
+        faults.append(f"{len(cells)} cells match {settings['REVISION_CODE_CELLS']}, not eight pairs")
+    for bit, pair in sorted(bits.items()):
+        if len(pair) != 2:
+            continue
+        high = box_um(block, pair["high"].getBBox())
+        low = box_um(block, pair["low"].getBBox())
+        touching = abs(high[1] - low[1]) < 0.01 and (abs(high[2] - low[0]) < 0.01 or abs(low[2] - high[0]) < 0.01)
+        if not touching:
+            faults.append(f"bit {bit}: its cells are not side by side in one row")
+        for inst in pair.values():
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+                faults.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
+            if not inst.isDoNotTouch():
+                faults.append(f"{inst.getName()} carries no dont_touch")
+    check("revision/pairs", not faults, "eight pairs, each side by side, fixed and kept" if not faults
+          else "; ".join(faults[:3]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed")
     parser.add_argument("--floorplan", help="the floorplan checkpoint, for the starting utilization")
     parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--flow-settings", default="flow/config.mk",
+                        help="the flow's settings, for the spares where --settings leaves them out")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -416,6 +694,10 @@ def main():
     check_pins(block)
     check_layers(block)
     check_scan(block)
+    spare_settings = read_settings(args.flow_settings)
+    spare_settings.update(settings)
+    check_spares(block, spare_settings)
+    check_revision_code(block, spare_settings)
 
     failed = sum(1 for _, passed in results if not passed)
     print(f"{len(results) - failed} passed, {failed} failed")

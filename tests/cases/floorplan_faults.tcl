@@ -36,4 +36,30 @@ foreach iterm [$first getITerms] {
     }
 }
 
+# A spare gate moved into the east halo of the sum pong capture SRAM
+set sram [$block findInst u_capture.u_sum_pong.u_mem]
+set spare NULL
+foreach inst [$block getInsts] {
+    if {[string match spare_*_nand2_0 [$inst getName]]} {
+        set spare $inst
+        break
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+$spare setLocation [expr {[[$sram getBBox] xMax] + 10 * $dbu}] [expr {[[$sram getBBox] yMin] + 50 * $dbu}]
+
+# A spare flop with its reset tied high, as a flop whose reset was never wired
+set flop NULL
+set tie NULL
+foreach inst [$block getInsts] {
+    if {$flop eq "NULL" && [string match spare_*_flop_* [$inst getName]]} {
+        set flop $inst
+    }
+    if {$tie eq "NULL" && [[$inst getMaster] getName] eq "sg13g2_tiehi" && [[$inst findITerm L_HI] getNet] ne "NULL"} {
+        set tie $inst
+    }
+}
+[$flop findITerm RESET_B] disconnect
+[$flop findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
+
 write_db $::env(OUTPUT)
