@@ -154,11 +154,18 @@ spare-cones: $(ECO_A_SRC)/design.json $(ECO_AB_SRC)/design.json
 		--change eco_a design.json $(ECO_A_SRC)/design.json --change eco_b $(ECO_A_SRC)/design.json $(ECO_AB_SRC)/design.json \
 		--modules $(SPARE_CONE_MODULES) --out $(BUILD)/spare-cones
 
-# A list of the spares of any database (SPARE_DATABASE, by default the placed one)
-.PHONY: spare-list
+# A list and a picture of the spares of any database (SPARE_DATABASE, by default the placed one)
+SPARE_DATABASE ?= $(PLACE)
+
+.PHONY: spare-list spare-picture
 spare-list:
 	mkdir -p $(BUILD)/spares
-	$(SPARE_LIST) $(or $(SPARE_DATABASE),$(PLACE)) --out $(BUILD)/spares/$(DESIGN_NAME)_spares.tsv
+	$(SPARE_LIST) $(SPARE_DATABASE) --out $(BUILD)/spares/$(DESIGN_NAME)_spares.tsv
+
+spare-picture:
+	mkdir -p $(BUILD)/spares
+	DATABASE=$(SPARE_DATABASE) OUTPUT=$(BUILD)/spares/$(DESIGN_NAME)_spares.png $(OPENROAD_GUI) -threads 2 \
+		-log $(BUILD)/spares/picture.log flow/spare_picture.tcl
 
 # Each timing model against timing of its own database at the same corner
 CHECK_LIBERTY = python3 scripts/check_liberty.py --odb $(FINAL) --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_views.sdc
