@@ -549,7 +549,7 @@ puts $handle "cells added: [llength $new_names] (patch [llength $added], repair 
 puts $handle "cells moved: [llength $moved]"
 puts $handle "cells resized: [llength $resized]"
 puts $handle "cells removed: [llength $removed] (fill taken out: $cleared)"
-puts $handle [format "revision code: 0x%02X from 0x%02X, %d bits moved" $code $previous_code $code_moves]
+puts $handle [format "revision code: 0x%02X from 0x%02X, bits moved: %d" $code $previous_code $code_moves]
 puts $handle "nets routed again: [dict size $reroute]"
 puts $handle "router markers: $markers"
 puts $handle "antenna nets: $antenna_nets"

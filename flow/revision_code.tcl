@@ -119,7 +119,7 @@ proc set_revision_code {block code} {
     if {$result != $code} {
         error [format "revision code reads 0x%02X after the moves, not 0x%02X" $result $code]
     }
-    puts [format "revision code: 0x%02X, %d bits moved" $code [llength $moved]]
+    puts [format "revision code: 0x%02X, bits moved: %d" $code [llength $moved]]
     return $moved
 }
 

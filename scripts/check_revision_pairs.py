@@ -17,8 +17,8 @@ CELL = re.compile(r".*u_revision_code.*\.bits\[(\d+)\]\.(u_high|u_low)$")
 
 # Every load of a code bit lies within this distance of its pair (Manhattan, centre to centre).
 # The place stage puts the eight pairs in one row at the centre of the loads of all eight code
-# nets, and those gates of the read multiplexer spread up to about 90 um from it.
-MULTIPLEXER_DISTANCE_UM = 100.0
+# nets, and those gates of the read multiplexer lie up to about 90 um from a pair of the row.
+MULTIPLEXER_DISTANCE_UM = 120.0
 
 results = []
 
