@@ -8,7 +8,7 @@ proc revision_code_pairs {block} {
     set pairs {}
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
-        if {![string match *u_revision_code* $name]} continue
+        if {![string match $::env(REVISION_CODE_CELLS) $name]} continue
         if {![regexp {\.bits\[(\d+)\]\.(u_high|u_low)$} $name -> bit side]} {
             error "revision code cell [$inst getName] belongs to no pair"
         }
@@ -133,7 +133,7 @@ proc revision_code_of_netlist {path} {
     set outputs {}
     foreach {- master name terminal net} [regexp -all -inline $pattern $text] {
         set name [string trimleft [string trim $name] \\]
-        if {![string match *u_revision_code* $name]} continue
+        if {![string match $::env(REVISION_CODE_CELLS) $name]} continue
         if {![regexp {\.bits\[(\d+)\]\.(u_high|u_low)$} $name -> bit side]} {
             error "$path: revision code cell $name belongs to no pair"
         }

@@ -5,6 +5,7 @@ Run with: openroad -python -exit scripts/check_revision_pairs.py DATABASE.odb --
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -13,7 +14,7 @@ import odb
 
 BITS = 8
 SIDES = {"u_high": ("sg13g2_tiehi", "L_HI", 1), "u_low": ("sg13g2_tielo", "L_LO", 0)}
-CELL = re.compile(r".*u_revision_code.*\.bits\[(\d+)\]\.(u_high|u_low)$")
+CELL = re.compile(r".*\.bits\[(\d+)\]\.(u_high|u_low)$")
 
 # Every load of a code bit lies within this distance of its pair (Manhattan, centre to centre).
 # The place stage puts the eight pairs in one row at the centre of the loads of all eight code
@@ -47,11 +48,12 @@ def centre(block, box):
 
 
 def find_pairs(block):
+    pattern = os.environ["REVISION_CODE_CELLS"]
     pairs = {}
     strays = []
     for inst in block.getInsts():
         name = inst.getName().replace("\\", "")
-        if "u_revision_code" not in name:
+        if not fnmatch.fnmatchcase(name, pattern):
             continue
         match = CELL.match(name)
         if not match or inst.getMaster().getName() != SIDES[match.group(2)][0]:

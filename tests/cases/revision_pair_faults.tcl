@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 # Bit 2's u_low moved 20 um east, away from its u_high
 set low NULL
 foreach inst [$block getInsts] {
-    if {[regexp {u_revision_code\.bits\[2\]\.u_low$} [string map {\\ {}} [$inst getName]]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $::env(REVISION_CODE_CELLS) $name] && [regexp {\.bits\[2\]\.u_low$} $name]} {
         set low $inst
     }
 }
