@@ -272,7 +272,7 @@ ci-floorplan: ci-flow
 # The floorplan check must find each fault planted in a copy of the placed database.
 PLANTED = settings/CORE_ASPECT settings/MACRO_HALO settings/MAX_ROUTING_LAYER halo/u_code.u_mem.u_mem \
 	facing/u_coherent_az.u_mem.u_mem pins/edges scan/connected scan/clk rows/u_coherent_el.u_mem.u_mem \
-	outline/frozen spares/keep-out spares/flops
+	outline/frozen spares/keep-out spares/flops revision/pairs
 
 test-check-floorplan: ci-flow
 	mkdir -p $(BUILD)/tests

@@ -62,8 +62,9 @@ export TIE_FANOUT ?= 8
 export MIN_ROUTING_LAYER ?= Metal2
 export MAX_ROUTING_LAYER ?= Metal5
 
-# Spare cells (doc/spec.rst, Spare cells): masters by function, the cells of one group, the
+# Spare cells (doc/spec.rst, Spare cells): on or off, masters by function, the cells of one group, the
 # registers that mark each fine region, the pitches in um and the spare flops by region
+export SPARE_CELLS ?= 1
 export SPARE_MASTERS ?= nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 and2 sg13g2_and2_1 \
 	or2 sg13g2_or2_1 xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 aoi21 sg13g2_a21oi_1 \
 	oai21 sg13g2_o21ai_1 buffer sg13g2_buf_2 delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp \

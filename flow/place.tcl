@@ -104,8 +104,11 @@ if {[dict size $code_pairs] == 0} {
     }
 }
 
-# Spare cells, before stitching so that the spare flops join the chains
-source flow/spares.tcl
+# Spare cells, before stitching so that the spare flops join the chains. SPARE_CELLS=0 builds the
+# base without them, for comparison only.
+if {$::env(SPARE_CELLS)} {
+    source flow/spares.tcl
+}
 
 # Scan chains by location
 stitch_scan_chains $stage_dir/scan_chains.tsv
@@ -202,7 +205,9 @@ report_design_area
 
 write_checkpoint
 write_verilog $stage_dir/$design.v
-write_spare_table $stage_dir/spares.tsv
+if {$::env(SPARE_CELLS)} {
+    write_spare_table $stage_dir/spares.tsv
+}
 
 # Picture of the placed block
 save_image -width 1200 -display_option {Layers/TopMetal1 false} $stage_dir/$design.png

@@ -71,9 +71,8 @@ foreach region $::env(SPARE_REGIONS) {
 }
 
 # Keep-outs
-# Every blockage, hard halo or partial strip and channel, and every SRAM, widened by
-# SPARE_KEEP_OUT_MARGIN. The detailed placer takes the partial blockages as soft, so a group
-# that started at a strip's edge could be pushed into it.
+# Every blockage (hard halo, partial strip or channel), every SRAM and every fixed cell such as
+# the revision-code pairs, widened by SPARE_KEEP_OUT_MARGIN
 set keep_out_margin $::env(SPARE_KEEP_OUT_MARGIN)
 set keep_outs {}
 foreach blockage [$block getBlockages] {
@@ -82,7 +81,7 @@ foreach blockage [$block getBlockages] {
         [expr {[micron [$box xMax]] + $keep_out_margin}] [expr {[micron [$box yMax]] + $keep_out_margin}]]
 }
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] && ![$inst isFixed]} continue
     set box [$inst getBBox]
     lappend keep_outs [list [expr {[micron [$box xMin]] - $keep_out_margin}] [expr {[micron [$box yMin]] - $keep_out_margin}] \
         [expr {[micron [$box xMax]] + $keep_out_margin}] [expr {[micron [$box yMax]] + $keep_out_margin}]]
@@ -119,10 +118,11 @@ proc footprint_clear {box} {
     return 1
 }
 
-# Group footprint: the gates, diodes and ties in rows of at most SPARE_GROUP_WIDTH
+# Group footprint: the gates, diodes and ties, and a spare flop where there is one, in rows of
+# at most SPARE_GROUP_WIDTH, as the groups are laid out below
 set group_width $::env(SPARE_GROUP_WIDTH)
 set input_count 0
-set cell_widths 0.0
+set widths {}
 foreach {function count} $group_mix {
     set master [dict get $spare_master_objects $function]
     set inputs 0
@@ -135,11 +135,21 @@ foreach {function count} $group_mix {
         set inputs 0
     }
     incr input_count [expr {$inputs * $count}]
-    set cell_widths [expr {$cell_widths + $count * [micron [$master getWidth]]}]
+    lappend widths {*}[lrepeat $count [micron [$master getWidth]]]
 }
-set ties_low [expr {($input_count + $::env(TIE_FANOUT) - 1) / $::env(TIE_FANOUT)}]
-set cell_widths [expr {$cell_widths + ($ties_low + 1) * [micron [[dict get $spare_master_objects tielo] getWidth]]}]
-set group_height [expr {$row_height * ceil($cell_widths / $group_width + 1)}]
+set ties_low [expr {($input_count + 1 + $::env(TIE_FANOUT) - 1) / $::env(TIE_FANOUT)}]
+lappend widths {*}[lrepeat [expr {$ties_low + 1}] [micron [[dict get $spare_master_objects tielo] getWidth]]]
+lappend widths [micron [[dict get $spare_master_objects flop] getWidth]]
+set footprint_rows 1
+set used 0.0
+foreach width $widths {
+    if {$used + $width > $group_width && $used > 0} {
+        incr footprint_rows
+        set used 0.0
+    }
+    set used [expr {$used + $width}]
+}
+set group_height [expr {$row_height * $footprint_rows}]
 puts [format "spare group: %d gate inputs on %d tie-low cells and one tie-high, footprint %.1f x %.1f um" \
     $input_count $ties_low $group_width $group_height]
 
@@ -307,8 +317,7 @@ puts "spare flops reset from the tree of [$reset_net getName] ($reset_loads regi
 
 # Groups
 # A lattice point in a keep-out or on another group moves to the nearest clear point within
-# half its pitch, tried in steps of a row pair on eight bearings, or is dropped. The box kept
-# for each group has a row more for a spare flop.
+# half its pitch, tried in steps of a row pair on eight bearings, or is dropped.
 set placed_sites {}
 set group_index {}
 set group_boxes {}
@@ -340,12 +349,24 @@ foreach site $sites {
     dict incr group_index $region
     lappend placed_sites [list $region [dict get $group_index $region] $try_x $try_y]
     lassign $box x1 y1 x2 y2
-    lappend group_boxes [list $x1 $y1 $x2 [expr {$y2 + $row_height}]]
+    lappend group_boxes [list [expr {$x1 - 2}] [expr {$y1 - 2}] [expr {$x2 + 2}] [expr {$y2 + 2}]]
+}
+
+# Spares stand on legal sites from the start and stay FIRM, so that the detailed placer moves the
+# other cells away from them and never pushes a spare toward a strip.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set grid_x [[[lindex [$block getRows] 0] getBBox] xMin]
+set grid_y [[[lindex [$block getRows] 0] getBBox] yMin]
+set row_orients {}
+foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
 }
 
 proc place_cell {inst x y} {
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get $::row_orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
 }
 
 proc create_cell {function name} {
@@ -390,6 +411,9 @@ foreach site $placed_sites {
     lassign $site region index x y
     set group ${region}_$index
     lassign [group_box $x $y] x1 y1 x2 y2
+    set x1 [expr {$grid_x + $site_width * round(($x1 * $dbu - $grid_x) / double($site_width))}]
+    set y1 [expr {$grid_y + $row_pitch * round(($y1 * $dbu - $grid_y) / double($row_pitch))}]
+    set row_width [expr {round($group_width * $dbu)}]
     set cursor_x $x1
     set cursor_y $y1
     set inputs {}
@@ -442,13 +466,13 @@ foreach site $placed_sites {
 
     # Footprint rows, flops last
     foreach inst [concat $cells $flops] {
-        set width [micron [[$inst getMaster] getWidth]]
-        if {$cursor_x + $width > $x1 + $group_width && $cursor_x > $x1} {
+        set width [[$inst getMaster] getWidth]
+        if {$cursor_x + $width > $x1 + $row_width && $cursor_x > $x1} {
             set cursor_x $x1
-            set cursor_y [expr {$cursor_y + $::row_height}]
+            incr cursor_y $row_pitch
         }
         place_cell $inst $cursor_x $cursor_y
-        set cursor_x [expr {$cursor_x + $width}]
+        incr cursor_x $width
     }
     lappend kept {*}$cells
     lappend spare_cells {*}$cells {*}$flops

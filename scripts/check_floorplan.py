@@ -648,8 +648,14 @@ def check_spares(block, settings):
           else f"{len(faults)} faults: {'; '.join(faults[:3])}")
 
 
+# The revision-code pairs stand beside the register read multiplexer, which is the centre of the
+# loads of their nets.
+PAIR_LOAD_DISTANCE_UM = 50.0
+
+
 def check_revision_code(block, settings):
-    """Eight tie-high and tie-low pairs, each side by side in one row and fixed."""
+    """Eight tie-high and tie-low pairs, each side by side in one row, fixed, kept and beside the
+    loads of the code nets."""
     pattern = glob(settings["REVISION_CODE_CELLS"])
     cells = [inst for inst in block.getInsts() if pattern.fullmatch(inst.getName())]
     bits = {}
@@ -673,8 +679,25 @@ def check_revision_code(block, settings):
                 faults.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
             if not inst.isDoNotTouch():
                 faults.append(f"{inst.getName()} carries no dont_touch")
-    check("revision/pairs", not faults, "eight pairs, each side by side, fixed and kept" if not faults
-          else "; ".join(faults[:3]))
+    loads = []
+    for pair in bits.values():
+        for side, pin in (("high", "L_HI"), ("low", "L_LO")):
+            if side not in pair or pair[side].findITerm(pin).getNet() is None:
+                continue
+            loads += [centre(block, iterm.getInst()) for iterm in pair[side].findITerm(pin).getNet().getITerms()
+                      if iterm.isInputSignal()]
+    if cells and loads:
+        points = [centre(block, inst) for inst in cells]
+        run = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        middle = (sum(p[0] for p in loads) / len(loads), sum(p[1] for p in loads) / len(loads))
+        distance = ((run[0] - middle[0]) ** 2 + (run[1] - middle[1]) ** 2) ** 0.5
+        if distance > PAIR_LOAD_DISTANCE_UM:
+            faults.append(f"the pairs stand {distance:.0f} um from the centre of their loads "
+                          f"(at most {PAIR_LOAD_DISTANCE_UM:g} um)")
+    elif cells:
+        faults.append("the code nets have no loads")
+    check("revision/pairs", not faults, "eight pairs, each side by side, fixed, kept and beside the read multiplexer"
+          if not faults else "; ".join(faults[:3]))
 
 
 def main():

@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
     }
 }
 set dbu [$block getDbUnitsPerMicron]
+$spare setPlacementStatus PLACED
 $spare setLocation [expr {[[$sram getBBox] xMax] + 10 * $dbu}] [expr {[[$sram getBBox] yMin] + 50 * $dbu}]
 
 # A spare flop with its reset tied high, as a flop whose reset was never wired
@@ -61,5 +62,12 @@ foreach inst [$block getInsts] {
 }
 [$flop findITerm RESET_B] disconnect
 [$flop findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
+
+# Bit 3's tie-low cell of the revision code moved 20 um away from its tie-high cell
+set low [$block findInst {u_registers.u_revision_code.bits\[3\].u_low}]
+lassign [$low getLocation] x y
+$low setPlacementStatus PLACED
+$low setLocation [expr {$x + 20 * $dbu}] $y
+$low setPlacementStatus FIRM
 
 write_db $::env(OUTPUT)
