@@ -80,6 +80,7 @@ export SPARE_CONE_CALIBRATION_ELEVATION ?= u_calibration.u_elevation.corrected* 
 export SPARE_PERCENTILE ?= 10
 export SPARE_REGION_MARGIN ?= 20
 export SPARE_KEEP_OUT_MARGIN ?= 10
+export SPARE_STRIP_MARGIN ?= 40
 export SPARE_GROUP_WIDTH ?= 24
 export SPARE_PITCH ?= detector 50 registers 100 calibration_azimuth 50 calibration_elevation 50 coarse 240
 export SPARE_FLOPS ?= detector 12 registers 4

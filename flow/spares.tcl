@@ -71,14 +71,18 @@ foreach region $::env(SPARE_REGIONS) {
 }
 
 # Keep-outs
-# Every blockage (hard halo, partial strip or channel), every SRAM and every fixed cell such as
-# the revision-code pairs, widened by SPARE_KEEP_OUT_MARGIN
+# Every blockage, every SRAM and every fixed cell such as the revision-code pairs, widened by
+# SPARE_KEEP_OUT_MARGIN. The partial blockages of the strips and channels are widened by
+# SPARE_STRIP_MARGIN, because the mouth of a strip holds the clock leaves of its read registers. In
+# run C12 a group there pushed the elevation capture strip's leaf buffer aside, and the strip's
+# registers became the latest of the tree.
 set keep_out_margin $::env(SPARE_KEEP_OUT_MARGIN)
 set keep_outs {}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend keep_outs [list [expr {[micron [$box xMin]] - $keep_out_margin}] [expr {[micron [$box yMin]] - $keep_out_margin}] \
-        [expr {[micron [$box xMax]] + $keep_out_margin}] [expr {[micron [$box yMax]] + $keep_out_margin}]]
+    set margin [expr {[$blockage getMaxDensity] > 0 ? $::env(SPARE_STRIP_MARGIN) : $keep_out_margin}]
+    lappend keep_outs [list [expr {[micron [$box xMin]] - $margin}] [expr {[micron [$box yMin]] - $margin}] \
+        [expr {[micron [$box xMax]] + $margin}] [expr {[micron [$box yMax]] + $margin}]]
 }
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && ![$inst isFixed]} continue

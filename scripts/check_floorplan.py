@@ -496,15 +496,15 @@ def check_spares(block, settings):
         return
 
     # Keep-outs: every blockage, SRAM and SRAM halo
-    keep_outs = [(f"blockage at {tuple(round(v) for v in box_um(block, b.getBBox()))}", box_um(block, b.getBBox()))
-                 for b in block.getBlockages()]
+    keep_outs = [(f"blockage at {tuple(round(v) for v in box_um(block, b.getBBox()))}", box_um(block, b.getBBox()),
+                  b.getMaxDensity() > 0) for b in block.getBlockages()]
     for inst in macro_list(block):
-        keep_outs.append((inst.getName(), box_um(block, inst.getBBox())))
-        keep_outs.append((f"halo of {inst.getName()}", pin_side_box(block, inst, HALO_UM)))
+        keep_outs.append((inst.getName(), box_um(block, inst.getBBox()), False))
+        keep_outs.append((f"halo of {inst.getName()}", pin_side_box(block, inst, HALO_UM), False))
     inside = []
     for inst in spares:
         box = box_um(block, inst.getBBox())
-        for name, keep_out in keep_outs:
+        for name, keep_out, _ in keep_outs:
             if overlaps(box, keep_out):
                 inside.append(f"{inst.getName()} in {name}")
                 break
@@ -574,8 +574,11 @@ def check_spares(block, settings):
         centres.setdefault(region, []).append((sum(p[0] for p in points) / len(points),
                                                sum(p[1] for p in points) / len(points)))
     # A group needs its keep-out margin and half its width on every side.
-    margin = float(settings["SPARE_KEEP_OUT_MARGIN"]) + float(settings["SPARE_GROUP_WIDTH"]) / 2
-    clearances = [(k[0] - margin, k[1] - margin, k[2] + margin, k[3] + margin) for _, k in keep_outs]
+    half = float(settings["SPARE_GROUP_WIDTH"]) / 2
+    clearances = []
+    for _, k, partial in keep_outs:
+        margin = float(settings["SPARE_STRIP_MARGIN" if partial else "SPARE_KEEP_OUT_MARGIN"]) + half
+        clearances.append((k[0] - margin, k[1] - margin, k[2] + margin, k[3] + margin))
     core = box_um(block, block.getCoreArea())
     rows = [box_um(block, row.getBBox()) for row in block.getRows()]
 
