@@ -648,6 +648,236 @@ south   ``clk`` and ``rst_n`` in the middle, ``scan_*``,              22      Me
         ``test_mode``
 ======= ============================================================ ======= ========================
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells so that a change after the base masks are made can be built in the metal
+layers alone. Groups of control gates with their own tie cells stand on a grid over the whole core, fine
+where the known changes (ECO A and ECO B) lie and coarse elsewhere. Spare scan flops stand only in the
+cones that a known change needs registers in. The place stage creates them after global placement
+(``flow/spares.tcl``) and writes them to ``place/spares.tsv``. The numbers below are the settings in
+``flow/config.mk`` under Placement.
+
+Cones of the known changes
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make spare-cones`` synthesizes every module that ECO A or ECO B changes, before and after its patch,
+and counts the difference twice. Yosys's generic gates count the change as the RTL states it, since no
+mapping has restructured the logic yet. ABC then maps the module onto the spare masters alone, with
+every enable unmapped into a multiplexer, as a spare flop must build it. The ECO stage's own copy
+(Cell counts of the revisions) is given beside them.
+
+=============================== ====== =================================== ======= ========= ================
+module                          change generic gates (AND/OR/XOR/MUX/NOT)  flops   enables   ECO stage copy
+=============================== ====== =================================== ======= ========= ================
+``acq_detector``                A      196 (99/46/39/3/9)                  8       2         141 gates, 8 flops
+``acq_sequencer``               A      7 (4/2/0/0/1)                       1       1         7 gates, 1 flop
+``acq_registers`` and bridge    A      2 (1/1/0/0/0)                       0       0         13 gates
+``acq_calibration_axis``, each  B      68 (32/14/22/0/0)                   0       0         not counted
+=============================== ====== =================================== ======= ========= ================
+
+ABC restructures a module as a whole, so its split by function is only useful where the change is a
+large part of the module. In the sequencer it moves 42 NAND2 and 61 OAI21 for a change of seven gates,
+and we read no split from it there. The detector's and the calibration's splits are these.
+
+========== ================ =======================
+function   ``acq_detector`` ``acq_calibration_axis``
+           (ECO A)          (ECO B, each axis)
+========== ================ =======================
+NAND2      +90              +33
+NOR2       +31              +3
+INV        -18              +16
+AND2       +5               +15
+OR2        +6               +7
+XOR2       +9               -21
+XNOR2      +3               +19
+MUX2       -4               -1
+AOI21      +25              -9
+OAI21      +10              +20
+flop       +8               0
+========== ================ =======================
+
+A metal change cannot reuse the base's gates that its patch frees, because they keep their inputs tied
+where they stand. The demand of a change is therefore its positive entries. For ECO A's detector that
+is 179 gates and 8 flops, close to the 141 gates of the ECO stage's copy, which maps onto the whole
+library with its three- and four-input cells.
+
+Group mix
+^^^^^^^^^
+
+======================= ======================== ========= ===========
+function                master                   per group inputs tied
+======================= ======================== ========= ===========
+NAND2                   ``sg13g2_nand2_1``       6         12
+NOR2                    ``sg13g2_nor2_1``        3         6
+INV                     ``sg13g2_inv_1``         2         2
+AND2                    ``sg13g2_and2_1``        1         2
+OR2                     ``sg13g2_or2_1``         1         2
+XOR2                    ``sg13g2_xor2_1``        1         2
+XNOR2                   ``sg13g2_xnor2_1``       1         2
+MUX2                    ``sg13g2_mux2_1``        1         3
+AOI21                   ``sg13g2_a21oi_1``       2         6
+OAI21                   ``sg13g2_o21ai_1``       2         6
+buffer                  ``sg13g2_buf_2``         1         1
+delay                   ``sg13g2_dlygate4sd3_1`` 1         1
+antenna diode           ``sg13g2_antennanp``     2         none
+tie-low                 ``sg13g2_tielo``         6
+tie-high                ``sg13g2_tiehi``         1
+======================= ======================== ========= ===========
+
+A group holds 31 cells in 264.9 um2. NAND2 leads the mix because it leads the detector's demand. NOR2,
+AOI21 and OAI21 follow it, and XOR2 and XNOR2 take one each, since either serves the other through an
+inverter and the calibration's rounding turns up as both. The detector's map frees inverters, but the
+freed ones stay where they are, so each group keeps two for polarity. One MUX2 a group builds the
+holding loop of a spare flop that needs an enable. The buffer drives a long net, the delay cell mends a
+hold miss, and the two diodes mend antenna misses. The six tie-low cells hold the 45 inputs, at most
+eight each (the library's fanout limit), and the tie-high cell is kept without load for a change that
+needs a constant one. The masters are those of the plan's list, with no size changed.
+
+ECO A's detector cone needs 15 groups for its 90 NAND2 (six a group), 13 for its 25 AOI21, 11 for its
+31 NOR2 and 6 for its 12 XOR2 and XNOR2. The fine grid gives it 30 groups, twice that demand. The
+register bank's part of ECO A, 20 gates and a flop, fits in one group. ECO B would need 22 XOR2 or XNOR2
+for each axis, which is 11 groups, but it is a full-layer stepping and is not planned onto spares.
+
+Regions and pitch
+^^^^^^^^^^^^^^^^^
+
+Each fine region is found from the placed registers of its cone after global placement: the box from
+the 10th to the 90th percentile of their places in x and in y, widened by 20 um, so the regions follow
+the design when it is placed again. A region gets a lattice at its pitch or a little below, so that it
+fits the box exactly, and the coarse lattice covers the core apart from the fine regions. A lattice
+point whose group (24 um wide, four rows) would come within 10 um of a halo, an SRAM or a fixed cell, or
+within 40 um of a strip or channel, moves to the nearest clear point within half its pitch, or is
+dropped. The wider margin keeps the mouths of the strips free for the clock leaves and hold cells of
+the read registers. The groups are laid out on legal sites and stay fixed (``FIRM``), so the detailed
+placer, which treats the strips as soft, moves other cells around them and never a spare into a strip.
+
+================================= ============================================ ========== ========= =======
+region                            cone registers                               pitch (um) groups    flops
+================================= ============================================ ========== ========= =======
+``detector``                      ``u_detector`` scan issue, peak, index,      50         30        12
+                                  address and mean registers
+``registers``                     ``u_registers``, ``u_sequencer`` status and  100        16        4
+                                  pass, the bridge's ``response_data``
+``calibration_azimuth``           ``u_calibration.u_azimuth`` sum whole parts  50         2         0
+                                  and outputs
+``calibration_elevation``         the same of ``u_calibration.u_elevation``    50         4         0
+coarse                            the rest of the core                         240        31        0
+================================= ============================================ ========== ========= =======
+
+The groups are those of run P14.
+
+The fine pitch comes from the detour that a spare costs. A fixed-size gate loses about 0.1 ns for each
+100 um of detour, and ECO A's patch paths had +0.62 ns of slack in the full-layer runs. At 50 um no point
+of a fine region lies more than 35 um from a group, so a gate of the patch travels at most about 70 um
+there and back. A path through five levels of the patch then loses at most about 0.35 ns. The register
+bank's part of ECO A is small and mostly a read-multiplexer bit, so it takes 100 um, where no point
+is more than about 70 um from a group. The coarse pitch of 240 um serves changes that nobody knows yet
+and keeps every point within about 170 um of a group. Run P14 measured 33, 56 and 155 um for the three
+pitches.
+
+In run P14 the detector region came out at x 1,029 to 1,322 um and y 640 to 889 um, at the east end of
+the lag lanes and the mouth of the sum pair's strip, and the register bank at x 979 to 1,323 um and y 948
+to 1,254 um. The third calibration stage does not sit in the west strip. Its output registers feed the
+capture SRAMs' write data, so placement puts them in the azimuth and elevation capture strips (x 36 to
+444 um and y 1,060 to 1,156 um, and x 54 to 532 um and y 218 to 287 um). No spare may stand in a strip,
+so the calibration's groups stand only at the two ends of each strip, two for the azimuth axis and four
+for the elevation axis. A metal change of the calibration would draw on the coarse groups as well.
+
+Spare flops
+^^^^^^^^^^^
+
+A spare flop is ``sg13g2_sdfrbp_1``, a scan flop with reset, named ``spare_<region>_flop_<k>``. Its
+clock pin is on the ungated ``clk`` net before the tree is built, so the tree hangs it on an ungated leaf.
+Its reset is on the tree of the core's synchronized reset (the net after the reset synchronizer and its
+test-mode multiplexer), on the nearest net of that tree with room under the fanout limit, so that
+recovery and removal are timed like every other register's. Its data input is on a tie-low cell of its
+group, its scan enable on ``scan_en``, and scan stitching puts it into the nearest ``clk`` chain. A
+change that uses it rewires only its data input and its output, and an enable is a spare MUX2 that
+holds the output.
+
+ECO A adds 8 flops in the detector and 1 in the sequencer. The detector region gets 12, half again, and
+the register bank 4, because a change of a status or control bit there needs a flop for each bit and the
+other form of ECO A (Cell counts of the revisions) needs 11 flops. They stand beside the groups nearest
+each region's centre. None stands east of x = 1,260 um, where the late east branch of the tree ends
+(2,089 registers arriving at 1.640 ns on average in run R15), and none in the calibration, whose change
+adds no flop. The flops are not ``dont_touch``. Gates and tie cells are.
+
+Cost
+^^^^
+
+=================================== ============= ================ ==========================
+item                                cells         area (um2)       power
+=================================== ============= ================ ==========================
+83 groups                           2,573         21,987           0.27 uW leakage
+16 spare flops                      16            1,103            clock tree +0.16 mW
+total                               2,589         23,090           about 0.16 mW
+=================================== ============= ================ ==========================
+
+The area is 2.0% of the placed standard cells of run P14. The gates' inputs never switch, so the groups
+draw only leakage (typical corner, 3.2 nW a group). The spare flops add 16 clock pins of 2.9 fF each.
+The tree was estimated with the spares present (``make clock-estimate`` on the clock-tree database) and
+without them (``SPARE_CELLS=0``) on the same netlist. Runs C11 and C13 are the release 1.1 netlist
+with and without spares, runs C14 and C15 the netlist with the revision code.
+
+=============================== =============== =============== =============== ===============
+figure (slow corner, no derate) C13             C11             C15             C14
+=============================== =============== =============== =============== ===============
+netlist                         release 1.1     release 1.1     revision code   revision code
+spares                          none            as in P11       none            as in P14
+``clk`` registers               7,712           7,728           7,712           7,728
+insertion (ns)                  1.436 to 1.689  1.435 to 1.689  1.516 to 1.746  1.526 to 1.759
+mean arrival (ns)               1.587           1.587           1.611           1.619
+skew (ns)                       0.253           0.253           0.230           0.233
+clock pin slew (ns)             0.128           0.128           0.127           0.127
+clock-tree buffers              2,026           2,029           1,911           1,940
+tree power (typical)            23.85 mW        23.98 mW        24.11 mW        24.27 mW
+=============================== =============== =============== =============== ===============
+
+On the release 1.1 netlist the spares leave the arrivals as they were (C13 equals trial T19 of run R15).
+On the netlist with the revision code they make the latest register 13 ps later and the tree 29
+buffers and 0.16 mW larger. The netlist itself moves the tree more than the spares do, and both trees
+keep the clock targets of release 1.1 apart from the insertion delay, which stays listed. In run C12,
+before the strips had their 40 um margin, a group at the mouth of the elevation capture strip pushed
+the strip's clock leaf aside, and that tree estimated 1.527 to 1.803 ns with a clock pin slew of
+0.164 ns.
+
+Spare table
+^^^^^^^^^^^
+
+``make spare-list`` writes every spare of a database (``SPARE_DATABASE``, by default the placed one)
+with its master, function, group, region, place and whether a change has used it. A gate is unused
+while every input sits on a tie net, a flop while its data input does, a diode while it sits on no net
+and a tie cell while it holds no pin but spares'. ``make views`` writes the same table of the final
+database next to the abstract as ``acq_top_spares.tsv``, and ``make spare-picture`` draws the spares
+over a database.
+
+Gates are named ``spare_<group>_<function>_<k>``, where the group is ``<region>_<n>``, and tie cells and
+diodes follow the same pattern (``tielo``, ``tiehi``, ``diode``).
+
+Revision-code pairs
+^^^^^^^^^^^^^^^^^^^
+
+After global placement the place stage puts the eight pairs of ``u_registers.u_revision_code`` in one
+row, bits 0 to 7 from west to east, each tie-high cell beside its tie-low cell. The row is the one
+nearest the centre of the loads of the eight code nets (the register read multiplexer) that holds the
+run clear of every blockage. The pairs are fixed (``FIRM``) and ``dont_touch``, and the tie step leaves
+them alone, so a metal revision can move a bit's net to the other cell of its pair. The stage's log
+gives each cell's place. In run P14 they stand at x 1,148 to 1,179 um and y 1,013 um.
+
+Checks
+^^^^^^
+
+``make ci-floorplan`` holds the placed database to this plan. No spare may stand in an SRAM, halo,
+strip or channel. Every group must have the mix above with its inputs on its own tie cells, at most
+eight a tie, and every point of a region where a group could stand must lie within one pitch of a
+group. Every spare flop must be clocked from ``clk`` through buffers alone, reset from the core's
+synchronized reset through buffers alone, and have its data input on a tie and its scan enable on
+``scan_en``, in the numbers above and west of x = 1,260 um. The eight revision-code pairs must stand
+side by side, fixed and kept, within 50 um of the centre of their loads. ``make test-check-floorplan``
+plants a spare in a halo, a spare flop with its reset tied high and a code pair moved apart, and the
+check must find all three.
+
 Clocks and resets
 -----------------
 
