@@ -207,10 +207,9 @@ foreach point [lattice $core_box $coarse_pitch] {
 
 # Spare flops by region, beside the groups nearest the region's centre that lie west of
 # SPARE_FLOP_EAST_LIMIT, so that none joins the late east branch of the clock tree
-set flop_master [dict get $spare_master_objects flop]
 set flop_count $::env(SPARE_FLOPS)
 set east_limit $::env(SPARE_FLOP_EAST_LIMIT)
-set flop_width [micron [$flop_master getWidth]]
+set flop_width [micron [[dict get $spare_master_objects flop] getWidth]]
 
 # Nets that every spare flop joins
 set clock_net [[$block findBTerm clk] getNet]
@@ -405,8 +404,6 @@ foreach {region count} $flop_count {
     }
 }
 
-set tie_low_master [dict get $spare_master_objects tielo]
-set tie_high_master [dict get $spare_master_objects tiehi]
 set spare_cells {}
 set kept {}
 set group_count 0
