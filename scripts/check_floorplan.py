@@ -447,30 +447,24 @@ def spare_regions(block, settings):
     return regions
 
 
-def trace_back(net, through):
-    """The net reached from a pin's net back through buffers (and, for through='clock', nothing
-    else), with the cells passed."""
-    passed = []
+def trace_back(net):
+    """The net reached from a pin's net back through buffers and delay cells alone."""
     for _ in range(64):
-        if net is None:
-            return None, passed
-        if any(b.getIoType() == "INPUT" for b in net.getBTerms()):
-            return net, passed
+        if net is None or any(b.getIoType() == "INPUT" for b in net.getBTerms()):
+            return net
         source = driver(net)
         if source is None:
-            return net, passed
-        inst = source.getInst()
-        master = inst.getMaster().getName()
+            return net
+        master = source.getInst().getMaster().getName()
         if not (master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate")):
-            return net, passed
-        passed.append(inst)
-        net = inst.findITerm("A").getNet()
-    return None, passed
+            return net
+        net = source.getInst().findITerm("A").getNet()
+    return None
 
 
 def core_reset_net(block, settings):
-    """The net beside the core's reset synchronizer that resets the most registers, followed
-    through the buffers of its tree back to its source."""
+    """The output net of the core's reset synchronizer and the nets one cell beyond it (the
+    test-mode multiplexer), on one of which the core's synchronized reset starts."""
     pattern = glob(settings["SPARE_CORE_RESET"])
     found = [inst for inst in block.getInsts() if pattern.fullmatch(inst.getName())]
     if len(found) != 1:
@@ -626,11 +620,11 @@ def check_spares(block, settings):
             faults.append(f"{name} reaches x = {x2:.0f} um, east of {east_limit:g}")
         if inst.isDoNotTouch():
             faults.append(f"{name} carries dont_touch")
-        clock, passed = trace_back(inst.findITerm("CLK").getNet(), "clock")
+        clock = trace_back(inst.findITerm("CLK").getNet())
         if clock is None or not any(b.getName() == "clk" and b.getIoType() == "INPUT" for b in clock.getBTerms()):
             stop = driver(clock).getInst().getName() if clock is not None and driver(clock) else "nothing"
             faults.append(f"{name} is not clocked from clk through buffers alone (stops at {stop})")
-        reset, _ = trace_back(inst.findITerm("RESET_B").getNet(), "reset")
+        reset = trace_back(inst.findITerm("RESET_B").getNet())
         if reset_sources is None:
             faults.append(f"{name}: SPARE_CORE_RESET matches no single register")
         elif reset is None or reset.getName() not in {net.getName() for net in reset_sources}:
@@ -640,7 +634,7 @@ def check_spares(block, settings):
         source = driver(data) if data is not None else None
         if source is None or not source.getInst().getMaster().getName().startswith("sg13g2_tie"):
             faults.append(f"{name} has its D on no tie cell")
-        enable, _ = trace_back(inst.findITerm("SCE").getNet(), "scan")
+        enable = trace_back(inst.findITerm("SCE").getNet())
         if enable is None or not any(b.getName() == "scan_en" for b in enable.getBTerms()):
             faults.append(f"{name} has its SCE off scan_en")
     for region in set(flop_counts) | set(by_region):
