@@ -447,30 +447,24 @@ def spare_regions(block, settings):
     return regions
 
 
-def trace_back(net, through):
-    """The net reached from a pin's net back through buffers (and, for through='clock', nothing
-    else), with the cells passed."""
-    passed = []
+def trace_back(net):
+    """The net reached from a pin's net back through buffers and delay cells alone."""
     for _ in range(64):
-        if net is None:
-            return None, passed
-        if any(b.getIoType() == "INPUT" for b in net.getBTerms()):
-            return net, passed
+        if net is None or any(b.getIoType() == "INPUT" for b in net.getBTerms()):
+            return net
         source = driver(net)
         if source is None:
-            return net, passed
-        inst = source.getInst()
-        master = inst.getMaster().getName()
+            return net
+        master = source.getInst().getMaster().getName()
         if not (master.startswith("sg13g2_buf") or master.startswith("sg13g2_dlygate")):
-            return net, passed
-        passed.append(inst)
-        net = inst.findITerm("A").getNet()
-    return None, passed
+            return net
+        net = source.getInst().findITerm("A").getNet()
+    return None
 
 
 def core_reset_net(block, settings):
-    """The net beside the core's reset synchronizer that resets the most registers, followed
-    through the buffers of its tree back to its source."""
+    """The output net of the core's reset synchronizer and the nets one cell beyond it (the
+    test-mode multiplexer), on one of which the core's synchronized reset starts."""
     pattern = glob(settings["SPARE_CORE_RESET"])
     found = [inst for inst in block.getInsts() if pattern.fullmatch(inst.getName())]
     if len(found) != 1:
@@ -496,15 +490,15 @@ def check_spares(block, settings):
         return
 
     # Keep-outs: every blockage, SRAM and SRAM halo
-    keep_outs = [(f"blockage at {tuple(round(v) for v in box_um(block, b.getBBox()))}", box_um(block, b.getBBox()))
-                 for b in block.getBlockages()]
+    keep_outs = [(f"blockage at {tuple(round(v) for v in box_um(block, b.getBBox()))}", box_um(block, b.getBBox()),
+                  b.getMaxDensity() > 0) for b in block.getBlockages()]
     for inst in macro_list(block):
-        keep_outs.append((inst.getName(), box_um(block, inst.getBBox())))
-        keep_outs.append((f"halo of {inst.getName()}", pin_side_box(block, inst, HALO_UM)))
+        keep_outs.append((inst.getName(), box_um(block, inst.getBBox()), False))
+        keep_outs.append((f"halo of {inst.getName()}", pin_side_box(block, inst, HALO_UM), False))
     inside = []
     for inst in spares:
         box = box_um(block, inst.getBBox())
-        for name, keep_out in keep_outs:
+        for name, keep_out, _ in keep_outs:
             if overlaps(box, keep_out):
                 inside.append(f"{inst.getName()} in {name}")
                 break
@@ -574,8 +568,11 @@ def check_spares(block, settings):
         centres.setdefault(region, []).append((sum(p[0] for p in points) / len(points),
                                                sum(p[1] for p in points) / len(points)))
     # A group needs its keep-out margin and half its width on every side.
-    margin = float(settings["SPARE_KEEP_OUT_MARGIN"]) + float(settings["SPARE_GROUP_WIDTH"]) / 2
-    clearances = [(k[0] - margin, k[1] - margin, k[2] + margin, k[3] + margin) for _, k in keep_outs]
+    half = float(settings["SPARE_GROUP_WIDTH"]) / 2
+    clearances = []
+    for _, k, partial in keep_outs:
+        margin = float(settings["SPARE_STRIP_MARGIN" if partial else "SPARE_KEEP_OUT_MARGIN"]) + half
+        clearances.append((k[0] - margin, k[1] - margin, k[2] + margin, k[3] + margin))
     core = box_um(block, block.getCoreArea())
     rows = [box_um(block, row.getBBox()) for row in block.getRows()]
 
@@ -623,11 +620,11 @@ def check_spares(block, settings):
             faults.append(f"{name} reaches x = {x2:.0f} um, east of {east_limit:g}")
         if inst.isDoNotTouch():
             faults.append(f"{name} carries dont_touch")
-        clock, passed = trace_back(inst.findITerm("CLK").getNet(), "clock")
+        clock = trace_back(inst.findITerm("CLK").getNet())
         if clock is None or not any(b.getName() == "clk" and b.getIoType() == "INPUT" for b in clock.getBTerms()):
             stop = driver(clock).getInst().getName() if clock is not None and driver(clock) else "nothing"
             faults.append(f"{name} is not clocked from clk through buffers alone (stops at {stop})")
-        reset, _ = trace_back(inst.findITerm("RESET_B").getNet(), "reset")
+        reset = trace_back(inst.findITerm("RESET_B").getNet())
         if reset_sources is None:
             faults.append(f"{name}: SPARE_CORE_RESET matches no single register")
         elif reset is None or reset.getName() not in {net.getName() for net in reset_sources}:
@@ -637,7 +634,7 @@ def check_spares(block, settings):
         source = driver(data) if data is not None else None
         if source is None or not source.getInst().getMaster().getName().startswith("sg13g2_tie"):
             faults.append(f"{name} has its D on no tie cell")
-        enable, _ = trace_back(inst.findITerm("SCE").getNet(), "scan")
+        enable = trace_back(inst.findITerm("SCE").getNet())
         if enable is None or not any(b.getName() == "scan_en" for b in enable.getBTerms()):
             faults.append(f"{name} has its SCE off scan_en")
     for region in set(flop_counts) | set(by_region):
@@ -648,8 +645,14 @@ def check_spares(block, settings):
           else f"{len(faults)} faults: {'; '.join(faults[:3])}")
 
 
+# The revision-code pairs stand beside the register read multiplexer, which is the centre of the
+# loads of their nets.
+PAIR_LOAD_DISTANCE_UM = 50.0
+
+
 def check_revision_code(block, settings):
-    """Eight tie-high and tie-low pairs, each side by side in one row and fixed."""
+    """Eight tie-high and tie-low pairs, each side by side in one row, fixed, kept and beside the
+    loads of the code nets."""
     pattern = glob(settings["REVISION_CODE_CELLS"])
     cells = [inst for inst in block.getInsts() if pattern.fullmatch(inst.getName())]
     bits = {}
@@ -673,8 +676,25 @@ def check_revision_code(block, settings):
                 faults.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
             if not inst.isDoNotTouch():
                 faults.append(f"{inst.getName()} carries no dont_touch")
-    check("revision/pairs", not faults, "eight pairs, each side by side, fixed and kept" if not faults
-          else "; ".join(faults[:3]))
+    loads = []
+    for pair in bits.values():
+        for side, pin in (("high", "L_HI"), ("low", "L_LO")):
+            if side not in pair or pair[side].findITerm(pin).getNet() is None:
+                continue
+            loads += [centre(block, iterm.getInst()) for iterm in pair[side].findITerm(pin).getNet().getITerms()
+                      if iterm.isInputSignal()]
+    if cells and loads:
+        points = [centre(block, inst) for inst in cells]
+        run = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        middle = (sum(p[0] for p in loads) / len(loads), sum(p[1] for p in loads) / len(loads))
+        distance = ((run[0] - middle[0]) ** 2 + (run[1] - middle[1]) ** 2) ** 0.5
+        if distance > PAIR_LOAD_DISTANCE_UM:
+            faults.append(f"the pairs stand {distance:.0f} um from the centre of their loads "
+                          f"(at most {PAIR_LOAD_DISTANCE_UM:g} um)")
+    elif cells:
+        faults.append("the code nets have no loads")
+    check("revision/pairs", not faults, "eight pairs, each side by side, fixed, kept and beside the read multiplexer"
+          if not faults else "; ".join(faults[:3]))
 
 
 def main():
