@@ -138,6 +138,9 @@ export REPAIR_DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13
 export SETUP_MARGIN ?= 0.05
 export HOLD_MARGIN ?= 0.05
 export MAX_UTILIZATION ?= 70
+# Capacitance added to the slow corner's extracted wires, in percent, when the ECO stage looks for
+# slew and capacitance misses
+export ELECTRICAL_MARGIN ?= 5
 
 # Routing
 export GRT_ADJUST_METAL2 ?= 0.65

@@ -128,7 +128,25 @@ puts "delay cells for leftover hold endpoints: $delay_cells"
 # that miss with their extracted wires (on the first run on the frozen outline, a 2.64 ns slew
 # into a long net and 4 fF over the limit on two SRAM outputs). Each such net's driver is sized
 # up, or, where it is an SRAM or already the largest size, gets a buffer beside it.
+# The check reads the slow corner's wires with ELECTRICAL_MARGIN percent more capacitance, because
+# the reroute and the antenna diodes that follow add some (run B12: two SRAM outputs 2 fF and two
+# nets up to 7 fF over their limits after the stage).
+set handle [open $::env(SPEF_DIR)/$::design.slow.spef]
+set spef [read $handle]
+close $handle
+set unit [string first "*C_UNIT " $spef]
+set unit_end [string first "\n" $spef $unit]
+if {$unit < 0 || ![regexp {^\*C_UNIT ([0-9.]+) PF$} [string range $spef $unit [expr {$unit_end - 1}]] -> scale]} {
+    error "the slow SPEF has no *C_UNIT line in PF"
+}
+set margin_scale [expr {$scale * (1 + $::env(ELECTRICAL_MARGIN) / 100.0)}]
+set handle [open $stage_dir/margin.slow.spef w]
+puts -nonewline $handle [string replace $spef $unit [expr {$unit_end - 1}] "*C_UNIT $margin_scale PF"]
+close $handle
+unset spef
+read_spef -corner slow $stage_dir/margin.slow.spef
 report_check_types -max_slew -max_capacitance -violators > $stage_dir/extracted_electrical.rpt
+read_spef -corner slow $::env(SPEF_DIR)/$::design.slow.spef
 set handle [open $stage_dir/extracted_electrical.rpt]
 set missed {}
 foreach line [split [read $handle] "\n"] {
