@@ -222,3 +222,44 @@ and the plan was changed for each before the base was rebuilt.
      - Spare flops go only where a known cone lies, in the number it needs, and none east of
        x = 1,260 um. The tree is estimated with the spares present before the base is frozen.
      - clock estimate and clock report of base 1.2 against release 1.1
+
+The derivation of the spare plan and the first trial builds showed four more faults, which were
+fixed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S5
+     - A spare group at the mouth of the elevation capture strip pushed the strip's clock leaf aside.
+       The tree then estimated 1.527 to 1.803 ns with a clock pin slew of 0.164 ns, over the 0.15 ns
+       target (trial C12).
+     - costs clock slew
+     - Spare groups keep 40 um from every strip and channel (``SPARE_STRIP_MARGIN``).
+     - clock estimate with spares (C14) and the floorplan check of the spare sites
+   * - S6
+     - A group's 45 tied inputs on one tie cell break the library's fanout limit of 8.
+     - fails sign-off
+     - Each group has six tie-low cells of at most eight inputs each, and one tie-high kept for a change
+       that needs it.
+     - sign-off's fanout check of the base
+   * - S7
+     - The full-layer ECO stage cleared dont_touch on every cell after its repairs, which would free
+       the code pairs and the spare gates for the next resize, and its patch could hang a new gate on
+       the unused output of a pair as a constant.
+     - defeats later metal revisions
+     - The stage puts back the attribute on every cell and net that had it, keeps patch pins off the
+       spare tie nets and the pair outputs, and sets code bits only by the move between outputs.
+     - the pair check on every revision's database, and the patch step run against release 1.1's
+   * - S8
+     - The third calibration stage's registers sit in the capture strips, where no spare may stand, so
+       the calibration regions hold 2 and 4 groups against about 11 per axis for a metal form of ECO B.
+     - limits a later metal change
+     - None in this release: ECO B belongs to a full-layer stepping, which may use the spares that
+       are there. A metal form of ECO B would need spares admitted to the strips' partial blockages.
+     - ``make spare-cones`` and the spare table of the base
