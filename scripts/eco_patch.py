@@ -757,6 +757,7 @@ class Patch:
         self.over_limit = []
         self.matches = {}
         self.refuted = set()
+        self.swept = {}
 
     def find_matches(self, nets, signatures, liberty, folder, yosys):
         """Nets of the new cones that the layout computes already in another form, proven in Yosys.
@@ -1114,13 +1115,19 @@ def resolve(patch, positions):
     patch.edits = edits
 
 
-def remap(patch, cells, liberty, dont_use, period, folder, yosys):
+def remap(patch, cells, liberty, dont_use, period, folder, yosys, allowed=None, buffer="sg13g2_buf_1", areas=None):
     """Maps the copied gates again in one piece. The copies keep the structure that synthesis chose for
-    the whole netlist, which is larger than the patch needs once its inputs come from existing nets."""
+    the whole netlist, which is larger than the patch needs once its inputs come from existing nets.
+    With allowed (a set of masters) the mapping uses only those, and replaces the copies whenever
+    one of them is of another master; areas then weighs masters against each other."""
     layout = patch.layout
     gates = [name for name in patch.added if layout.role(name) in ("gate", "inverter", "buffer", "tie0", "tie1")]
     if not gates:
         return False
+    foreign = allowed is not None and any(layout.masters[name] not in allowed for name in gates)
+    if allowed is not None:
+        dont_use = sorted(set(dont_use) | {name for name, cell in cells.items()
+                                          if cell_role(cell) in ("gate", "inverter", "buffer") and name not in allowed})
     chosen = set(gates)
     driven = {}
     for name in gates:
@@ -1159,8 +1166,13 @@ def remap(patch, cells, liberty, dont_use, period, folder, yosys):
     # Liberty in which every cell has an area of 1.
     unit_area = os.path.join(folder, "unit_area.lib")
     with open(liberty) as original, open(unit_area, "w") as copy:
+        cell = None
         for line in original:
-            copy.write(re.sub(r"^(\s*area\s*:\s*)[0-9.eE+-]+", r"\g<1>1", line))
+            found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)", line)
+            if found:
+                cell = found.group(1)
+            area = (areas or {}).get(cell, 1)
+            copy.write(re.sub(r"^(\s*area\s*:\s*)[0-9.eE+-]+", rf"\g<1>{area}", line))
     with open(script, "w") as handle:
         handle.write(f"read_liberty -ignore_miss_func {liberty}\n")
         handle.write(f"read_verilog {source}\nhierarchy -top patch\nflatten\nopt -purge\n")
@@ -1168,7 +1180,7 @@ def remap(patch, cells, liberty, dont_use, period, folder, yosys):
                      "-script +strash;&get,-n;&dch,-f;&nf,-R,1000;&put\n")
         handle.write("setundef -zero\nopt_clean -purge\n")
         handle.write("hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO\n")
-        handle.write("insbuf -buf sg13g2_buf_1 A X\nopt_clean -purge\n")
+        handle.write(f"insbuf -buf {buffer} A X\nopt_clean -purge\n")
         handle.write(f"write_verilog -noattr -noexpr {mapped}\n")
     log = os.path.join(folder, "remap.log")
     result = subprocess.run([yosys, "-q", "-l", log, "-s", script], capture_output=True, text=True)
@@ -1176,7 +1188,7 @@ def remap(patch, cells, liberty, dont_use, period, folder, yosys):
         raise PatchError(f"the mapping of the patch in Yosys failed; see {log}\n{result.stderr[-2000:]}")
     netlist = read_verilog(mapped, "remap")
     netlist.connect_graph(cells)
-    if len(netlist.instances) >= len(gates):
+    if len(netlist.instances) >= len(gates) and not foreign:
         print(f"remap: {len(netlist.instances)} cells for {len(gates)}, the copies are kept")
         return False
 
@@ -1229,6 +1241,7 @@ def sweep(patch, nets):
         driver = layout.drivers.get(net)
         for load in list(layout.loads.get(net, ())):
             removed.append(load[0])
+            patch.swept[load[0]] = (layout.masters[load[0]], dict(layout.instances[load[0]]))
             patch.edits.append(("remove", load[0]))
             layout.remove(load[0])
         if driver is not None and driver[0] != "port":
@@ -1236,6 +1249,7 @@ def sweep(patch, nets):
                 continue
             inputs = [layout.instances[driver[0]].get(pin) for pin in layout.cell(driver[0]).inputs]
             removed.append(driver[0])
+            patch.swept[driver[0]] = (layout.masters[driver[0]], dict(layout.instances[driver[0]]))
             patch.edits.append(("remove", driver[0]))
             layout.remove(driver[0])
             stack.extend(inputs)
@@ -1357,8 +1371,8 @@ def read_chains(layout):
 
 # Main
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def arguments(description=__doc__):
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--base", required=True, help="synthesized netlist of the previous revision")
     parser.add_argument("--new", required=True, help="synthesized netlist of this revision")
     parser.add_argument("--layout", required=True, help="the layout's netlist as dumped by the stage")
@@ -1369,8 +1383,17 @@ def main():
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--dont-use", nargs="*", default=[], help="cells that the mapping of the patch leaves out")
     parser.add_argument("--period", type=int, default=7299, help="clock period in ps for the mapping")
-    args = parser.parse_args()
+    return parser
 
+
+class Result:
+    """What build_patch leaves for the writer of the edits."""
+
+
+def build_patch(args, metal=False):
+    """The patch as edits of the layout's netlist, checked against the new netlist. In a metal-only
+    change (metal=True) the new registers stand for spare flops, which keep their clock, reset and
+    scan wiring, so only their D input is connected, and the gates are mapped onto the spare masters."""
     cells = {}
     read_liberty(args.liberty[0], False, cells)
     for path in args.liberty[1:]:
@@ -1448,6 +1471,15 @@ def main():
 
     # Cones of the changed and new sinks
     targets = [key for key in changed if key[1] != "CLK"] + [key for key in added_sinks if key[1] != "CLK"]
+    # A spare flop's reset stays on its own net, so the new register's reset is only recorded, for
+    # a check against the spare that the register is given.
+    flop_pins = collections.defaultdict(dict)
+    if metal:
+        for key in [key for key in targets if key in added_sinks and new_sinks[key][0] in created]:
+            name, pin, net = new_sinks[key]
+            if pin != "D":
+                flop_pins[name][pin] = new_value(net) if net else None
+                targets.remove(key)
     patch.find_matches([new_sinks[key][2] for key in targets], Signatures(functions, cells),
                        args.liberty[0], args.out, args.yosys)
     for key in targets:
@@ -1488,6 +1520,8 @@ def main():
     clock_records = []
     sinks_by_root = sink_buffers(layout)
     for name, flop in created.items():
+        if metal:
+            break
         where = positions[flop]
         identity = new_value(new.instances[name]["CLK"])
         clock_nets = patch.by_function.get(identity, [])
@@ -1538,12 +1572,14 @@ def main():
         chains[index].insert(position, flop)
 
     resolve(patch, positions)
-    if remap(patch, cells, args.liberty[0], args.dont_use, args.period, args.out, args.yosys):
+    mapping = dict(allowed=getattr(args, "allowed", None), buffer=getattr(args, "buffer", "sg13g2_buf_1"),
+                   areas=getattr(args, "areas", None))
+    if remap(patch, cells, args.liberty[0], args.dont_use, args.period, args.out, args.yosys, **mapping):
         # Each mapping can uncover more nets that the layout has, and starts ABC from a smaller
         # netlist, so the two alternate until neither gains.
         for _ in range(4):
             found = patch.reuse_mapped(args.liberty[0], args.out, args.yosys)
-            if not remap(patch, cells, args.liberty[0], args.dont_use, args.period, args.out, args.yosys) \
+            if not remap(patch, cells, args.liberty[0], args.dont_use, args.period, args.out, args.yosys, **mapping) \
                     and not found:
                 break
         patch.prune()
@@ -1555,9 +1591,13 @@ def main():
     # another structure differs in form, so it is proven in Yosys.
     after_value = functions.evaluate(layout, register_key)
     after_sinks = sinks(layout)
+    flop_keys = {(register_key(name), pin) for name in flop_pins for pin in flop_pins[name]} | \
+        {(register_key(name), "CLK") for name in created}
     mismatched = []
     reshaped = []
     for key in set(before_sinks) | set(after_sinks):
+        if metal and key in flop_keys:
+            continue
         if key not in after_sinks or (key not in before_sinks and key not in new_sinks):
             mismatched.append(f"{key} is missing or unexpected")
             continue
@@ -1578,6 +1618,20 @@ def main():
     print(f"self-check: {len(reshaped)} changed sinks proven in Yosys, {len(unproven)} not")
     if mismatched:
         raise PatchError(f"{len(mismatched)} sinks of the patched layout are wrong: {mismatched[:8]}")
+
+    result = Result()
+    result.__dict__.update(cells=cells, new=new, layout=layout, functions=functions, new_value=new_value,
+                           patch=patch, positions=positions, chains=chains, roots=roots, changed=changed,
+                           candidates=candidates, new_registers=new_registers, created=created,
+                           clock_records=clock_records, removed=removed, flop_pins=flop_pins,
+                           new_sinks=new_sinks)
+    return result
+
+
+def write_patch(args, result):
+    patch, positions, chains, roots = result.patch, result.positions, result.chains, result.roots
+    changed, candidates, new_registers = result.changed, result.candidates, result.new_registers
+    clock_records, removed, new_sinks = result.clock_records, result.removed, result.new_sinks
 
     # Edits, for the stage to apply
     with open(os.path.join(args.out, "edits.tsv"), "w") as handle:
@@ -1611,6 +1665,11 @@ def main():
         handle.write(f"cells removed by the sweep: {len(removed)}\n")
     print(f"patch: {len(changed)} changed sinks, {len(new_registers)} new registers, "
           f"{len(patch.added)} cells added, {len(removed)} removed")
+
+
+def main():
+    args = arguments().parse_args()
+    write_patch(args, build_patch(args))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+"""Metal-only ECO: the patch of eco_patch.py mapped onto the spare cells of the layout."""
+
+import collections
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from eco_patch import PatchError, arguments, build_patch, centre, distance, fanout, read_layout, register_key  # noqa: E402
+
+FANOUT_LIMIT = 8
+ASSIGNMENT_ROUNDS = 6
+
+# Spare masters by function, as the place stage inserts them
+FUNCTIONS = {
+    "sg13g2_nand2_1": "NAND2",
+    "sg13g2_nor2_1": "NOR2",
+    "sg13g2_inv_1": "INV",
+    "sg13g2_and2_1": "AND2",
+    "sg13g2_or2_1": "OR2",
+    "sg13g2_xor2_1": "XOR2",
+    "sg13g2_xnor2_1": "XNOR2",
+    "sg13g2_mux2_1": "MUX2",
+    "sg13g2_a21oi_1": "AOI21",
+    "sg13g2_o21ai_1": "OAI21",
+    "sg13g2_buf_2": "buffer",
+    "sg13g2_dlygate4sd3_1": "delay",
+    "sg13g2_antennanp": "diode",
+    "sg13g2_tielo": "tie",
+    "sg13g2_tiehi": "tie",
+    "sg13g2_sdfrbp_1": "flop",
+}
+MAPPED = {master for master, function in FUNCTIONS.items()
+          if function not in ("delay", "diode", "tie", "flop")}
+
+
+# Spares of the layout
+
+def tie_nets(layout):
+    return {net for net, (name, _) in layout.drivers.items()
+            if name != "port" and layout.role(name) in ("tie0", "tie1")}
+
+
+def read_spares(layout):
+    """Unused spares by master: a gate whose inputs all sit on tie nets, a flop whose D does."""
+    ties = tie_nets(layout)
+    spares = collections.defaultdict(list)
+    used = []
+    for name in sorted(layout.instances):
+        if not name.startswith("spare_"):
+            continue
+        master = layout.masters[name]
+        function = FUNCTIONS.get(master)
+        if function is None:
+            raise PatchError(f"spare {name} is a {master}, which has no spare function")
+        if function in ("tie", "diode"):
+            continue
+        pins = layout.instances[name]
+        inputs = ["D"] if function == "flop" else layout.cell(name).inputs
+        if all(pins.get(pin) in ties for pin in inputs):
+            spares[master].append(name)
+        else:
+            used.append(name)
+    return spares, used
+
+
+# Assignment
+
+def assign(rows, columns, cost):
+    """Minimum-cost assignment of every row to its own column (rows <= columns), by the
+    shortest augmenting path method; cost(row, column) is an integer."""
+    count, width = len(rows), len(columns)
+    if count > width:
+        raise PatchError(f"{count} cells for {width} spares")
+    infinity = float("inf")
+    row_potential = [0] * (count + 1)
+    column_potential = [0] * (width + 1)
+    owner = [0] * (width + 1)
+    way = [0] * (width + 1)
+    table = [[cost(row, column) for column in columns] for row in rows]
+    for row in range(1, count + 1):
+        owner[0] = row
+        column = 0
+        least = [infinity] * (width + 1)
+        used = [False] * (width + 1)
+        while True:
+            used[column] = True
+            current = owner[column]
+            delta = infinity
+            chosen = 0
+            for other in range(1, width + 1):
+                if used[other]:
+                    continue
+                reduced = table[current - 1][other - 1] - row_potential[current] - column_potential[other]
+                if reduced < least[other]:
+                    least[other] = reduced
+                    way[other] = column
+                if least[other] < delta:
+                    delta = least[other]
+                    chosen = other
+            for other in range(width + 1):
+                if used[other]:
+                    row_potential[owner[other]] += delta
+                    column_potential[other] -= delta
+                else:
+                    least[other] -= delta
+            column = chosen
+            if owner[column] == 0:
+                break
+        while column:
+            previous = way[column]
+            owner[column] = owner[previous]
+            column = previous
+    result = {}
+    for column in range(1, width + 1):
+        if owner[column]:
+            result[rows[owner[column] - 1]] = columns[column - 1]
+    return result
+
+
+def connected_places(layout, name, places):
+    """Places of every cell on the nets of a cell, itself left out; places maps patch cells to where
+    they stand now."""
+    found = []
+    for net in layout.instances[name].values():
+        if net is None or net.startswith("const"):
+            continue
+        others = []
+        driver = layout.drivers.get(net)
+        if driver is not None:
+            others.append(driver)
+        others.extend(layout.loads.get(net, ()))
+        for other, pin in others:
+            if other == name:
+                continue
+            if other == "port":
+                place = layout.locations.get(("port", pin))
+            else:
+                place = places.get(other) or layout.locations.get(other)
+            if place is not None:
+                found.append(place)
+    return found
+
+
+def fanin_places(layout, name, places):
+    found = []
+    for pin in layout.cell(name).inputs:
+        net = layout.instances[name].get(pin)
+        driver = layout.drivers.get(net) if net else None
+        if driver is None:
+            continue
+        if driver[0] == "port":
+            place = layout.locations.get(("port", driver[1]))
+        else:
+            place = places.get(driver[0]) or layout.locations.get(driver[0])
+        if place is not None:
+            found.append(place)
+    return found
+
+
+def assign_spares(layout, cells, spares, start):
+    """Each patch cell to an unused spare of its master. All cells of a master are assigned at once,
+    at the least total distance from their targets, and each target is then moved to the centre of
+    the cell's fan-in and fan-out as assigned, until the assignment holds."""
+    places = dict(start)
+    chosen = {}
+    targets = dict(start)
+    by_master = collections.defaultdict(list)
+    for name in cells:
+        by_master[layout.masters[name]].append(name)
+    for master, names in by_master.items():
+        if len(names) > len(spares.get(master, [])):
+            raise PatchError(f"the patch needs {len(names)} {FUNCTIONS.get(master, master)} "
+                             f"({master}) and the layout has {len(spares.get(master, []))} unused")
+    for round in range(ASSIGNMENT_ROUNDS):
+        previous = dict(chosen)
+        for master, names in sorted(by_master.items()):
+            pool = spares[master]
+            # Candidates: the spares nearest to any target, enough for every cell of the master
+            nearest = set()
+            for name in names:
+                ranked = sorted(pool, key=lambda spare: distance(layout.locations[spare], targets[name]))
+                nearest.update(ranked[:len(names) + 4])
+            columns = sorted(nearest)
+            chosen.update(assign(names, columns,
+                                 lambda name, spare: distance(layout.locations[spare], targets[name])))
+        for name in cells:
+            places[name] = layout.locations[chosen[name]]
+        for name in cells:
+            around = connected_places(layout, name, places)
+            if around:
+                targets[name] = centre(around)
+        moved = sum(1 for name in cells if previous.get(name) != chosen[name])
+        print(f"assignment round {round + 1}: {moved} cells changed spare, total distance "
+              f"{sum(distance(places[name], targets[name]) for name in cells) / 1000:.0f} um")
+        if moved == 0:
+            break
+    return chosen, targets, places
+
+
+def nearest_tie(layout, ties, master, place, needed):
+    """The tie net of a master nearest to a place with room for more loads."""
+    best = None
+    for net in ties:
+        driver = layout.drivers.get(net)
+        if driver is None or layout.masters[driver[0]] != master:
+            continue
+        if fanout(layout, net) + needed > FANOUT_LIMIT:
+            continue
+        rank = distance(layout.locations[driver[0]], place)
+        if best is None or rank < best[0]:
+            best = (rank, net)
+    if best is None:
+        raise PatchError(f"no {master} net near {place} has room for {needed} more loads")
+    return best[1]
+
+
+# Main
+
+def main():
+    parser = arguments(__doc__)
+    parser.add_argument("--spare-flop", default="sg13g2_sdfrbp_1")
+    parser.add_argument("--dbu", type=int, required=True, help="database units per micron")
+    args = parser.parse_args()
+    args.allowed = MAPPED
+    args.buffer = "sg13g2_buf_2"
+
+    # Places of the base's cells, which the sweep forgets
+    original = read_layout(args.layout)
+    result = build_patch(args, metal=True)
+    layout = result.layout
+    patch = result.patch
+    dbu = args.dbu
+    spares, used_before = read_spares(layout)
+    if used_before:
+        print(f"spares used by an earlier change: {len(used_before)}")
+
+    # Patch cells by kind
+    gates = [name for name in patch.added if layout.role(name) in ("gate", "inverter", "buffer")]
+    constants = [name for name in patch.added if layout.role(name) in ("tie0", "tie1")]
+    flops = [name for name in patch.added if layout.role(name) == "register"]
+    unknown = set(patch.added) - set(gates) - set(constants) - set(flops)
+    if unknown:
+        raise PatchError(f"patch cells of no spare kind: {sorted(unknown)[:8]}")
+    foreign = sorted({layout.masters[name] for name in gates} - MAPPED)
+    if foreign:
+        raise PatchError(f"the mapping left masters without spares: {foreign}")
+    # A new register may come as a flop without Q_N, which the spare flop serves as well
+    spare_flop = result.cells[args.spare_flop]
+    for name in flops:
+        cell = layout.cell(name)
+        if any(pin not in spare_flop.pins or spare_flop.functions.get(pin) != cell.functions.get(pin)
+               for pin in cell.pins if pin in ("Q", "Q_N")) or set(cell.inputs) - set(spare_flop.inputs):
+            raise PatchError(f"new register {name} is a {cell.name}, which the spare flops ({args.spare_flop}) "
+                             "do not stand for")
+        layout.masters[name] = args.spare_flop
+    needed = collections.Counter(FUNCTIONS[layout.masters[name]] for name in gates + flops)
+    available = collections.Counter()
+    for master, names in spares.items():
+        available[FUNCTIONS[master]] += len(names)
+    with open(os.path.join(args.out, "mapping.rpt"), "w") as handle:
+        handle.write("function\tneeded\tunused spares\n")
+        for function in sorted(set(needed) | set(available)):
+            handle.write(f"{function}\t{needed[function]}\t{available[function]}\n")
+    print("patch by function: " + ", ".join(f"{function} {count}" for function, count in sorted(needed.items())))
+
+    # Spares
+    chosen, targets, places = assign_spares(layout, gates + flops, spares, result.positions)
+
+    # A spare flop keeps its clock, reset and scan enable, which must carry what the new register's do
+    value = result.functions.evaluate(layout, register_key)
+    new_value = result.new_value
+    for name in flops:
+        spare = chosen[name]
+        wanted = {pin: new_value(result.new.instances[name][pin]) for pin in ("CLK",)
+                  if result.new.instances[name].get(pin)}
+        wanted.update(result.flop_pins.get(name, {}))
+        for pin, identity in wanted.items():
+            if pin == "SCE":
+                continue
+            net = layout.instances[spare].get(pin)
+            have = value(net) if net else None
+            if have != identity:
+                raise PatchError(f"{pin} of spare {spare} carries {result.functions.keys[have] if have is not None else None}, "
+                                 f"register {name} needs {result.functions.keys[identity]}")
+
+    # Edits with the spares in place of the patch cells. A used gate leaves its tie nets, a used
+    # flop only on D, and a flop's output net stays the one that its scan chain already reads.
+    renamed_nets = {}
+    edits = []
+    for name in gates:
+        spare = chosen[name]
+        for pin, net in sorted(layout.instances[spare].items()):
+            if net is not None:
+                edits.append(("disconnect", spare, pin))
+                layout.disconnect(spare, pin)
+    for name in flops:
+        spare = chosen[name]
+        edits.append(("disconnect", spare, "D"))
+        layout.disconnect(spare, "D")
+        output = layout.instances[spare].get("Q")
+        if output is not None:
+            renamed_nets[layout.instances[name]["Q"]] = output
+
+    # Constants come from the nearest tie net of their kind with room, once the used spares have
+    # left theirs
+    ties = tie_nets(layout)
+    for name in constants:
+        net = next(net for pin, net in layout.instances[name].items() if net is not None)
+        loads = [load for load in layout.loads.get(net, ()) if load[0] != "port"]
+        place = centre([targets.get(load[0]) or layout.locations[load[0]] for load in loads])
+        tie = nearest_tie(layout, ties, layout.masters[name], place, len(loads))
+        renamed_nets[net] = tie
+        for load in loads:
+            layout.connect(load[0], load[1], tie)
+
+    instance_names = dict(chosen)
+    dropped = set(constants)
+    for edit in patch.edits:
+        kind = edit[0]
+        if kind == "inst":
+            continue
+        if kind == "net":
+            if edit[1] not in renamed_nets:
+                edits.append(edit)
+            continue
+        if kind in ("remove", "delnet"):
+            continue
+        if kind not in ("connect", "disconnect"):
+            raise PatchError(f"edit {edit} has no metal-only form")
+        name = edit[1]
+        if name in dropped:
+            continue
+        target = instance_names.get(name, name)
+        if kind == "disconnect":
+            edits.append(("disconnect", target, edit[2]))
+            continue
+        net = renamed_nets.get(edit[3], edit[3])
+        if name in flops and edit[2] == "Q" and edit[3] in renamed_nets:
+            continue
+        edits.append(("connect", target, edit[2], net))
+
+    # Gates that the change leaves dead keep their places, with their inputs on tie-low nets
+    retired = []
+    for name, (master, pins) in sorted(patch.swept.items()):
+        cell = result.cells[master]
+        inputs = [(pin, net) for pin, net in sorted(pins.items()) if net is not None and pin in cell.inputs]
+        if not cell.outputs:
+            continue
+        layout.add_instance(name, master, {})
+        for pin, net in inputs:
+            tie = nearest_tie(layout, ties, "sg13g2_tielo", original.locations[name], 1)
+            layout.connect(name, pin, tie)
+            edits.append(("disconnect", name, pin))
+            edits.append(("connect", name, pin, tie))
+        retired.append(name)
+
+    with open(os.path.join(args.out, "edits.tsv"), "w") as handle:
+        for edit in edits:
+            handle.write("\t".join(str(field) for field in edit) + "\n")
+
+    # Reports: spares used by function, and each one's distance from the centre of its fan-in
+    used = collections.Counter(FUNCTIONS[layout.masters[name]] for name in gates + flops)
+    with open(os.path.join(args.out, "spares_used.rpt"), "w") as handle:
+        handle.write("function\tused\tunused before\n")
+        for function in sorted(set(used) | set(available)):
+            handle.write(f"{function}\t{used[function]}\t{available[function]}\n")
+        handle.write(f"total\t{sum(used.values())}\t{sum(available.values())}\n")
+    rows = []
+    for name in gates + flops:
+        spare = chosen[name]
+        fanin = fanin_places(layout, name, places)
+        fanin_distance = distance(places[name], centre(fanin)) / dbu if fanin else 0.0
+        rows.append((spare, FUNCTIONS[layout.masters[name]], name, places[name][0] / dbu, places[name][1] / dbu,
+                     fanin_distance, distance(places[name], targets[name]) / dbu))
+    rows.sort(key=lambda row: -row[5])
+    with open(os.path.join(args.out, "spare_distances.tsv"), "w") as handle:
+        handle.write("spare\tfunction\tpatch cell\tx_um\ty_um\tfrom fan-in centre um\tfrom fan-in and fan-out centre um\n")
+        for row in rows:
+            handle.write("\t".join([row[0], row[1], row[2], f"{row[3]:.2f}", f"{row[4]:.2f}", f"{row[5]:.1f}",
+                                    f"{row[6]:.1f}"]) + "\n")
+    with open(os.path.join(args.out, "spares.txt"), "w") as handle:
+        handle.writelines(f"{chosen[name]}\n" for name in sorted(gates + flops, key=lambda name: chosen[name]))
+    with open(os.path.join(args.out, "retired.txt"), "w") as handle:
+        handle.writelines(f"{name}\n" for name in retired)
+    with open(os.path.join(args.out, "scan_chains.tsv"), "w") as handle:
+        handle.write("chain\tclock\tposition\tregister\n")
+        for index, chain in enumerate(result.chains):
+            for position, name in enumerate(chain):
+                handle.write(f"{index}\t{result.roots[index]}\t{position}\t{name}\n")
+    with open(os.path.join(args.out, "registers.tsv"), "w") as handle:
+        handle.write("register\tspare\n")
+        handle.writelines(f"{name}\t{chosen[name]}\n" for name in flops)
+    distances = sorted(row[5] for row in rows)
+    print(f"spares used: {sum(used.values())} ({', '.join(f'{f} {c}' for f, c in sorted(used.items()))}); "
+          f"from the fan-in centre: median {distances[len(distances) // 2]:.1f} um, worst {distances[-1]:.1f} um; "
+          f"{len(retired)} dead gates tied, {len(constants)} constants on tie nets")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except PatchError as error:
+        print(f"eco_spares: {error}", file=sys.stderr)
+        sys.exit(1)
