@@ -263,17 +263,7 @@ if {$routed} {
         puts "antenna round [expr {$round + 1}]: [llength $failing] nets, spare diodes used so far [llength $diodes]"
         route_changed
     }
-    set antenna_nets [check_antennas -report_file $stage_dir/antennas.rpt]
-    if {[file exists $stage_dir/route_drc.rpt]} {
-        set handle [open $stage_dir/route_drc.rpt]
-        set markers [regexp -all -line {^\s*violation type} [read $handle]]
-        close $handle
-    }
 }
-
-write_checkpoint
-write_def $stage_dir/$design.def
-write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$design.v
 
 # Parasitics: extracted on a routed database, estimated from placement on a placed one (trial)
 proc read_parasitics {} {
@@ -285,13 +275,15 @@ proc read_parasitics {} {
         estimate_parasitics -placement
     }
 }
-if {$routed} {
-    exec env INPUT=$stage_dir/$design.odb STAGE_DIR=$stage_dir openroad -no_init -no_splash \
-        -threads $::env(THREADS) -exit -log $stage_dir/extract.log flow/extract.tcl >@ stdout 2>@ stderr
+
+proc extract {} {
+    write_checkpoint
+    if {$::routed} {
+        exec env INPUT=$::stage_dir/$::design.odb STAGE_DIR=$::stage_dir openroad -no_init -no_splash \
+            -threads $::env(THREADS) -exit -log $::stage_dir/extract.log flow/extract.tcl >@ stdout 2>@ stderr
+    }
+    read_parasitics
 }
-read_parasitics
-read_constraints
-read_parasitics
 
 # The database keeps a register's brackets escaped, which get_cells reads as a pattern, so
 # instances are looked up by their exact names.
@@ -323,15 +315,73 @@ proc worst_through {points corner delay} {
     return [get_property [lindex $paths 0] slack]
 }
 
+extract
+read_constraints
+read_parasitics
+
 # Paths through the used spares and the nets that the patch joined
 set spares [read_names $stage_dir/spares.txt]
-set patch_points [concat [timer_pins $spares output] [get_nets -quiet [dict keys $reroute]]]
-report_checks -path_delay max -corner slow -through $patch_points -group_path_count 10 -endpoint_path_count 1 \
+proc patch_points {} {
+    concat [timer_pins $::spares output] [get_nets -quiet [dict keys $::reroute]]
+}
+
+# Hold misses through the patch: a spare delay cell goes in front of each failing endpoint, and
+# the nets are routed and extracted again.
+set delays {}
+for {set round 0} {$routed && $round < 2} {incr round} {
+    set failing [find_timing_paths -path_delay min -corner fast -through [patch_points] -slack_max 0 \
+        -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $failing] == 0} break
+    global_route -start_incremental
+    set free [unused_spares sg13g2_dlygate4sd3_1]
+    foreach path $failing {
+        set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+        set net [$iterm getNet]
+        lassign [[$iterm getInst] getLocation] x y
+        set delay [nearest $free $x $y]
+        if {$delay eq {}} {
+            error "no spare delay cell left for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set free [lsearch -all -inline -not -exact $free $delay]
+        take_spare $delay
+        set delayed [odb::dbNet_create $block [$delay getName]_out]
+        $iterm disconnect
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $delayed
+        $iterm connect $delayed
+        dict set reroute [$net getName] $net
+        dict set reroute [$delayed getName] $delayed
+        lappend delays [$delay getName]
+        lappend spares [$delay getName]
+    }
+    puts "hold round [expr {$round + 1}]: [llength $failing] endpoints, spare delay cells used so far [llength $delays]"
+    dict for {name net} $reroute {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_changed
+    extract
+}
+if {$routed} {
+    set antenna_nets [check_antennas -report_file $stage_dir/antennas.rpt]
+    if {[file exists $stage_dir/route_drc.rpt]} {
+        set handle [open $stage_dir/route_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type} [read $handle]]
+        close $handle
+    }
+}
+write_def $stage_dir/$design.def
+write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$design.v
+
+set points [patch_points]
+report_checks -path_delay max -corner slow -through $points -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 3 > $stage_dir/setup_paths_patch.rpt
-report_checks -path_delay min -corner fast -through $patch_points -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay min -corner fast -through $points -group_path_count 10 -endpoint_path_count 1 \
     -digits 3 > $stage_dir/hold_paths_patch.rpt
-set patch_setup_slack [worst_through $patch_points slow max]
-set patch_hold_slack [worst_through $patch_points fast min]
+set patch_setup_slack [worst_through $points slow max]
+set patch_hold_slack [worst_through $points fast min]
 puts [format "through the patch: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
     $patch_setup_slack $patch_hold_slack]
 report_slack_summary $stage_dir/timing.rpt
@@ -365,7 +415,7 @@ close $handle
 incr electrical [fanout_misses $stage_dir/fanout.rpt]
 set handle [open $stage_dir/summary.rpt w]
 puts $handle "start: $::env(INPUT) ([expr {$routed ? "routed" : "placed"}])"
-puts $handle "spares used: [llength $spares] (diodes for antennas: [llength $diodes])"
+puts $handle "spares used: [llength $spares] (delay cells for hold: [llength $delays], diodes for antennas: [llength $diodes])"
 puts $handle "cells added, removed, moved or resized: [llength $changes]"
 puts $handle "nets routed again: [dict size $reroute]"
 puts $handle "router markers: $markers"

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_patch import PatchError, arguments, build_patch, centre, distance, fanout, read_layout, register_key  # noqa: E402
 
 FANOUT_LIMIT = 8
-ASSIGNMENT_ROUNDS = 6
+ASSIGNMENT_ROUNDS = 10
 
 # Spare masters by function, as the place stage inserts them
 FUNCTIONS = {
@@ -173,6 +173,7 @@ def assign_spares(layout, cells, spares, start):
         if len(names) > len(spares.get(master, [])):
             raise PatchError(f"the patch needs {len(names)} {FUNCTIONS.get(master, master)} "
                              f"({master}) and the layout has {len(spares.get(master, []))} unused")
+    best = None
     for round in range(ASSIGNMENT_ROUNDS):
         previous = dict(chosen)
         for master, names in sorted(by_master.items()):
@@ -187,15 +188,28 @@ def assign_spares(layout, cells, spares, start):
                                  lambda name, spare: distance(layout.locations[spare], targets[name])))
         for name in cells:
             places[name] = layout.locations[chosen[name]]
+
+        # Each cell's distance from the centre of what it connects to, as now assigned. The next
+        # round aims halfway between the old target and that centre, because a full step makes
+        # neighbours chase each other.
+        total = 0
+        centres = {}
         for name in cells:
             around = connected_places(layout, name, places)
-            if around:
-                targets[name] = centre(around)
+            centres[name] = centre(around) if around else targets[name]
+            total += distance(places[name], centres[name])
         moved = sum(1 for name in cells if previous.get(name) != chosen[name])
-        print(f"assignment round {round + 1}: {moved} cells changed spare, total distance "
-              f"{sum(distance(places[name], targets[name]) for name in cells) / 1000:.0f} um")
+        print(f"assignment round {round + 1}: {moved} cells changed spare, {total / 1000:.0f} um in all "
+              "from the centres of their fan-in and fan-out")
+        if best is None or total < best[0]:
+            best = (total, dict(chosen), dict(centres))
         if moved == 0:
             break
+        for name in cells:
+            targets[name] = ((targets[name][0] + centres[name][0]) // 2, (targets[name][1] + centres[name][1]) // 2)
+    _, chosen, centres = best
+    places = {name: layout.locations[chosen[name]] for name in cells}
+    targets = centres
     return chosen, targets, places
 
 
