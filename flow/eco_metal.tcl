@@ -1,5 +1,6 @@
 # Metal-only ECO: the revision's patch on the spare cells of the previous revision's final database
 source flow/common.tcl
+source flow/revision_code.tcl
 set ::clock_tree_built 1
 read_checkpoint
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -78,10 +79,21 @@ proc find_instance {name} {
     return $inst
 }
 
+# The database refuses to connect a pin of a dont_touch cell or net (ODB-0369), so the spares and
+# their tie nets drop the attribute for the edit and take it back after.
+proc release {object} {
+    if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend ::released $object
+    }
+    return $object
+}
+
 set handle [open $stage_dir/edits.tsv]
 set edits [split [string trim [read $handle]] \n]
 close $handle
 set touched {}
+set released {}
 foreach edit $edits {
     lassign [split $edit \t] kind first second third
     switch $kind {
@@ -90,16 +102,16 @@ foreach edit $edits {
         }
         connect {
             set net [$block findNet $third]
-            set iterm [[find_instance $first] findITerm $second]
+            set iterm [[release [find_instance $first]] findITerm $second]
             if {$net eq "NULL" || $iterm eq "NULL"} {
                 error "edit $edit names a net or pin that the layout lacks"
             }
-            $iterm connect $net
+            $iterm connect [release $net]
             dict set touched $third 1
         }
         disconnect {
-            set iterm [[find_instance $first] findITerm $second]
-            dict set touched [[$iterm getNet] getName] 1
+            set iterm [[release [find_instance $first]] findITerm $second]
+            dict set touched [[release [$iterm getNet]] getName] 1
             $iterm disconnect
         }
         default {
@@ -107,17 +119,33 @@ foreach edit $edits {
         }
     }
 }
-puts "patch: [llength $edits] edits, [dict size $touched] nets touched"
+foreach object $released {
+    $object setDoNotTouch 1
+}
+puts "patch: [llength $edits] edits, [dict size $touched] nets touched, dont_touch released and set again on [llength $released]"
 
 # Revision code
-# The code bits move between the outputs of their tie pairs here, apart from the patch, so that
-# no pair is taken apart or swept.
-if {[info exists ::env(REVISION_CODE)] && $::env(REVISION_CODE) ne ""} {
-    source flow/revision_code.tcl
-    foreach name [set_revision_code $::env(REVISION_CODE)] {
-        dict set touched $name 1
+# The patch treats both outputs of a pair as one signal, so the bits that the revision changes
+# are set here, by moving each bit's net to the other output of its pair. A database without
+# the pairs fails the stage, which still runs to the end for its figures.
+set code_faults {}
+if {[catch {
+    set previous_code [revision_code_of_netlist $::env(BASE_NETLIST)]
+    if {[revision_code_of_block $block] != $previous_code} {
+        error [format "the database reads revision code 0x%02X, its netlist 0x%02X" \
+            [revision_code_of_block $block] $previous_code]
     }
+    set code [revision_code_of_netlist $::env(NETLIST)]
+    set code_nets [set_revision_code $block $code]
+    foreach net $code_nets {
+        dict set touched [$net getName] 1
+    }
+    set code_line [format "revision code: 0x%02X from 0x%02X, %d bits moved" $code $previous_code [llength $code_nets]]
+} message]} {
+    set code_line "revision code: not set ($message)"
+    lappend code_faults "revision code not set"
 }
+puts $code_line
 
 # Wires of every net whose pins changed
 set reroute {}
@@ -168,11 +196,19 @@ proc nearest {instances x y} {
 }
 
 proc take_spare {inst} {
+    set ::released {}
+    release $inst
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            dict set ::reroute [[$iterm getNet] getName] [$iterm getNet]
+            dict set ::reroute [[$iterm getNet] getName] [release [$iterm getNet]]
             $iterm disconnect
         }
+    }
+}
+
+proc keep_spare {} {
+    foreach object $::released {
+        $object setDoNotTouch 1
     }
 }
 
@@ -256,7 +292,8 @@ if {$routed} {
             }
             set free [lsearch -all -inline -not -exact $free $diode]
             take_spare $diode
-            [$diode findITerm A] connect $net
+            [$diode findITerm A] connect [release $net]
+            keep_spare
             dict set reroute [$net getName] $net
             lappend diodes [$diode getName]
         }
@@ -345,10 +382,13 @@ for {set round 0} {$routed && $round < 2} {incr round} {
         set free [lsearch -all -inline -not -exact $free $delay]
         take_spare $delay
         set delayed [odb::dbNet_create $block [$delay getName]_out]
+        release [$iterm getInst]
+        release $net
         $iterm disconnect
         [$delay findITerm A] connect $net
         [$delay findITerm X] connect $delayed
         $iterm connect $delayed
+        keep_spare
         dict set reroute [$net getName] $net
         dict set reroute [$delayed getName] $delayed
         lappend delays [$delay getName]
@@ -417,6 +457,7 @@ set handle [open $stage_dir/summary.rpt w]
 puts $handle "start: $::env(INPUT) ([expr {$routed ? "routed" : "placed"}])"
 puts $handle "spares used: [llength $spares] (delay cells for hold: [llength $delays], diodes for antennas: [llength $diodes])"
 puts $handle "cells added, removed, moved or resized: [llength $changes]"
+puts $handle $code_line
 puts $handle "nets routed again: [dict size $reroute]"
 puts $handle "router markers: $markers"
 puts $handle "antenna nets: $antenna_nets"
@@ -430,7 +471,7 @@ puts [exec cat $stage_dir/summary.rpt]
 
 # Exit conditions
 # A failed database is kept under another name, so that make never takes it for the stage's result.
-set faults {}
+set faults $code_faults
 if {[llength $changes] > 0} {
     lappend faults "[llength $changes] cells changed ([lrange $changes 0 4])"
 }

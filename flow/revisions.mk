@@ -105,10 +105,8 @@ eco-a-layout: $(ECO_A_FINAL)
 eco-ab-layout: $(ECO_AB_FINAL)
 
 # Revision A is either the full-layer ECO stage on the base (ECO_A_STAGE=full) or the metal-only
-# stage on the base's spare cells (ECO_A_STAGE=metal), which sets the revision code 0x11 by moving
-# bit 0 between the outputs of its tie pair. Each has its own sign-off configuration.
+# stage on the base's spare cells (ECO_A_STAGE=metal). Each has its own sign-off configuration.
 ECO_A_STAGE ?= full
-ECO_A_CODE = 0x11
 ifeq ($(ECO_A_STAGE),metal)
 ECO_A_SIGNOFF = signoff/$(DESIGN_NAME)_eco_a_metal.toml
 else ifeq ($(ECO_A_STAGE),full)
@@ -121,11 +119,10 @@ endif
 # removes those of the last one, which would otherwise stay (run S1).
 ifeq ($(ECO_A_STAGE),metal)
 $(ECO_A_FINAL): $(FINAL) $(ECO_A_SYNTH) $(SYNTH) flow/eco_metal.tcl scripts/eco_spares.py scripts/eco_patch.py flow/common.tcl \
-		constraints/$(DESIGN_NAME).sdc $(wildcard flow/revision_code.tcl)
+		flow/revision_code.tcl constraints/$(DESIGN_NAME).sdc
 	rm -rf $(@D)/$(DESIGN_NAME).gds $(ECO_A_BUILD)/views
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(FINAL) NETLIST=$(ECO_A_SYNTH) BASE_NETLIST=$(SYNTH) QT_QPA_PLATFORM=offscreen \
-		REVISION_CODE=$(if $(wildcard flow/revision_code.tcl),$(ECO_A_CODE)) \
 		/usr/bin/time -f "eco_a metal layout %e s" $(OPENROAD) -log $(@D)/eco_metal.log flow/eco_metal.tcl
 else
 $(ECO_A_FINAL): $(FINAL) $(ECO_A_SYNTH) $(SYNTH) flow/eco_revision.tcl scripts/eco_patch.py flow/common.tcl constraints/$(DESIGN_NAME).sdc

@@ -1651,7 +1651,7 @@ def build_patch(args, metal=False):
                            patch=patch, positions=positions, chains=chains, roots=roots, changed=changed,
                            candidates=candidates, new_registers=new_registers, created=created,
                            clock_records=clock_records, removed=removed, flop_pins=flop_pins,
-                           new_sinks=new_sinks)
+                           new_sinks=new_sinks, pairs=pairs)
     return result
 
 
@@ -1690,7 +1690,7 @@ def write_patch(args, result):
             handle.write(f"  full\t{net}\n")
         handle.write(f"cells added by the patch: {len(patch.added)}\n")
         handle.write(f"cells removed by the sweep: {len(removed)}\n")
-        handle.write(f"revision code pairs, outside the patch: {len(pairs['layout'])}\n")
+        handle.write(f"revision code pairs, outside the patch: {len(result.pairs['layout'])}\n")
     print(f"patch: {len(changed)} changed sinks, {len(new_registers)} new registers, "
           f"{len(patch.added)} cells added, {len(removed)} removed")
 
