@@ -365,11 +365,13 @@ proc patch_points {} {
 # Hold misses through the patch: a spare delay cell goes in front of each failing endpoint, and
 # the nets are routed and extracted again.
 set delays {}
-for {set round 0} {$routed && $round < 2} {incr round} {
+for {set round 0} {$round < 2} {incr round} {
     set failing [find_timing_paths -path_delay min -corner fast -through [patch_points] -slack_max 0 \
         -group_path_count 100 -endpoint_path_count 1]
     if {[llength $failing] == 0} break
-    global_route -start_incremental
+    if {$routed} {
+        global_route -start_incremental
+    }
     set free [unused_spares sg13g2_dlygate4sd3_1]
     foreach path $failing {
         set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
@@ -395,13 +397,15 @@ for {set round 0} {$routed && $round < 2} {incr round} {
         lappend spares [$delay getName]
     }
     puts "hold round [expr {$round + 1}]: [llength $failing] endpoints, spare delay cells used so far [llength $delays]"
-    dict for {name net} $reroute {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    if {$routed} {
+        dict for {name net} $reroute {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
+        global_route -end_incremental
+        route_changed
     }
-    global_route -end_incremental
-    route_changed
     extract
 }
 if {$routed} {
