@@ -1266,3 +1266,86 @@ rejects, a new register without a qualifying clock leaf, router markers, antenna
 the whole design with extracted parasitics. The last rule is that of sign-off, which takes the
 database as it stands, so a revision on a base that misses timing fails here as well. The slack of the
 paths through the patch is reported apart for that case.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+Revision A can also be built as a metal-only change on the spare cells of the base. With
+``ECO_A_STAGE=metal``, ``make eco-a-layout`` runs ``flow/eco_metal.tcl`` in place of the functional
+ECO stage, and ``signoff/acq_top_eco_a_metal.toml`` signs the result off. The default stays ``full``
+until the metal-only revision passes sign-off. Revision AB is built by the functional stage on
+whichever revision A was built.
+
+The stage reads the same three inputs as the functional stage and builds the patch with the same
+code (``build_patch`` in ``scripts/eco_patch.py``, called from ``scripts/eco_spares.py``). Two steps
+differ. ABC maps the copied gates onto the spare gate masters only (NAND2, NOR2, INV, AND2, OR2,
+XOR2, XNOR2, MUX2, AOI21, OAI21 and the buffer), and a new register stands for a spare flop, so only
+its data input and its output are connected. An enable therefore comes out of the mapping as a loop
+from the flop's output back through a multiplexer or an AND-OR pair to its data input.
+
+Spares and their assignment
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Spares are found in the database by the ``spare_`` prefix of their names and by their masters. A
+spare gate is unused when every input sits on a tie net, and a spare flop when its D input does. The
+patch's cells are assigned master by master, all at once, to the unused spares with the least total
+distance from their targets (a minimum-cost assignment, not the nearest spare for each cell in
+turn). A target starts at the centre of what the cell connects to. After each round it moves halfway
+towards the centre of the cell's fan-in and fan-out as assigned, and after at most ten rounds the
+round with the least total distance from those centres is kept. We take half steps because with
+full ones neighbouring cells chase each other from round to round.
+
+A spare flop keeps its clock, reset, scan input and scan enable. The stage stops when the spare's
+clock or reset net does not carry the same function as the new register's pin in the new netlist, so
+a register of a gated branch or with another reset cannot take a spare of the ungated tree.
+
+Edits
+^^^^^
+
+A used gate leaves its tie nets, and a used flop only the tie net on D. A flop's output stays on the
+net that its scan chain reads, and the patch's loads join that net. A constant of the patch comes
+from the nearest tie net of its value with room under the fanout limit of 8. A base gate that the
+change leaves without a load keeps its place and its output net, and its inputs move to the nearest
+tie-low net, so that it does not switch. Spares and their tie nets are ``dont_touch``, and the
+database refuses a connection to a ``dont_touch`` pin (ODB-0369), so each edit drops the attribute
+and sets it again. The revision code is then set as in the functional stage, by moving each changed
+bit's net to the other output of its pair (``flow/revision_code.tcl``).
+
+Routing and repairs
+^^^^^^^^^^^^^^^^^^^
+
+Only the nets whose pins changed lose their wires. They are routed again by an incremental global
+route and a detailed route, with the same retry on a pin without an access point as in the
+functional stage. An antenna miss on one of them takes the nearest unused spare diode beside the load
+that lies furthest from the driver, and the net is routed again, for up to three rounds. A hold miss
+through the patch at the fast corner takes the nearest unused spare delay cell in front of its
+endpoint, for up to two rounds. No cell is added, removed, moved or resized, and the stage compares
+every cell with the start database to show it.
+
+A placed database may be given as the start for a trial of the mapping and the assignment. The
+edits are then made without routing, timing uses placement parasitics, and the stage fails at the
+end because its start is not routed.
+
+Results and exit
+^^^^^^^^^^^^^^^^
+
+========================== ===========================================================
+File                       Contents
+========================== ===========================================================
+``acq_top.odb``            patched database (``acq_top_failed.odb`` when the stage fails)
+``mapping.rpt``            cells of the patch by function against the unused spares
+``spares_used.rpt``        spares used by function
+``spare_distances.tsv``    each used spare, the patch cell that it stands for, its place,
+                           and its distance from the centres of its fan-in and of its
+                           fan-in and fan-out
+``registers.tsv``          the spare flop that each new register became
+``retired.txt``            base gates whose inputs were tied
+``edits.tsv``              the connections that the stage changed
+``setup_paths_patch.rpt``  worst setup paths through the patch at the slow corner
+``hold_paths_patch.rpt``   worst hold paths through the patch at the fast corner
+``summary.rpt``            counts, revision code, markers, antennas, slack, run times
+========================== ===========================================================
+
+The stage fails on everything that stops the functional stage, and also when a function of the patch
+has too few unused spares, a cell of the start database was changed, the revision code could not be
+set, or the start is not routed.
