@@ -172,7 +172,9 @@ proc unused_spares {master} {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![string match sg13g2_tie* [[[$net getFirstOutput] getInst] getMaster] getName]]} {
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
                 set free 0
             }
         }

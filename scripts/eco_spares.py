@@ -2,6 +2,7 @@
 """Metal-only ECO: the patch of eco_patch.py mapped onto the spare cells of the layout."""
 
 import collections
+import math
 import os
 import sys
 
@@ -11,6 +12,7 @@ from eco_patch import PatchError, arguments, build_patch, centre, distance, fano
 
 FANOUT_LIMIT = 8
 ASSIGNMENT_ROUNDS = 10
+MAPPING_ATTEMPTS = 4
 
 # Spare masters by function, as the place stage inserts them
 FUNCTIONS = {
@@ -237,16 +239,37 @@ def main():
     parser.add_argument("--spare-flop", default="sg13g2_sdfrbp_1")
     parser.add_argument("--dbu", type=int, required=True, help="database units per micron")
     args = parser.parse_args()
-    args.allowed = MAPPED
     args.buffer = "sg13g2_buf_2"
 
     # Places of the base's cells, which the sweep forgets
     original = read_layout(args.layout)
-    result = build_patch(args, metal=True)
-    layout = result.layout
+
+    # ABC maps onto the masters that the layout has spares of. Each master costs the square root of
+    # how much rarer it is than the commonest, so that the mapping leans on the functions that the
+    # groups hold most of. A master that the patch needs more of than there are unused spares costs
+    # twice as much in the next attempt.
+    counts = collections.Counter(master for name, master in original.masters.items()
+                                 if name.startswith("spare_") and master in MAPPED)
+    if not counts:
+        raise PatchError("the layout has no spare gates")
+    args.allowed = set(counts)
+    args.areas = {master: round(math.sqrt(max(counts.values()) / count), 2) for master, count in counts.items()}
+    for attempt in range(MAPPING_ATTEMPTS):
+        print("mapping costs: " + ", ".join(f"{FUNCTIONS[master]} {cost}" for master, cost in sorted(args.areas.items())))
+        result = build_patch(args, metal=True)
+        layout = result.layout
+        spares, used_before = read_spares(layout)
+        needed = collections.Counter(layout.masters[name] for name in result.patch.added
+                                     if layout.role(name) in ("gate", "inverter", "buffer"))
+        short = [master for master in needed if needed[master] > len(spares.get(master, []))]
+        if not short:
+            break
+        print("too few unused spares of " + ", ".join(f"{FUNCTIONS[master]} ({needed[master]} for "
+                                                     f"{len(spares.get(master, []))})" for master in short))
+        for master in short:
+            args.areas[master] *= 2
     patch = result.patch
     dbu = args.dbu
-    spares, used_before = read_spares(layout)
     if used_before:
         print(f"spares used by an earlier change: {len(used_before)}")
 
