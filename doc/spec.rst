@@ -1283,14 +1283,22 @@ XOR2, XNOR2, MUX2, AOI21, OAI21 and the buffer), and a new register stands for a
 its data input and its output are connected. An enable therefore comes out of the mapping as a loop
 from the flop's output back through a multiplexer or an AND-OR pair to its data input.
 
+A group holds six NAND2 but one AND2, so ABC is given a cost for each master instead of the unit
+area of the functional stage. A master costs the square root of how much rarer it is among the spares
+than the commonest one (NAND2 1.0, NOR2 1.41, INV, AOI21 and OAI21 1.73, the others 2.45 with the
+group of the base). When the mapping needs more of a master than there are unused spares of it within
+100 um of the patch's cells, its cost is doubled and the patch is built again, up to four times.
+
 Spares and their assignment
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Spares are found in the database by the ``spare_`` prefix of their names and by their masters. A
 spare gate is unused when every input sits on a tie net, and a spare flop when its D input does. The
-patch's cells are assigned master by master, all at once, to the unused spares with the least total
-distance from their targets (a minimum-cost assignment, not the nearest spare for each cell in
-turn). A target starts at the centre of what the cell connects to. After each round it moves halfway
+patch's cells are assigned master by master, all at once, to the unused spares with the least sum of
+squared distances from their targets (a minimum-cost assignment, not the nearest spare for each cell
+in turn). Squares keep the assignment from sending one cell far away so that the others sit a little
+closer, because the delay of a long net on a fixed small gate grows faster than its length. A target
+starts at the centre of what the cell connects to. After each round it moves halfway
 towards the centre of the cell's fan-in and fan-out as assigned, and after at most ten rounds the
 round with the least total distance from those centres is kept. We take half steps because with
 full ones neighbouring cells chase each other from round to round.

@@ -13,6 +13,7 @@ from eco_patch import PatchError, arguments, build_patch, centre, distance, fano
 FANOUT_LIMIT = 8
 ASSIGNMENT_ROUNDS = 10
 MAPPING_ATTEMPTS = 4
+NEAR_UM = 100
 
 # Spare masters by function, as the place stage inserts them
 FUNCTIONS = {
@@ -163,8 +164,9 @@ def fanin_places(layout, name, places):
 
 def assign_spares(layout, cells, spares, start):
     """Each patch cell to an unused spare of its master. All cells of a master are assigned at once,
-    at the least total distance from their targets, and each target is then moved to the centre of
-    the cell's fan-in and fan-out as assigned, until the assignment holds."""
+    at the least sum of squared distances from their targets, which keeps any one cell from being
+    sent far so that the others sit closer, and each target is then moved towards the centre of the
+    cell's fan-in and fan-out as assigned, until the assignment holds."""
     places = dict(start)
     chosen = {}
     targets = dict(start)
@@ -187,7 +189,7 @@ def assign_spares(layout, cells, spares, start):
                 nearest.update(ranked[:len(names) + 4])
             columns = sorted(nearest)
             chosen.update(assign(names, columns,
-                                 lambda name, spare: distance(layout.locations[spare], targets[name])))
+                                 lambda name, spare: distance(layout.locations[spare], targets[name]) ** 2))
         for name in cells:
             places[name] = layout.locations[chosen[name]]
 
@@ -246,8 +248,8 @@ def main():
 
     # ABC maps onto the masters that the layout has spares of. Each master costs the square root of
     # how much rarer it is than the commonest, so that the mapping leans on the functions that the
-    # groups hold most of. A master that the patch needs more of than there are unused spares costs
-    # twice as much in the next attempt.
+    # groups hold most of. A master that the patch needs more of than there are unused spares near
+    # the patch costs twice as much in the next attempt.
     counts = collections.Counter(master for name, master in original.masters.items()
                                  if name.startswith("spare_") and master in MAPPED)
     if not counts:
@@ -259,13 +261,23 @@ def main():
         result = build_patch(args, metal=True)
         layout = result.layout
         spares, used_before = read_spares(layout)
-        needed = collections.Counter(layout.masters[name] for name in result.patch.added
-                                     if layout.role(name) in ("gate", "inverter", "buffer"))
-        short = [master for master in needed if needed[master] > len(spares.get(master, []))]
+        cells = [name for name in result.patch.added if layout.role(name) in ("gate", "inverter", "buffer")]
+        needed = collections.Counter(layout.masters[name] for name in cells)
+        places = [result.positions[name] for name in cells]
+        near = collections.Counter()
+        for master, names in spares.items():
+            for spare in names:
+                where = layout.locations[spare]
+                if any(distance(where, place) <= NEAR_UM * args.dbu for place in places):
+                    near[master] += 1
+        short = [master for master in needed if needed[master] > near[master]]
+        print("unused spares within {} um of the patch: ".format(NEAR_UM) +
+              ", ".join(f"{FUNCTIONS[master]} {near[master]} for {needed[master]}" for master in sorted(needed)))
         if not short:
             break
-        print("too few unused spares of " + ", ".join(f"{FUNCTIONS[master]} ({needed[master]} for "
-                                                     f"{len(spares.get(master, []))})" for master in short))
+        if attempt == MAPPING_ATTEMPTS - 1:
+            print("the spares near the patch stay short; the assignment reaches further")
+            break
         for master in short:
             args.areas[master] *= 2
     patch = result.patch
