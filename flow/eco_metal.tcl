@@ -163,7 +163,7 @@ foreach name [dict keys $connected] {
 }
 puts "nets to route again: [dict size $reroute]"
 
-# Spares of a kind that a repair takes, nearest first
+# Unused spares of one master, for the repairs
 proc unused_spares {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
