@@ -123,26 +123,32 @@ def assign(rows, columns, cost):
 
 
 def connected_places(layout, name, places):
-    """Places of every cell on the nets of a cell, itself left out; places maps patch cells to where
-    they stand now."""
+    """Places that a cell connects to; places maps patch cells to where they stand now. The loads of
+    a net that the cell drives all count. On a net that the cell only loads, the wire of a base net
+    already runs to every pin, so only the pin of that net nearest to the cell counts."""
+    def place_of(other, pin):
+        if other == "port":
+            return layout.locations.get(("port", pin))
+        return places.get(other) or layout.locations.get(other)
+
+    here = places.get(name) or layout.locations.get(name)
     found = []
-    for net in layout.instances[name].values():
+    for pin, net in layout.instances[name].items():
         if net is None or net.startswith("const"):
             continue
-        others = []
         driver = layout.drivers.get(net)
-        if driver is not None:
-            others.append(driver)
-        others.extend(layout.loads.get(net, ()))
-        for other, pin in others:
-            if other == name:
-                continue
-            if other == "port":
-                place = layout.locations.get(("port", pin))
-            else:
-                place = places.get(other) or layout.locations.get(other)
-            if place is not None:
-                found.append(place)
+        pins = ([driver] if driver is not None else []) + list(layout.loads.get(net, ()))
+        pins = [(other, other_pin) for other, other_pin in pins if other != name]
+        if driver is not None and driver[0] == name:
+            found.extend(place for place in (place_of(*other) for other in pins) if place is not None)
+            continue
+        if driver is not None and driver[0] in places:
+            taps = [place_of(*driver)]
+        else:
+            taps = [place_of(other, other_pin) for other, other_pin in pins if other not in places]
+        taps = [place for place in taps if place is not None]
+        if taps:
+            found.append(min(taps, key=lambda place: distance(place, here)) if here else centre(taps))
     return found
 
 
@@ -197,16 +203,18 @@ def assign_spares(layout, cells, spares, start):
         # round aims halfway between the old target and that centre, because a full step makes
         # neighbours chase each other.
         total = 0
+        squares = 0
         centres = {}
         for name in cells:
             around = connected_places(layout, name, places)
             centres[name] = centre(around) if around else targets[name]
             total += distance(places[name], centres[name])
+            squares += distance(places[name], centres[name]) ** 2
         moved = sum(1 for name in cells if previous.get(name) != chosen[name])
         print(f"assignment round {round + 1}: {moved} cells changed spare, {total / 1000:.0f} um in all "
               "from the centres of their fan-in and fan-out")
-        if best is None or total < best[0]:
-            best = (total, dict(chosen), dict(centres))
+        if best is None or squares < best[0]:
+            best = (squares, dict(chosen), dict(centres))
         if moved == 0:
             break
         for name in cells:
