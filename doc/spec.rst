@@ -1300,8 +1300,12 @@ in turn). Squares keep the assignment from sending one cell far away so that the
 closer, because the delay of a long net on a fixed small gate grows faster than its length. A target
 starts at the centre of what the cell connects to. After each round it moves halfway
 towards the centre of the cell's fan-in and fan-out as assigned, and after at most ten rounds the
-round with the least total distance from those centres is kept. We take half steps because with
-full ones neighbouring cells chase each other from round to round.
+round with the least sum of squared distances from those centres is kept. We take half steps because
+with full ones neighbouring cells chase each other from round to round. The loads of a net that the
+cell drives all count towards that centre. On a base net that the cell only reads, the wire already
+reaches every pin, so only the pin nearest to the cell counts. Aimed at the centre of all the pins
+instead, a NAND2 of the STATUS read decode went to the far end of a register's net in the east
+strip and cost 1.5 ns (runs MA2 and MA3).
 
 A spare flop keeps its clock, reset, scan input and scan enable. The stage stops when the spare's
 clock or reset net does not carry the same function as the new register's pin in the new netlist, so
