@@ -23,6 +23,8 @@ ROUTE_SPEF = $(BUILD)/route/$(DESIGN_NAME).slow.spef
 ECO = $(BUILD)/eco/$(DESIGN_NAME).odb
 ECO_SPEF = $(BUILD)/eco/$(DESIGN_NAME).slow.spef
 ECO_TIMING = $(BUILD)/eco/timing.rpt
+ELECTRICAL = $(BUILD)/electrical/$(DESIGN_NAME).odb
+ELECTRICAL_SPEF = $(BUILD)/electrical/$(DESIGN_NAME).slow.spef
 FINAL = $(BUILD)/final/$(DESIGN_NAME).odb
 GDS = $(BUILD)/final/$(DESIGN_NAME).gds
 VIEWS_DIR = $(BUILD)/views
@@ -81,18 +83,28 @@ $(ECO): $(ROUTE) $(ROUTE_SPEF) flow/eco.tcl flow/clock_balance.tcl flow/common.t
 	STAGE_DIR=$(@D) INPUT=$< SPEF_DIR=$(BUILD)/route MARKERS=$(BUILD)/route/route_drc.rpt \
 		/usr/bin/time -f "eco %e s" $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 
-# Timing of the repaired database with its own parasitics, one session for each mode and corner.
-# The stage fails on any setup, hold, slew, capacitance or fanout miss, and writes its report
-# only when there is none.
+# Slew and capacitance misses that the repaired database's own extraction shows are sized up or
+# buffered on it, and their nets routed again; with none, the database passes unchanged.
 $(ECO_SPEF): $(ECO) flow/extract.tcl flow/common.tcl
 	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "eco extraction %e s" $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 
-$(ECO_TIMING): $(ECO) $(ECO_SPEF) flow/timing_report.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
+$(ELECTRICAL): $(ECO) $(ECO_SPEF) flow/eco_electrical.tcl flow/common.tcl flow/config.mk constraints/$(DESIGN_NAME).sdc
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT=$< SPEF_DIR=$(BUILD)/eco /usr/bin/time -f "electrical eco %e s" $(OPENROAD) \
+		-log $(@D)/eco_electrical.log flow/eco_electrical.tcl
+
+$(ELECTRICAL_SPEF): $(ELECTRICAL) flow/extract.tcl flow/common.tcl
+	STAGE_DIR=$(@D) INPUT=$< /usr/bin/time -f "electrical extraction %e s" $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+
+# Timing of the repaired database with its own parasitics, one session for each mode and corner.
+# The stage fails on any setup, hold, slew, capacitance or fanout miss, and writes its report
+# only when there is none.
+$(ECO_TIMING): $(ELECTRICAL) $(ELECTRICAL_SPEF) flow/timing_report.tcl flow/common.tcl constraints/$(DESIGN_NAME).sdc
 	rm -f $@ $@.part $(@D)/timing_*.rpt
 	status=0; \
 	for mode in func shift; do \
 		for corner in slow typ fast; do \
-			STAGE_DIR=$(@D) INPUT=$< SPEF_DIR=$(@D) MODE=$$mode CORNER=$$corner \
+			STAGE_DIR=$(@D) INPUT=$< SPEF_DIR=$(dir $(ELECTRICAL)) MODE=$$mode CORNER=$$corner \
 				$(OPENROAD) -log $(@D)/timing_$${mode}_$${corner}.log flow/timing_report.tcl > /dev/null || status=1; \
 			cat $(@D)/timing_$${mode}_$${corner}.rpt >> $@.part || status=1; \
 		done; \
@@ -101,7 +113,7 @@ $(ECO_TIMING): $(ECO) $(ECO_SPEF) flow/timing_report.tcl flow/common.tcl constra
 	if [ $$status -ne 0 ]; then echo "eco: the repaired database misses its limits"; exit 1; fi; \
 	mv $@.part $@
 
-$(FINAL): $(ECO) $(ECO_TIMING) flow/finish.tcl flow/common.tcl
+$(FINAL): $(ELECTRICAL) $(ECO_TIMING) flow/finish.tcl flow/common.tcl
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$< QT_QPA_PLATFORM=offscreen /usr/bin/time -f "finish %e s" $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
