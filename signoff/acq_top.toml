@@ -222,3 +222,7 @@ built = "$build/views/acq_top_slow.lib"
 [[rebuilt]]
 committed = "views/acq_top_fast.lib"
 built = "$build/views/acq_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/acq_top_spares.tsv"
+built = "$build/views/acq_top_spares.tsv"
