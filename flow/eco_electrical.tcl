@@ -4,8 +4,8 @@ set ::clock_tree_built 1
 
 # The ECO stage's rerouted wires and the antenna diodes that follow them can take a few pins over
 # their limits after that stage's own check (trial B12: two nets 2 and 8 fF over 0.3 pF). This stage
-# reads the stage's extracted parasitics, sizes up or buffers each such driver, and routes its nets
-# again. With no miss it writes the database unchanged.
+# reads the stage's extracted parasitics, sizes up or buffers each driver within the margin, and
+# routes its nets again. With no such pin it writes the database unchanged.
 
 # Libraries at three corners
 read_db $::env(INPUT)
@@ -37,9 +37,26 @@ read_parasitics
 read_constraints
 read_parasitics
 
-# Misses
+# Misses, with ELECTRICAL_MARGIN percent more capacitance on the slow corner's wires, because
+# sign-off's own extraction reads a little more than the flow's (run R17: 64.21 fF on an SRAM output
+# that the flow read within its 64 fF)
 set block [ord::get_db_block]
+set handle [open $::env(SPEF_DIR)/$::design.slow.spef]
+set spef [read $handle]
+close $handle
+set unit [string first "*C_UNIT " $spef]
+set unit_end [string first "\n" $spef $unit]
+if {$unit < 0 || ![regexp {^\*C_UNIT ([0-9.]+) PF$} [string range $spef $unit [expr {$unit_end - 1}]] -> scale]} {
+    error "the slow SPEF has no *C_UNIT line in PF"
+}
+set handle [open $stage_dir/margin.slow.spef w]
+puts -nonewline $handle [string replace $spef $unit [expr {$unit_end - 1}] \
+    "*C_UNIT [expr {$scale * (1 + $::env(ELECTRICAL_MARGIN) / 100.0)}] PF"]
+close $handle
+unset spef
+read_spef -corner slow $stage_dir/margin.slow.spef
 report_check_types -max_slew -max_capacitance -violators > $stage_dir/electrical_before.rpt
+read_spef -corner slow $::env(SPEF_DIR)/$::design.slow.spef
 set handle [open $stage_dir/electrical_before.rpt]
 set drivers {}
 foreach line [split [read $handle] "\n"] {
