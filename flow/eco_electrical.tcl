@@ -113,7 +113,6 @@ dict for {name driver} $drivers {
         insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name $buffer \
             -net_name ${buffer}_net -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
             [expr {$y / double([$block getDbUnitsPerMicron])}]]
-        dict set touched ${buffer}_net [$block findNet ${buffer}_net]
         incr buffered
         puts "$name: buffered by $buffer"
     }
