@@ -434,6 +434,22 @@ report_slack_summary $stage_dir/timing.rpt
 report_check_types -max_slew -max_capacitance -violators > $stage_dir/electrical.rpt
 report_check_types -max_fanout -violators -no_line_splits > $stage_dir/fanout.rpt
 
+# Fanout of every net that the stage touched, antenna diodes aside, against the limit of the constraints
+set fanout_limit 8
+set fanout_over {}
+dict for {name net} $reroute {
+    set loads [llength [lsearch -all [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr loads
+        }
+    }
+    if {$loads > $fanout_limit} {
+        puts "fanout over $fanout_limit: net $name drives $loads loads"
+        lappend fanout_over $name
+    }
+}
+
 # Cells against the start: a metal-only change adds, removes, moves and resizes none
 set changes {}
 dict for {name record} $start_cells {
@@ -470,6 +486,7 @@ puts $handle "antenna nets: $antenna_nets"
 puts $handle [format "worst setup slack, slow: %.3f ns; worst hold slack, fast: %.3f ns" $setup_slack $hold_slack]
 puts $handle [format "through the patch: setup %.3f ns (slow), hold %.3f ns (fast)" $patch_setup_slack $patch_hold_slack]
 puts $handle "electrical violations: $electrical"
+puts $handle "touched nets over the fanout limit: [llength $fanout_over]"
 puts $handle "detailed route: [join $route_seconds { s, }] s"
 puts $handle "time: [expr {[clock seconds] - $started}] s"
 close $handle
@@ -495,6 +512,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 }
 if {$electrical > 0} {
     lappend faults "$electrical electrical violations"
+}
+if {[llength $fanout_over] > 0} {
+    lappend faults "[llength $fanout_over] touched nets over the fanout limit ([lrange $fanout_over 0 4])"
 }
 if {[llength $faults] > 0} {
     file rename -force $stage_dir/$design.odb $stage_dir/${design}_failed.odb

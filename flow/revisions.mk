@@ -22,7 +22,7 @@ BASE_SOURCES := design.json $(shell find rtl tb model tests -type f -not -path '
 ECO_LIMIT ?= 250
 
 .PHONY: eco-a-src eco-a-synth eco-a-count eco-a-layout eco-a-gds eco-a-signoff \
-	eco-ab-src eco-ab-synth eco-ab-count eco-ab-layout eco-ab-gds eco-ab-signoff eco-a-check eco-ab-check eco-patches revisions test-eco-count
+	eco-ab-src eco-ab-synth eco-ab-count eco-ab-layout eco-ab-gds eco-ab-signoff eco-a-check eco-ab-check eco-patches revisions test-eco-count test-eco-fanout
 
 eco-a-src: $(ECO_A_SRC)/design.json
 eco-a-synth: $(ECO_A_SYNTH)
@@ -100,6 +100,11 @@ test-eco-count: $(ECO_A_SYNTH) $(SYNTH)
 		> $(ECO_A_BUILD)/tests/missing.log 2>&1; then echo "compare_netlists passed a revision without unit counts"; exit 1; fi
 	@echo "compare_netlists refused both faulty inputs"
 
+# The metal-only stage's fanout repair must mend a full net by a join and by a spare buffer, and
+# refuse a full net without a spare buffer left and a tie net over the limit.
+test-eco-fanout:
+	python3 tests/cases/eco_fanout_faults.py $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
 # ECO stage: the revision's netlist applied to the previous revision's final database
 eco-a-layout: $(ECO_A_FINAL)
 eco-ab-layout: $(ECO_AB_FINAL)
@@ -160,6 +165,7 @@ eco-a-check:
 		-j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) BUILD=$(ECO_A_BUILD) -o $(ECO_A_FINAL) check-liberty || status=1; \
 	$(MAKE) eco-a-own || status=1; \
+	$(MAKE) test-eco-fanout || status=1; \
 	$(MAKE) BUILD=$(ECO_A_BUILD) -o $(ECO_A_FINAL) clock-power SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)_eco_a \
 		CLOCK_POWER_LIMIT=$(CLOCK_POWER_TARGET) || status=1; \
 	exit $$status

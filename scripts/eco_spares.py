@@ -242,6 +242,149 @@ def nearest_tie(layout, ties, master, place, needed):
     return best[1]
 
 
+# Fanout of the nets that the edits touch
+
+def apply_edits(layout, edits):
+    """The layout after the edits, and the nets that they touch."""
+    touched = set()
+    for edit in edits:
+        if edit[0] == "connect":
+            layout.connect(edit[1], edit[2], edit[3])
+            touched.add(edit[3])
+        elif edit[0] == "disconnect":
+            net = layout.disconnect(edit[1], edit[2])
+            if net is not None:
+                touched.add(net)
+    return touched
+
+
+def downstream(layout, name):
+    """Cells that a cell's output reaches through gates, up to the registers."""
+    found = set()
+    stack = [name]
+    while stack:
+        current = stack.pop()
+        for pin in layout.cell(current).outputs:
+            for load, _ in layout.loads.get(layout.instances[current].get(pin), ()):
+                if load == "port" or load in found or layout.role(load) not in ("gate", "buffer", "inverter"):
+                    continue
+                found.add(load)
+                stack.append(load)
+    return found
+
+
+def nearest_pin(layout, net, place):
+    pins = [pin for pin in [layout.drivers.get(net)] + list(layout.loads.get(net, ())) if pin is not None]
+    places = [layout.locations.get(("port", pin) if name == "port" else name) for name, pin in pins]
+    return min((distance(where, place) for where in places if where is not None), default=None)
+
+
+def limit_fanout(layout, edits, functions, taken, prefix, reach):
+    """Brings every net that the edits touch within the fanout limit. A pin that the patch joined to a
+    full net moves first to another net of the same function with room and a pin within reach, so the
+    wire is there already. The loads left over go behind an unused spare buffer near them. The edits
+    are rewritten in place, and the repairs are returned."""
+    touched = apply_edits(layout, edits)
+    full = sorted(net for net in touched if fanout(layout, net) > FANOUT_LIMIT)
+    repairs = []
+    if not full:
+        return touched, repairs
+    for net in full:
+        driver = layout.drivers.get(net)
+        if driver is not None and driver[0] != "port" and layout.role(driver[0]) in ("tie0", "tie1"):
+            raise PatchError(f"tie net {net} has {fanout(layout, net)} loads, over the limit of {FANOUT_LIMIT}")
+
+    # Nets by function. Clock nets, delay-cell outputs and tie nets are left out, since a pin moved
+    # onto them would change a clock, a hold fix or a spare.
+    value = functions.evaluate(layout, register_key)
+    clocked = {net for name, pins in layout.instances.items() if layout.role(name) in ("register", "clock_gate", "macro")
+               for pin, net in pins.items() if pin in ("CLK", "GATE", "A_CLK", "B_CLK") and net}
+    by_function = collections.defaultdict(list)
+    for candidate, (name, _) in layout.drivers.items():
+        if name == "port" or candidate in clocked or candidate.startswith("const"):
+            continue
+        if layout.role(name) not in ("gate", "buffer", "inverter", "register") or "dlygate" in layout.masters[name]:
+            continue
+        by_function[value(candidate)].append(candidate)
+
+    joined = {}
+    for index, edit in enumerate(edits):
+        if edit[0] == "connect" and layout.cell(edit[1]).pins[edit[2]] != "output":
+            joined[(edit[1], edit[2])] = index
+    serial = 0
+    for net in full:
+        identity = value(net)
+        while fanout(layout, net) > FANOUT_LIMIT:
+            best = None
+            for (name, pin), index in joined.items():
+                if layout.instances[name].get(pin) != net:
+                    continue
+                place = layout.locations[name]
+                after = downstream(layout, name)
+                for candidate in by_function.get(identity, ()):
+                    if candidate == net or fanout(layout, candidate) >= FANOUT_LIMIT:
+                        continue
+                    if layout.drivers[candidate][0] in after:
+                        continue
+                    gap = nearest_pin(layout, candidate, place)
+                    if gap is not None and gap <= reach and (best is None or gap < best[0]):
+                        best = (gap, name, pin, index, candidate)
+            if best is None:
+                break
+            gap, name, pin, index, candidate = best
+            layout.connect(name, pin, candidate)
+            edits[index] = ("connect", name, pin, candidate)
+            touched.add(candidate)
+            repairs.append(("join", f"{name}/{pin}", net, candidate, gap))
+
+        # The rest behind a spare buffer: enough loads that the net keeps one more than it drops
+        count = fanout(layout, net)
+        if count <= FANOUT_LIMIT:
+            continue
+        needed = count - FANOUT_LIMIT + 1
+        own = [(name, pin) for (name, pin) in joined if layout.instances[name].get(pin) == net]
+        others = [load for load in layout.loads.get(net, ()) if load not in own and load[0] != "port"
+                  and layout.role(load[0]) != "passive"]
+        middle = centre([layout.locations[name] for name, _ in own or others])
+        loads = sorted(own, key=lambda load: distance(layout.locations[load[0]], middle)) + \
+            sorted(others, key=lambda load: distance(layout.locations[load[0]], middle))
+        loads = loads[:needed]
+        middle = centre([layout.locations[name] for name, _ in loads])
+        free, _ = read_spares(layout)
+        free = [spare for spare in free.get("sg13g2_buf_2", []) if spare not in taken]
+        if not free:
+            raise PatchError(f"net {net} has {count} loads and no spare buffer is left")
+        spare = min(free, key=lambda spare: distance(layout.locations[spare], middle))
+        taken.add(spare)
+        serial += 1
+        output = f"{prefix}fanout{serial}"
+        edits.insert(0, ("net", output))
+        joined = {key: index + 1 for key, index in joined.items()}
+        for pin, old in sorted(layout.instances[spare].items()):
+            if old is not None:
+                edits.append(("disconnect", spare, pin))
+                layout.disconnect(spare, pin)
+                touched.add(old)
+        for pin, target in (("A", net), ("X", output)):
+            edits.append(("connect", spare, pin, target))
+            layout.connect(spare, pin, target)
+        for name, pin in loads:
+            if (name, pin) in joined:
+                edits[joined[(name, pin)]] = ("connect", name, pin, output)
+            else:
+                edits.append(("disconnect", name, pin))
+                edits.append(("connect", name, pin, output))
+            layout.connect(name, pin, output)
+        touched.add(output)
+        repairs.append(("buffer", spare, net, output, distance(layout.locations[spare], middle)))
+
+    over = sorted(net for net in touched if fanout(layout, net) > FANOUT_LIMIT)
+    if over:
+        raise PatchError("nets over the fanout limit after the repairs: " +
+                         ", ".join(f"{net} ({fanout(layout, net)} loads)" for net in over[:8]))
+    return touched, repairs
+
+
 # Main
 
 def main():
@@ -413,12 +556,29 @@ def main():
             edits.append(("connect", name, pin, tie))
         retired.append(name)
 
+    # Fanout of every net that the edits touch, tie nets included
+    final = read_layout(args.layout)
+    final.connect_graph(result.cells)
+    touched, repairs = limit_fanout(final, edits, result.functions, set(chosen.values()), args.prefix,
+                                    NEAR_UM * dbu)
+    buffers = {repair[1] for repair in repairs if repair[0] == "buffer"}
+    with open(os.path.join(args.out, "fanout_repairs.tsv"), "w") as handle:
+        handle.write("repair\tpin or spare\tfull net\tnew net\tdistance um\n")
+        for kind, what, net, target, gap in repairs:
+            handle.write(f"{kind}\t{what}\t{net}\t{target}\t{gap / dbu:.1f}\n")
+    worst = max(touched, key=lambda net: fanout(final, net))
+    print(f"fanout: {sum(1 for repair in repairs if repair[0] == 'join')} patch pins moved to a net of the same "
+          f"function, {len(buffers)} spare buffers; {len(touched)} touched nets, the largest {worst} with "
+          f"{fanout(final, worst)} loads")
+
     with open(os.path.join(args.out, "edits.tsv"), "w") as handle:
         for edit in edits:
             handle.write("\t".join(str(field) for field in edit) + "\n")
 
     # Reports: spares used by function, and each one's distance from the centre of its fan-in
     used = collections.Counter(FUNCTIONS[layout.masters[name]] for name in gates + flops)
+    if buffers:
+        used["buffer"] += len(buffers)
     with open(os.path.join(args.out, "spares_used.rpt"), "w") as handle:
         handle.write("function\tused\tunused before\n")
         for function in sorted(set(used) | set(available)):
@@ -438,7 +598,7 @@ def main():
             handle.write("\t".join([row[0], row[1], row[2], f"{row[3]:.2f}", f"{row[4]:.2f}", f"{row[5]:.1f}",
                                     f"{row[6]:.1f}"]) + "\n")
     with open(os.path.join(args.out, "spares.txt"), "w") as handle:
-        handle.writelines(f"{chosen[name]}\n" for name in sorted(gates + flops, key=lambda name: chosen[name]))
+        handle.writelines(f"{spare}\n" for spare in sorted([chosen[name] for name in gates + flops] + list(buffers)))
     with open(os.path.join(args.out, "retired.txt"), "w") as handle:
         handle.writelines(f"{name}\n" for name in retired)
     with open(os.path.join(args.out, "scan_chains.tsv"), "w") as handle:
