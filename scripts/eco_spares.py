@@ -8,7 +8,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eco_patch import PatchError, arguments, build_patch, centre, distance, fanout, read_layout, register_key  # noqa: E402
+from eco_patch import (PatchError, arguments, build_patch, centre, distance, fanout, read_layout,  # noqa: E402
+                       register_key, revision_pair)
 
 FANOUT_LIMIT = 8
 ASSIGNMENT_ROUNDS = 10
@@ -41,8 +42,9 @@ MAPPED = {master for master, function in FUNCTIONS.items()
 # Spares of the layout
 
 def tie_nets(layout):
+    """Nets of tie cells, the revision-code pairs aside, whose nets the code moves between outputs."""
     return {net for net, (name, _) in layout.drivers.items()
-            if name != "port" and layout.role(name) in ("tie0", "tie1")}
+            if name != "port" and layout.role(name) in ("tie0", "tie1") and not revision_pair(name)}
 
 
 def read_spares(layout):
