@@ -1571,7 +1571,21 @@ change leaves without a load keeps its place and its output net, and its inputs 
 tie-low net, so that it does not switch. Spares and their tie nets are ``dont_touch``, and the
 database refuses a connection to a ``dont_touch`` pin (ODB-0369), so each edit drops the attribute
 and sets it again. The revision code is then set as in the functional stage, by moving each changed
-bit's net to the other output of its pair (``flow/revision_code.tcl``).
+bit's net to the other output of its pair (``flow/revision_code.tcl``). Dead gates and constants are
+never tied to a net of a code pair, which the move would carry along.
+
+The functional stage buffers a base net that the patch fills past the fanout limit, but a metal-only
+change has no cell to add. In run MA4 the patch joined two spare inputs to ``gain22388/X``, which
+had seven loads already. After the edits are written, the stage therefore counts the loads of every
+net that they touch, antenna diodes aside. A patch input on a net over the limit moves to another
+net of the same function that has room and a pin within 100 um, as a buffer's input or output
+carries the same signal. A delay cell's output and a clock net are never taken, since the move would
+undo a hold fix or load the tree. The loads still over the limit go behind the unused spare buffer
+(``sg13g2_buf_2``) nearest to them. The stage stops when a tie net is over the limit or no spare
+buffer is left, and counts the loads of the touched nets again on the routed database before it
+exits. ``make test-eco-fanout`` runs the repair on small layouts, one mended by a move and one by a
+buffer, and on two planted faults that it must refuse, a full net without a spare buffer and a tie
+net over the limit.
 
 Routing and repairs
 ^^^^^^^^^^^^^^^^^^^
@@ -1602,6 +1616,8 @@ File                       Contents
                            fan-in and fan-out
 ``registers.tsv``          the spare flop that each new register became
 ``retired.txt``            base gates whose inputs were tied
+``fanout_repairs.tsv``     patch inputs moved to a net of the same function, and spare
+                           buffers put in front of loads, with their distances
 ``edits.tsv``              the connections that the stage changed
 ``setup_paths_patch.rpt``  worst setup paths through the patch at the slow corner
 ``hold_paths_patch.rpt``   worst hold paths through the patch at the fast corner
@@ -1610,4 +1626,4 @@ File                       Contents
 
 The stage fails on everything that stops the functional stage, and also when a function of the patch
 has too few unused spares, a cell of the start database was changed, the revision code could not be
-set, or the start is not routed.
+set, a touched net is over the fanout limit, or the start is not routed.
