@@ -3,10 +3,50 @@ Arranmore-ACQ release notes
 
 Releases are named by their commit. The repository carries no tag.
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 adds a read-only ``REVISION`` register (offset 0x07C) whose eight bits come from kept
+``sg13g2_tiehi`` and ``sg13g2_tielo`` pairs, 2,589 spare cells in the base (84 groups of control gates
+with their ties and diodes, and 16 spare scan flops), and a stage that builds revision A in the metal
+layers alone from the base's spares. The base is rebuilt with both, and revision AB stays a
+full-layer ECO on revision A. The commits on main since release 1.1 build it, but it is not signed
+off: the base's sign-off (run S3) failed on one SRAM output 0.21 fF over its limit, which the
+electrical ECO stage added after it mends (run R17b), its total power misses the release's band of
+2% over 84.93 mW, and revision A's metal-only build (run MA5) is counted by sign-off as one cell
+added and one removed. The README lists what is open.
+
+Release history
+---------------
+
+Each revision's figures by release, from sign-off's ``workload`` power run and timing, ``make
+clock-power`` and the layout. Release 1.2's base comes from runs R17 and S3 at commit 87902a6, before
+the electrical ECO stage; its revisions have not been built for release 1.2 (revision A by metal only
+only as run MA5, without power).
+
+================================ ============ ============ ============ ============ ============ ============ ============
+figure                           base 1.0     base 1.1     base 1.2     A 1.0        A 1.1        AB 1.0       AB 1.1
+================================ ============ ============ ============ ============ ============ ============ ============
+power, ``workload`` (mW)         101.92       84.93        88.77        101.41       84.48        101.55       84.62
+clock-tree power (mW)            38.83        22.15        25.84        38.62        22.01        38.63        22.01
+setup slack, slow (ns)           +0.574       +0.622       +0.727       +0.581       +0.631       +0.581       +0.631
+hold slack, fast (ns)            +0.030       +0.051       +0.048       +0.030       +0.049       +0.032       +0.049
+hold cells                       292          164          not counted  292          164          292          164
+cells in the layout              64,647       65,635       69,889       64,804       65,798       64,860       65,855
+cells without spares             64,647       65,635       67,300       64,804       65,798       64,860       65,855
+spare cells                      0            0            2,589        0            0            0            0
+GDS size (bytes)                 72,087,296   72,720,456   74,820,228   72,383,528   73,013,812   72,525,630   73,156,368
+================================ ============ ============ ============ ============ ============ ============ ============
+
+Release 1.2's cell counts are sign-off's ``placed_cells`` figure, and the count without spares takes the
+2,589 spares from it. Whether that figure counts antenna diodes as the earlier columns do was not checked. The GDS of base 1.2 in run R17 has the SHA-256
+``bab6808f25d34b4e74f0d70910f2467c22a0c895453a9e189f9ee7fd448f8f4b``; the checksums of releases 1.0 and
+1.1 are under Deliverables below.
+
 Release 1.1
 -----------
 
-Release 1.1 is commit a034d75. It builds the same RTL, constraints, ECO patches and bench as release
+Release 1.1 is commit a034d75, rebuilt by the command below from a clean clone of that commit. It builds the same RTL, constraints, ECO patches and bench as release
 1.0 with a planned clock tree (``doc/spec.rst``, Clock tree plan). It is built with
 ``CLOCK_TREE=planned``, which the Makefile takes by default from this release on, and rebuilt from a
 clean clone by::
