@@ -44,7 +44,7 @@ and the release run have not been made for 1.2.
 Figures of the base come from sign-off run S3 on R17's database (commit 87902a6 with the views of
 d783ab1), those of revision A from run MA5 (commit e43bea3) and its sign-off of six checks. The
 records are in [runs/README.rst](runs/README.rst). R17b adds the electrical ECO stage to R17 (commit
-PLACEHOLDER_R17B).
+bc69d3a), which buffered the SRAM output that S3 failed; its sign-off is run S4.
 
 Open for release 1.2:
 
@@ -105,8 +105,8 @@ own.
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
 Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures` and
-the clock-net and arrival pictures. The test command passed at commits bd89a22 and 4ee19b7 (`.ci/run` with an
-empty `HOME`, "ci: 6 passed, 0 failed").
+the clock-net and arrival pictures. The test command passed at commit 7cb7cf1 (`.ci/run` with an empty `HOME`, four threads, 595 s,
+"ci: 6 passed, 0 failed").
 
 ## Contents
 
