@@ -24,14 +24,15 @@ tie-cell pairs, 2,589 spare cells in the base, and a metal-only stage for revisi
 built (runs R17 and R17b), and revision A has been built by metal only on it (run MA5). Revision AB
 and the release run have not been made for 1.2.
 
-| target | required | base 1.2 (R17, S3) | revision A by metal only (MA5) |
+| target | required | base 1.2 (R17b, S4) | revision A by metal only (MA5) |
 |---|---|---|---|
 | setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.727 ns | +0.725 ns (patch paths +0.894 ns) |
 | hold, fast corner, func and shift | slack >= 0 | +0.048 ns | +0.049 ns (patch paths +0.143 ns) |
-| slew, capacitance, fanout | within the library's limits | **one SRAM output 64.21 fF over 64 (S3)** | same pin as the base |
+| sign-off of the base | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (S4) | 4 of 6 checks run pass; frozen goals and electrical fail |
+| slew, capacitance, fanout | within the library's limits | pass at every corner (S4; S3 on R17 failed one SRAM output by 0.21 fF) | the base's R17 pin, before R17b |
 | total power, `workload` run | within 2% of release 1.1's 84.93 mW | **88.77 mW, missed** | not measured |
 | clock-tree power (`make clock-power`) | at most 26 mW | 25.84 mW (4,209 buffers) | not measured |
-| `clk` register skew, sign-off | at most 0.30 ns | 0.275 ns | not measured |
+| `clk` register skew, sign-off | at most 0.30 ns | 0.275 ns, clock slew 83.1 ps (typical) | not measured |
 | `clk` register insertion, slow | at most 1.60 ns | **missed, listed** (C14 estimate 1.759 ns) | not measured |
 | revision code | 0x10, 0x11, 0x20 from kept pairs | 0x10, pair check passed (R17 placed) | 0x11 by one pair move, pair check passed |
 | cells added, moved, resized by revision A | 0 | | **1 added and 1 removed by sign-off's count** (the code move) |
@@ -41,8 +42,8 @@ and the release run have not been made for 1.2.
 | coverage, mutants | 90% lines and branches | 99.49%, 97.78%; 86.7% and 90.0% caught | bench only |
 | outline | frozen 2,016.00 x 1,344.00 um | same | same |
 
-Figures of the base come from sign-off run S3 on R17's database (commit 87902a6 with the views of
-d783ab1), those of revision A from run MA5 (commit e43bea3) and its sign-off of six checks. The
+Figures of the base come from sign-off run S4 on R17b's database (commit 02d473a; S3 at 87902a6 read
+the same power and slack), those of revision A from run MA5 (commit e43bea3) and its sign-off of six checks. The
 records are in [runs/README.rst](runs/README.rst). R17b adds the electrical ECO stage to R17 (commit
 bc69d3a), which buffered the SRAM output that S3 failed; its sign-off is run S4.
 
