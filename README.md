@@ -21,14 +21,15 @@ release notes say how to rebuild it.
 
 Release 1.2 is not signed off at this commit. It adds a `REVISION` register read from eight kept
 tie-cell pairs, 2,589 spare cells in the base, and a metal-only stage for revision A. Its base is
-built (runs R17 and R17b), and revision A has been built by metal only on it (run MA5). Revision AB
+built (runs R17 and R17b) and passes sign-off (run S4, `SIGNOFF PASS`) but misses the release's power
+band, and revision A has been built by metal only on it (run MA5). Revision AB
 and the release run have not been made for 1.2.
 
 | target | required | base 1.2 (R17b, S4) | revision A by metal only (MA5) |
 |---|---|---|---|
 | setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.727 ns | +0.725 ns (patch paths +0.894 ns) |
 | hold, fast corner, func and shift | slack >= 0 | +0.048 ns | +0.049 ns (patch paths +0.143 ns) |
-| sign-off of the base | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (S4) | 4 of 6 checks run pass; frozen goals and electrical fail |
+| sign-off of the base | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (S4) | structure, frozen, equivalence and slack pass; goals (cells added) and electrical fail |
 | slew, capacitance, fanout | within the library's limits | pass at every corner (S4; S3 on R17 failed one SRAM output by 0.21 fF) | the base's R17 pin, before R17b |
 | total power, `workload` run | within 2% of release 1.1's 84.93 mW | **88.77 mW, missed** | not measured |
 | clock-tree power (`make clock-power`) | at most 26 mW | 25.84 mW (4,209 buffers) | not measured |
