@@ -12,7 +12,7 @@ with their ties and diodes, and 16 spare scan flops), and a stage that builds re
 layers alone from the base's spares. The base is rebuilt with both, and revision AB stays a
 full-layer ECO on revision A. The commits on main since release 1.1 build it, but it is not signed
 off: the base's sign-off (run S3) failed on one SRAM output 0.21 fF over its limit, which the
-electrical ECO stage added after it mends (run R17b), its total power misses the release's band of
+electrical ECO stage added after it mended (run R17b, signed off by run S4), its total power misses the release's band of
 2% over 84.93 mW, and revision A's metal-only build (run MA5) is counted by sign-off as one cell
 added and one removed. The README lists what is open.
 
