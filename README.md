@@ -34,7 +34,9 @@ and the release run have not been made for 1.2.
 | total power, `workload` run | within 2% of release 1.1's 84.93 mW | **88.77 mW, missed** | not measured |
 | clock-tree power (`make clock-power`) | at most 26 mW | 25.84 mW (4,209 buffers) | not measured |
 | `clk` register skew, sign-off | at most 0.30 ns | 0.275 ns, clock slew 83.1 ps (typical) | not measured |
-| `clk` register insertion, slow | at most 1.60 ns | **missed, listed** (C14 estimate 1.759 ns) | not measured |
+| `clk` register insertion, slow | at most 1.60 ns | **1.808 ns, missed, listed** | not measured |
+| `clk` clock pin slew, SRAM lead (own clock report, slow) | at most 150 ps; 0.35 to 0.65 ns | 138 ps; 0.511 to 0.612 ns | not measured |
+| scan shift, four-state, Liberty check, pairs | pass | pass (S4) | pair check passed (MA5) |
 | revision code | 0x10, 0x11, 0x20 from kept pairs | 0x10, pair check passed (R17 placed) | 0x11 by one pair move, pair check passed |
 | cells added, moved, resized by revision A | 0 | | **1 added and 1 removed by sign-off's count** (the code move) |
 | DRC, LVS, antennas | clean | 0, 0, 0 | 0 router markers, 0 antenna nets |
@@ -59,8 +61,8 @@ Open for release 1.2:
   until it passes. The full-layer stage has not been run on the 1.2 base.
 - The frozen-cell lists of the full-layer revisions' sign-off configurations hold release 1.1's cell
   names, and revision AB has not been built on a 1.2 base.
-- The `clk` insertion target stays listed in `signoff/pending` as in release 1.1 (best 1.758 ns in
-  R14, three balances missed it).
+- The `clk` insertion target stays listed in `signoff/pending`: 1.808 ns in base 1.2 (S4), against
+  release 1.1's best of 1.758 ns, which three balances could not bring to 1.60 ns.
 - ECO B's cone lies in the capture strips, where no spare stands, so a metal form of ECO B would need
   spares admitted there (`doc/design_review.rst`, S8).
 
