@@ -33,6 +33,12 @@ module acq_apb_bridge_pclk (
     // The request and the held fields have no presetn reset, so an access that the core is
     // carrying out finishes its handshake across an APB reset and the core never sees its fields
     // change, and the next access cannot start before that handshake has ended.
+    //
+    // owed and launched are cleared at a pclk edge by the reset level, not asynchronously,
+    // because launch loads the request and the held fields. An asynchronous clear would let
+    // launch fall between two edges while presetn is asserted, and the 45 loads would then
+    // take different values of it. The response flops keep their asynchronous clear, so that
+    // apb_pready is low at once.
 
     logic acknowledge_seen;
     logic acknowledge_previous;
@@ -83,7 +89,7 @@ module acq_apb_bridge_pclk (
     assign complete = launched && apb_penable && request && acknowledged && !pending_seen;
     assign refuse = owed && apb_penable && pending_seen;
 
-    always_ff @(posedge pclk or negedge presetn) begin
+    always_ff @(posedge pclk) begin
         if (!presetn) begin
             owed <= 1'b0;
         end else if (owed) begin
@@ -95,7 +101,7 @@ module acq_apb_bridge_pclk (
 
     // A request left over from before an APB reset is not this access's own, so its
     // acknowledge must not complete the access.
-    always_ff @(posedge pclk or negedge presetn) begin
+    always_ff @(posedge pclk) begin
         if (!presetn) begin
             launched <= 1'b0;
         end else if (launch) begin

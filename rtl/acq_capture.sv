@@ -125,31 +125,28 @@ module acq_capture (
         if (!reset_n) begin
             ping_enable <= 1'b0;
             ping_write <= 1'b0;
-            ping_address <= 8'd0;
             pong_enable <= 1'b0;
             pong_write <= 1'b0;
-            pong_address <= 8'd0;
         end else begin
-            ping_enable <= 1'b0;
-            ping_write <= 1'b0;
-            pong_enable <= 1'b0;
-            pong_write <= 1'b0;
-            if (write_sample && !target_bank) begin
-                ping_enable <= 1'b1;
-                ping_write <= 1'b1;
-                ping_address <= write_count;
-            end else if (read_enable && !read_bank) begin
-                ping_enable <= 1'b1;
-                ping_address <= read_address;
-            end
-            if (write_sample && target_bank) begin
-                pong_enable <= 1'b1;
-                pong_write <= 1'b1;
-                pong_address <= write_count;
-            end else if (read_enable && read_bank) begin
-                pong_enable <= 1'b1;
-                pong_address <= read_address;
-            end
+            ping_enable <= (write_sample && !target_bank) || (read_enable && !read_bank);
+            ping_write <= write_sample && !target_bank;
+            pong_enable <= (write_sample && target_bank) || (read_enable && read_bank);
+            pong_write <= write_sample && target_bank;
+        end
+    end
+
+    // The addresses have no reset, so that a core reset asserted between two clock edges cannot
+    // change them while the SRAMs sample them. The enable and write flops are cleared at once.
+    always_ff @(posedge clk) begin
+        if (write_sample && !target_bank) begin
+            ping_address <= write_count;
+        end else if (read_enable && !read_bank) begin
+            ping_address <= read_address;
+        end
+        if (write_sample && target_bank) begin
+            pong_address <= write_count;
+        end else if (read_enable && read_bank) begin
+            pong_address <= read_address;
         end
     end
 

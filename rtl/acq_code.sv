@@ -98,26 +98,25 @@ module acq_code #(
         if (!reset_n) begin
             memory_enable <= 1'b0;
             memory_write <= 1'b0;
-            memory_address <= 8'd0;
-            memory_write_data <= 32'd0;
         end else begin
-            memory_enable <= 1'b0;
-            memory_write <= 1'b0;
-            if (stream_start) begin
-                memory_enable <= 1'b1;
-                memory_address <= stream_phase[13:6];
-            end else if (prime[0] || word_end) begin
-                memory_enable <= 1'b1;
-                memory_address <= next_word;
-            end else if (window_write) begin
-                memory_enable <= 1'b1;
-                memory_write <= 1'b1;
-                memory_address <= window_address;
-                memory_write_data <= window_write_data;
-            end else if (window_read) begin
-                memory_enable <= 1'b1;
-                memory_address <= window_address;
-            end
+            memory_enable <= stream_start || prime[0] || word_end || window_write || window_read;
+            memory_write <= !stream_start && !prime[0] && !word_end && window_write;
+        end
+    end
+
+    // The address and write data have no reset, so that a core reset asserted between two clock
+    // edges cannot change them while the SRAM samples them. The enable and write flops are cleared
+    // at once, and the memory stays idle until they are set again.
+    always_ff @(posedge clk) begin
+        if (stream_start) begin
+            memory_address <= stream_phase[13:6];
+        end else if (prime[0] || word_end) begin
+            memory_address <= next_word;
+        end else if (window_write) begin
+            memory_address <= window_address;
+            memory_write_data <= window_write_data;
+        end else if (window_read) begin
+            memory_address <= window_address;
         end
     end
 

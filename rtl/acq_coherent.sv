@@ -144,26 +144,25 @@ module acq_coherent (
         if (!reset_n) begin
             memory_enable <= 1'b0;
             memory_write <= 1'b0;
-            memory_address <= 8'd0;
-            memory_write_data <= 32'd0;
         end else begin
-            memory_enable <= 1'b0;
-            memory_write <= 1'b0;
-            if (writing) begin
-                memory_enable <= 1'b1;
-                memory_write <= 1'b1;
-                memory_address <= total_address;
-                memory_write_data <= {new_q, new_i};
-            end else if (dump_valid) begin
-                memory_enable <= 1'b1;
-                memory_address <= dump_address;
-            end else if (scan_read) begin
-                memory_enable <= 1'b1;
-                memory_address <= scan_address;
-            end else if (window_read) begin
-                memory_enable <= 1'b1;
-                memory_address <= window_address;
-            end
+            memory_enable <= writing || dump_valid || scan_read || window_read;
+            memory_write <= writing;
+        end
+    end
+
+    // The address and write data have no reset, so that a core reset asserted between two clock
+    // edges cannot change them while the SRAM samples them. The enable and write flops are cleared
+    // at once, and the memory stays idle until they are set again.
+    always_ff @(posedge clk) begin
+        if (writing) begin
+            memory_address <= total_address;
+            memory_write_data <= {new_q, new_i};
+        end else if (dump_valid) begin
+            memory_address <= dump_address;
+        end else if (scan_read) begin
+            memory_address <= scan_address;
+        end else if (window_read) begin
+            memory_address <= window_address;
         end
     end
 

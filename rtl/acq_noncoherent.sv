@@ -166,26 +166,25 @@ module acq_noncoherent (
         if (!reset_n) begin
             memory_enable <= 1'b0;
             memory_write <= 1'b0;
-            memory_address <= 8'd0;
-            memory_write_data <= 32'd0;
         end else begin
-            memory_enable <= 1'b0;
-            memory_write <= 1'b0;
-            if (stage_valid[6]) begin
-                memory_enable <= 1'b1;
-                memory_write <= 1'b1;
-                memory_address <= stage_address[6];
-                memory_write_data <= new_value;
-            end else if (stage_valid[1]) begin
-                memory_enable <= 1'b1;
-                memory_address <= stage_address[1];
-            end else if (scan_read) begin
-                memory_enable <= 1'b1;
-                memory_address <= scan_address;
-            end else if (window_read) begin
-                memory_enable <= 1'b1;
-                memory_address <= window_address;
-            end
+            memory_enable <= stage_valid[6] || stage_valid[1] || scan_read || window_read;
+            memory_write <= stage_valid[6];
+        end
+    end
+
+    // The address and write data have no reset, so that a core reset asserted between two clock
+    // edges cannot change them while the SRAM samples them. The enable and write flops are cleared
+    // at once, and the memory stays idle until they are set again.
+    always_ff @(posedge clk) begin
+        if (stage_valid[6]) begin
+            memory_address <= stage_address[6];
+            memory_write_data <= new_value;
+        end else if (stage_valid[1]) begin
+            memory_address <= stage_address[1];
+        end else if (scan_read) begin
+            memory_address <= scan_address;
+        end else if (window_read) begin
+            memory_address <= window_address;
         end
     end
 
