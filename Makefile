@@ -241,6 +241,7 @@ signoff-base:
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) kept-registers || status=1; \
+	$(MAKE) reset-crossings || status=1; \
 	$(MAKE) revision-pairs || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-power SIGNOFF_OUT=$(SIGNOFF_BASE_OUT) CLOCK_POWER_LIMIT=$(CLOCK_POWER_TARGET) || status=1; \
@@ -266,7 +267,9 @@ ci:
 	$(MAKE) ci-floorplan
 	$(MAKE) test-check-floorplan
 	$(MAKE) mutant-proofs
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) reset-crossings
+	$(MAKE) test-reset-crossings
+	@echo "ci: 8 passed, 0 failed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(THREADS)
@@ -500,6 +503,36 @@ kept-registers: $(SYNTH)
 	@if python3 scripts/check_kept_registers.py $(SYNTH) --drop "u_azimuth.sum_q_fraction[3]"; then \
 		echo "check_kept_registers passed a netlist without a kept register"; exit 1; fi
 	@echo "check_kept_registers refused the netlist without a kept register"
+
+# Reset-domain crossings of the RTL: no storage that keeps its value across a reset may load from a
+# flop that this reset clears between clock edges, apart from the reloaded registers of
+# constraints/reset_crossings.tsv. The planted faults give owed its asynchronous clear back and the
+# code memory's address register its reset, which the check must refuse.
+RESET_CROSSINGS_ROOT ?= .
+RESET_CROSSINGS_CHECK = python3 scripts/check_reset_crossings.py --allowed constraints/reset_crossings.tsv \
+	--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_MACROS:%=--liberty $(SRAM_DIR)/lib/%_slow_1p08V_125C.lib) --memory 'RM_IHPSG13_*' \
+	--clock-gate 'sg13g2_slgcp_*' --kept-cell 'sg13g2_tie*' --constant test_mode=0 --constant scan_en=0
+RESET_CROSSING_FAULTS = $(BUILD)/tests/reset-crossings
+RESET_CROSSING_PLANTED = "FAIL presetn u_apb.request_address " "FAIL presetn u_apb.request_data " \
+	"FAIL rst_n u_code.u_mem.u_mem.A_ADDR " "FAIL rst_n u_code.memory_address: a row"
+
+.PHONY: reset-crossings test-reset-crossings
+reset-crossings:
+	$(RESET_CROSSINGS_CHECK) --root $(RESET_CROSSINGS_ROOT) --out $(BUILD)/reset-crossings
+
+test-reset-crossings:
+	rm -rf $(RESET_CROSSING_FAULTS)
+	mkdir -p $(RESET_CROSSING_FAULTS)/rtl
+	cp rtl/acq_apb_bridge_pclk.sv rtl/acq_code.sv $(RESET_CROSSING_FAULTS)/rtl/
+	patch -p1 --batch --fuzz=0 -s -d $(RESET_CROSSING_FAULTS) < tests/cases/reset_crossing_faults.patch
+	@if $(RESET_CROSSINGS_CHECK) --out $(RESET_CROSSING_FAULTS)/check \
+		--replace rtl/acq_apb_bridge_pclk.sv=$(RESET_CROSSING_FAULTS)/rtl/acq_apb_bridge_pclk.sv \
+		--replace rtl/acq_code.sv=$(RESET_CROSSING_FAULTS)/rtl/acq_code.sv > $(RESET_CROSSING_FAULTS)/check.log 2>&1; then \
+		echo "check_reset_crossings passed the planted faults"; exit 1; fi
+	@for item in $(RESET_CROSSING_PLANTED); do \
+		grep -q "^$$item" $(RESET_CROSSING_FAULTS)/check.log || { echo "check_reset_crossings missed $$item"; exit 1; }; done
+	@echo "check_reset_crossings found the planted faults"
 
 # The revision-code pairs of the final database: all eight side by side, fixed, kept and beside the
 # read multiplexer, and the code that their outputs give against the revision's. A copy with bit 2's

@@ -181,21 +181,21 @@ eco-ab-check:
 	exit $$status
 
 # The project's own scripts on a revision, as on the base: four-state reset simulation of its RTL and
-# netlists, scan shift through its chains with its delays, kept registers, revision-code pairs and
-# clock report
+# netlists, scan shift through its chains with its delays, kept registers, reset crossings of its RTL,
+# revision-code pairs and clock report
 ECO_A_REVISION_CODE = 0x11
 ECO_AB_REVISION_CODE = 0x20
 
 .PHONY: eco-a-own eco-ab-own
 eco-a-own:
 	$(MAKE) BUILD=$(ECO_A_BUILD) SCAN_CHAINS=$(ECO_A_BUILD)/final/scan_chains.tsv FOUR_STATE_DESIGN=$(ECO_A_SRC)/design.json \
-		REVISION_CODE=$(ECO_A_REVISION_CODE) -o $(ECO_A_FINAL) -o $(ECO_A_SYNTH) \
-		four-state scan-shift kept-registers revision-pairs clock-report
+		REVISION_CODE=$(ECO_A_REVISION_CODE) RESET_CROSSINGS_ROOT=$(ECO_A_SRC) -o $(ECO_A_FINAL) -o $(ECO_A_SYNTH) \
+		four-state scan-shift kept-registers reset-crossings revision-pairs clock-report
 
 eco-ab-own:
 	$(MAKE) BUILD=$(ECO_AB_BUILD) SCAN_CHAINS=$(ECO_AB_BUILD)/final/scan_chains.tsv FOUR_STATE_DESIGN=$(ECO_AB_SRC)/design.json \
-		REVISION_CODE=$(ECO_AB_REVISION_CODE) -o $(ECO_AB_FINAL) -o $(ECO_AB_SYNTH) \
-		four-state scan-shift kept-registers revision-pairs clock-report
+		REVISION_CODE=$(ECO_AB_REVISION_CODE) RESET_CROSSINGS_ROOT=$(ECO_AB_SRC) -o $(ECO_AB_FINAL) -o $(ECO_AB_SYNTH) \
+		four-state scan-shift kept-registers reset-crossings revision-pairs clock-report
 
 revisions: eco-a-count eco-ab-count eco-a-gds eco-ab-gds
 
