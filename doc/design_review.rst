@@ -263,3 +263,41 @@ fixed in the same way.
      - None in this release: ECO B belongs to a full-layer stepping, which may use the spares that
        are there. A metal form of ECO B would need spares admitted to the strips' partial blockages.
      - ``make spare-cones`` and the spare table of the base
+
+Reset-domain crossings
+----------------------
+
+A reading of the APB bridge against asynchronous ``presetn`` assertion found the first fault below,
+which a zero-delay simulation cannot show, and ``make reset-crossings`` then found the second
+wherever the same cause stood in the RTL. Both are mended in the RTL, and the check runs in CI and in
+every revision's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R19
+     - ``presetn`` falls a few hundred picoseconds before the ``pclk`` edge that would raise a write's
+       request. ``owed`` clears at once, and ``launch``, which loads the request and the 44 held-field
+       bits, falls between edges and reaches them at different times. The request can rise with the
+       previous access's address, and the core writes the new data into another register without a
+       response.
+     - serious
+     - ``owed`` and ``launched`` are cleared at a ``pclk`` edge by the synchronized reset level, so
+       ``launch`` changes only at ``pclk`` edges. The response flops keep their asynchronous clear.
+     - ``make reset-crossings``, which fails on the RTL before the mend, and its planted fault
+       (``make test-reset-crossings``)
+   * - R20
+     - ``rst_n`` falls just before the clock edge at which an SRAM is written. Its address and data
+       registers clear between edges, so the SRAM can write mixed data at a mixed address, although
+       the interface keeps SRAM contents through a core reset.
+     - serious
+     - The SRAMs' address and data registers have no reset, and only the enable and write flops are
+       cleared. The word being written can still be left undefined when the enable falls close to the
+       edge, which the interface states.
+     - ``make reset-crossings`` (SRAM address and data inputs), and its planted fault
