@@ -69,9 +69,13 @@ the transfer. Valid is low throughout a core reset and in the cycle after it, an
 
 The two outputs of one detection are independent: either may be accepted first.
 
-APB accesses complete with ``apb_pready`` high for one cycle, after about eight ``pclk`` cycles, because every
-access crosses to the core. ``apb_pready`` is low while ``presetn`` is asserted, so no access is accepted by
-logic in reset.
+APB accesses complete with ``apb_pready`` high for one cycle. Every access crosses to the core, so counted
+from its setup cycle to the cycle with ``apb_pready``, inclusive, a register access takes 8 ``pclk`` cycles
+and a memory window access 9 or 10, depending on the phase of the two clocks (RTL). An access that follows
+another at once can take one cycle more, because it waits for the acknowledge of the one before to fall.
+No access takes more than 11 cycles, except the first access after a reset: up to 14 when it starts just
+as the core leaves reset after ``rst_n``, and up to 19 after ``presetn`` (see Resets). ``apb_pready`` is low
+while ``presetn`` is asserted, so no access is accepted by logic in reset.
 
 Sample numbering and code phase
 -------------------------------
@@ -138,7 +142,9 @@ offset name               acc fields                                            
 0x07C  ``REVISION``       R   7:0 revision code, 7:4 full-layer stepping, 3:0 metal revision of the stepping         0x10
 ====== ================== === ====================================================================================== ==========
 
-A count of 0 in ``COUNTS`` acts as 1. The ``IDENT`` reset value shown is for ``LAGS`` = 32. ``REVISION``
+A count of 0 in ``COUNTS`` acts as 1. ``CAPTURE_INFO`` is updated at the first sample of every capture,
+AGC rounds included, so a capture that an abort cuts short is counted. The ``IDENT`` reset value shown is
+for ``LAGS`` = 32. ``REVISION``
 is fixed in the layout, so no reset changes it. The value shown is the base's, and the codes of the
 other revisions are given under Revisions.
 
@@ -155,11 +161,12 @@ bit   name                 meaning
 5     ``pointing_pending`` ``gc_valid`` is high
 6     ``refused``          a ``start`` arrived while ``busy``; cleared by the next accepted ``start``
 7     ``agc_settled``      the AGC of the last acquisition settled before ``agc_rounds`` ran out
-15:8  ``bin``              bin of the dwell now running, or of the last dwell
+15:8  ``bin``              bin of the dwell now running, or of the last dwell, and 0 from an accepted
+                           ``start`` until the first dwell
 ===== ==================== =======================================================================
 
 Bits 1 to 3 and 7 are cleared when a ``start`` is accepted. ``found`` is set in the cycle the detection is
-declared, while its results may still wait for ready. AGC rounds count as captures in ``CAPTURE_INFO``.
+declared, while its results may still wait for ready.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -202,9 +209,10 @@ An acquisition starts when ``start`` is written while ``busy`` is clear. The blo
 2. Sends ``agc_gain`` on ``fe_agc_*`` and the word of bin 0 on ``fe_nco_*``, then waits ``settle`` cycles.
 3. Runs up to ``agc_rounds`` AGC rounds. A round captures 256 samples and counts the sum-channel samples whose
    I or Q input is -128 or 127. Above ``clip_high`` the gain steps down by one, below ``clip_low`` up by one, each
-   within 0 to 63. A round that changes the gain sends it and waits ``settle`` cycles. A round that does not,
-   including one held at 0 or 63, ends the AGC as settled. ``AGC_STATE`` keeps its last clip count when
-   ``agc_rounds`` is 0. The gain is then held to the end of the acquisition.
+   within 0 to 63. A count that is both above ``clip_high`` and below ``clip_low`` steps the gain down. A round
+   that changes the gain sends it and waits ``settle`` cycles. A round that does not, including one held at 0
+   or 63, ends the AGC as settled. ``AGC_STATE`` keeps its last clip count when ``agc_rounds`` is 0. The gain
+   is then held to the end of the acquisition.
 4. Dwells at each bin in turn. A dwell sends the bin's NCO word, waits ``settle`` cycles, and captures its
    first segment. It then runs ``coh_count * nc_count`` searches, each on a new segment, captured during the
    search before, starting at an offset of 0 to 2,047 cycles from that search's start, taken from a 16-bit
@@ -256,7 +264,7 @@ and 0 where ``P`` is 0.
 bits below it (padded with zeros), with ``T`` = 0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15
 (``16 * log2(1 + m / 16)`` rounded to the nearest integer).
 ``L(0)`` is 0. The ratio ``R = L(peak) - L(mean)``, with the running mean after the detecting dwell and limited to 0 to 255, is ``gc_quality``, and
-``dm_cn0`` is ``cn0_bias + (3 * R) >> 2``, limited to 255.
+``dm_cn0`` is ``cn0_bias + ((3 * R) >> 2)``, limited to 255.
 
 Requests that meet
 ------------------
@@ -267,10 +275,11 @@ case                                             outcome
 register write during an acquisition             the register changes at once, the acquisition keeps its copy
 ``start`` while ``busy``                          refused, ``STATUS.refused`` set, no error response
 ``abort`` during a dwell                         ends at the next pass boundary, ``aborted`` set, no outputs
-``abort`` while a capture is awaited             ends at once, ``aborted`` set, no outputs
+``abort`` while a dwell's capture is awaited     ends at once, ``aborted`` set, no outputs
 ``abort`` during a dwell's last dump or its      ends after the scan, ``aborted`` set, no outputs
 detector scan
-``abort`` during an AGC round                    ends after the round, ``aborted`` set, no outputs
+``abort`` during an AGC round                    ends after the round without sending its new gain, even
+                                                 when the round waits for samples, ``aborted`` set, no outputs
 ``abort`` while a handoff or pointing result     no effect: valid and payload stay until accepted
 waits
 ``abort`` while idle                             no effect
