@@ -292,9 +292,13 @@ Resets
 ------
 
 A core reset (``rst_n`` alone) returns every register, the sequencer and the outputs to their reset values and
-ends any acquisition. SRAM contents are kept. ``fe_nco_freq`` and ``fe_agc_gain`` return to 0 without a valid
-pulse, and the ``dm_`` and ``gc_`` payloads to 0. After ``rst_n`` rises, ``fe_valid`` must stay low for 8 cycles, and the first valid sample after that is
-numbered 0.
+ends any acquisition. ``fe_nco_freq`` and ``fe_agc_gain`` return to 0 without a valid pulse, and the ``dm_``
+and ``gc_`` payloads to 0. After ``rst_n`` rises, ``fe_valid`` must stay low for 8 cycles, and the first valid
+sample after that is numbered 0.
+
+SRAM contents are kept. The exception is a word that a memory is writing when the reset comes. If ``rst_n``
+falls just before the ``clk`` edge of that write, the word can hold its old value, the new one or an
+undefined value. Every other word keeps its contents.
 
 The ``pclk`` side learns of the reset through a level that is held until it has been seen there, and the core
 side accepts no request until the ``pclk`` side has acknowledged that level and the request has then been seen
@@ -302,22 +306,32 @@ low. So:
 
 - an access that starts while the core is in reset completes with ``apb_pslverr`` and is never carried out
   later;
-- an access during which ``rst_n`` falls completes with ``apb_pslverr`` and has no effect, unless ``rst_n``
-  fell in the last four ``pclk`` cycles before it would have completed. The core may then have carried it out
-  already, and it completes either way. A read that completes normally returns the value from before the
-  reset. A write that completes normally was carried out, and the reset then cleared its effect as it clears
-  any earlier write;
-- a code memory write that the core had finished when the reset came stays in the SRAM even when it completes
-  with ``apb_pslverr``, because SRAM contents are kept;
+- an access during which ``rst_n`` falls less than four ``pclk`` cycles after the ``pclk`` edge that ends its
+  setup cycle completes with ``apb_pslverr`` and, unless it is a code memory write, has no effect (RTL);
+- an access during which ``rst_n`` falls four or more cycles after that edge may already have been carried out
+  by the core, and it completes either way. A read that completes normally returns the value from before the
+  reset. A register write that completes normally was carried out, and the reset then cleared it as it clears
+  any earlier register write;
+- a code memory write during which ``rst_n`` falls 2.8 ``pclk`` cycles or more after that edge can leave its
+  word in the SRAM even when it completes with ``apb_pslverr``, because the core writes the SRAM before its
+  acknowledge returns (RTL). One that completes normally is in the SRAM;
 - an access that starts in the first 16 ``pclk`` cycles after ``rst_n`` rises may complete either way, and has
   taken effect exactly when it completes without ``apb_pslverr``;
 - any later access completes normally.
 
-An APB reset (``presetn`` alone) resets only the ``pclk`` side of the bridge. An access that has reached the
-core completes there, so a write still takes effect, but no response is given for it. A write that has not
-reached the core when ``presetn`` falls is not carried out. The
-acquisition and the registers are unchanged. Once ``presetn`` is released the next access completes
-normally.
+An APB reset (``presetn`` alone) resets only the ``pclk`` side of the bridge, and the acquisition and the
+registers are unchanged. An access under way when ``presetn`` falls gets no response, and the core carries it
+out whole or not at all. That is decided by its request, which the bridge raises at the ``pclk`` edge that
+ends the access's first access cycle, or later when the request waits for the previous handshake to end or
+for the core to be ready. A write whose request has been raised by the first ``pclk`` edge after ``presetn``
+falls is carried out, and any other is not. So a write is never carried out when ``presetn`` falls in its
+setup cycle, and it is carried out when ``presetn`` falls in its first access cycle, unless its request still
+waits at the end of that cycle. A fall too close to an edge for the bridge to take it there counts as a fall
+after that edge.
+
+The bridge leaves reset at the second ``pclk`` edge after ``presetn`` rises. The first access after that
+waits for any handshake that the reset left in flight, so it can take longer than others (see Handshakes),
+and then completes normally.
 
 Revisions
 ---------
