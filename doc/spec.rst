@@ -14,10 +14,11 @@ What is seen at the pins and registers is defined in the interface specification
 arithmetic that a testbench checks. This document explains how the block is built to meet it, and does
 not repeat its tables.
 
-Cycle counts marked RTL are counted from the RTL of commit 1a10b8d. Figures from the bench come from the
-bench check of ``signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants`` on the
-same commit, in which all twelve runs passed. The mutant check of that command did not pass (23 of 30
-mutants caught, 85% required), which does not change the figures.
+Cycle counts marked RTL are counted from the RTL of commit 1a10b8d, and those of the APB bridge from the RTL
+of commit ee783ec. Figures from the bench come from the bench check of
+``signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants`` on commit 1a10b8d, in which
+all twelve runs passed. The mutant check of that command did not pass (23 of 30 mutants caught, 85%
+required), which does not change the figures.
 
 ================================= ============================================================
 item                              name
@@ -337,24 +338,26 @@ APB bridge
 ~~~~~~~~~~
 
 The registers and the memory windows live in the core domain. The bridge crosses from ``pclk`` with a
-four-phase request and acknowledge. The ``pclk`` side (``acq_apb_bridge_pclk``) accepts an access in its
-setup cycle. It raises the request once the previous handshake has ended (request low and acknowledge
-seen low), the core is seen ready and no core reset is pending, and in the same cycle it loads the
-address, write data and direction into held registers. The core side (``acq_apb_bridge_core``) takes the
-request in its ready state, copies the held fields, carries out the access, loads the read data and the
-error flag into its own held registers and raises the acknowledge. The ``pclk`` side takes the
-acknowledge once it has been high for two ``pclk`` cycles after its synchronizer, completes the access
-with ``apb_pready`` and lowers the request. The core lowers the acknowledge once it sees the request low.
-The held fields change only while no handshake is running, so they are stable whenever the other side
-reads them.
+four-phase request and acknowledge. The ``pclk`` side (``acq_apb_bridge_pclk``) accepts an access at the
+edge that ends its setup cycle. It raises the request once the previous handshake has ended (request low
+and acknowledge seen low), the core is seen ready and no core reset is pending, at the earliest at the edge
+that ends the first access cycle, and at the same edge it loads the address, write data and direction into
+held registers. The core side (``acq_apb_bridge_core``) takes the request in its ready state, copies the held
+fields, carries out the access, loads the read data and the error flag into its own held registers and
+raises the acknowledge. The ``pclk`` side takes the acknowledge once it has been high for two ``pclk`` cycles
+after its synchronizer, completes the access with ``apb_pready`` and lowers the request. The core lowers the
+acknowledge once it sees the request low. Each side loads its held registers only at the edge that raises
+its own handshake signal, and the other side reads them only after its synchronizer shows that signal, so
+they are stable whenever they are read.
 
 Five signals cross, each through a two-flop synchronizer (``acq_sync``): the request, the acknowledge,
 the core reset level, its acknowledge from the ``pclk`` side, and the core's ready level.
 
 Counted from the RTL, a register access takes 8 ``pclk`` cycles from its setup cycle to ``apb_pready``
-inclusive. A memory window access adds the search control's four core cycles (29 ns), so it takes one
-or two ``pclk`` cycles more, depending on the phase of the two clocks. The bench does not measure access
-lengths.
+inclusive. A memory window access adds five core cycles (36.5 ns), one in which the register file registers
+the window request and four in the search control, so it takes one or two ``pclk`` cycles more, depending on
+the phase of the two clocks. The bench measures register accesses only to place its reset window in the
+resets run, and it checks no access length.
 
 An access that follows at once also waits until the previous acknowledge has returned to zero on the
 ``pclk`` side before its request rises. Memory windows are served through the search control, which
@@ -363,8 +366,9 @@ the SRAMs in the east column, so no window select crosses the die in the cycle t
 registers its own window strobe beside its SRAM inputs, decoded in the cycle before the access, and the
 search control copies the select for its read multiplexer while the SRAM reads. Run F1, which decoded
 and sent the select in one cycle, missed setup there by 1.11 ns. The windows are open only while
-``busy`` is clear, and an access while ``busy`` is set completes with ``apb_pslverr`` and no effect. The SRAMs keep their
-contents through both resets and are not initialized. The code memory reads undefined values until
+``busy`` is clear, and an access while ``busy`` is set completes with ``apb_pslverr`` and no effect. The SRAMs
+are not initialized, and they keep their contents through both resets, apart from the word that a core
+reset can catch in a write (see Crossings and resets). The code memory reads undefined values until
 software has loaded it, and the coherent and noncoherent windows until the first dwell after power-up has
 written them.
 
@@ -384,14 +388,25 @@ A reset of one domain alone leaves the other consistent through these rules:
   synchronizers of the same depth, so a core reset that falls while the acknowledge is crossing is seen
   first, and the access completes with ``apb_pslverr``. That outcome matches the reset, which has cleared
   whatever a register write did.
-- The request and the held address, data and direction have no ``presetn`` reset. An access that the core
-  is carrying out therefore finishes its handshake across an APB reset, and the core never sees its
-  fields change. After ``presetn`` the next access raises its request only once that handshake has ended.
-- A launched flag, cleared by ``presetn``, marks that the request belongs to the access under way. An
-  access completes only when its own request is acknowledged, so the acknowledge of a request left over
-  from before an APB reset can never complete the next access.
+- The request and the held address, data and direction have no ``presetn`` reset. They load from ``launch``,
+  which is formed from the flag of the accepted access (``owed``), the request and the synchronized levels
+  from the core. ``owed`` is cleared at a ``pclk`` edge by the synchronized APB reset level, not
+  asynchronously, and the others have no reset, so ``launch`` changes only at ``pclk`` edges, also while
+  ``presetn`` is being asserted. At the first edge after ``presetn`` falls the request and its fields
+  therefore load together, from the ``launch`` of the cycle before, or not at all, and the core carries out
+  that access whole or not. An access that the core is carrying out finishes its handshake across an APB
+  reset, and the core never sees its fields change. After ``presetn`` the next access raises its request only
+  once that handshake has ended.
+- The launched flag (``launched``), cleared at a ``pclk`` edge like ``owed``, marks that the request belongs
+  to the access under way. An access completes only when its own request is acknowledged, so the acknowledge
+  of a request left over from before an APB reset can never complete the next access.
+- ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and the reset acknowledge keep their asynchronous clear, so
+  ``apb_pready`` is low as soon as ``presetn`` is asserted and no access completes while the ``pclk`` side is
+  in reset.
 
-These flops of the bridge have no reset, and every other flop of it has one:
+These flops of the bridge have no reset. ``owed`` and ``launched`` are cleared at a ``pclk`` edge while
+the synchronized APB reset is low, and every other flop of the bridge is cleared asynchronously by the reset
+of its side.
 
 ============================================= ======== ==========================================================
 flop                                          side     reason
@@ -407,14 +422,17 @@ response data and error flag                  core     loaded when the acknowled
 At power-up these flops are unknown until the core reset level has crossed to ``pclk``, which lowers the
 request. The synchronizers are ``acq_sync`` instances with their reset input tied inactive.
 
-Note that a code memory write which the core completed in the last cycles before ``rst_n`` fell may be
-answered with ``apb_pslverr`` although the SRAM holds the new word, because the reset clears the
-acknowledge before the ``pclk`` side has taken it and the SRAM keeps its contents. Register writes in
-the same position are undone by the reset itself. Software reloads the code memory after a core reset.
-The interface specification allows either outcome for an access whose last four ``pclk`` cycles meet a
-core reset, and for an access that starts in the first 16 ``pclk`` cycles after ``rst_n`` rises. How many
-of those 16 cycles can still give ``apb_pslverr`` has not been measured. The resets run checks the rule
-over a sweep of the reset phase.
+Note that a code memory write can be answered with ``apb_pslverr`` although the SRAM holds the new word. The
+core writes the SRAM at the sixth ``clk`` edge after the request rises, 2.8 to 3.2 ``pclk`` cycles after the
+end of the setup cycle when the write follows no other access at once, and the ``pclk`` side samples the
+acknowledge for the second time two to three cycles later (RTL). A core reset in between clears the
+acknowledge and leaves the word. Register writes in the same position are undone by the reset itself.
+Software reloads the code memory after a core reset. The interface specification gives the outcome for
+each position of a core reset in an access, and allows either outcome for an access that starts in the
+first 16 ``pclk`` cycles after ``rst_n`` rises. The bench does not measure how many of those 16 cycles can
+still give ``apb_pslverr``. Its resets run sweeps the reset phase and requires ``apb_pslverr`` for a fall
+less than two ``pclk`` cycles after the edge that ends the setup cycle, which is looser than the four cycles
+of the interface specification.
 
 Revision code
 ~~~~~~~~~~~~~
@@ -1063,21 +1081,36 @@ Crossings and resets
 
 The only crossings are in the APB bridge. The request, the acknowledge, the core reset level, its
 acknowledge and the core's ready level each cross through a two-flop synchronizer (``acq_sync``). The
-held address, data, direction, read data and error flag are not synchronized, because they change only
-while no handshake is running and are read only after a synchronized handshake. They are constrained with
-a maximum delay of one period of the receiving clock, which the synchronizer's second stage covers.
+held address, data, direction, read data and error flag are not synchronized, because they are stable
+whenever they are read (see APB bridge). They are constrained with a maximum delay of one period of the
+receiving clock, which the synchronizer's second stage covers.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through reset synchronizers
 (``acq_reset_sync``) on their own clocks, ``u_core_reset`` and ``u_apb_reset``. Every control register is
 reset, except the APB bridge's request, its synchronizers and the other bridge flops listed in the APB
 bridge section, which must carry a handshake across a reset of their own side. Datapath registers that
 are always written before they are read have no reset either: the accumulators (cleared by the dump
-shift), the sample trees and code delay lines, the SRAM write words, read registers and code word, and the
-pipelines of the coherent and noncoherent updates, the multipliers and the detector. A core reset alone
-returns every register, the sequencer and the outputs to their reset values and ends any acquisition. An
-APB reset alone resets only the ``pclk`` side of the bridge. The APB bridge section gives the rules that
-keep each side consistent when the other is reset, and the interface specification gives the outcome at
-the pins.
+shift), the sample trees and code delay lines, the SRAM address and write-data registers, the read
+registers and code word, and the pipelines of the coherent and noncoherent updates, the multipliers and the
+detector. A core reset alone returns every register, the sequencer and the outputs to their reset values and
+ends any acquisition. An APB reset alone resets only the ``pclk`` side of the bridge. The APB bridge section
+gives the rules that keep each side consistent when the other is reset, and the interface specification
+gives the outcome at the pins.
+
+A reset can be asserted at any instant, also just before a clock edge. The flops that it clears
+asynchronously then change close to that edge, and through logic the change reaches other flops at different
+times, so a flop that the reset does not clear could load a mix of old and new values or go metastable. The
+design therefore keeps one rule: no flop or SRAM input that keeps its value across a reset of its own clock
+domain takes its data or load enable, through logic, from a flop that this reset clears asynchronously. Two
+cases are allowed, a flop that the reset clears at a clock edge (``owed`` and ``launched`` in the bridge)
+and a data register that is reloaded before its next use (the SRAM address and write-data registers, whose
+memory the reset keeps idle until then). ``make reset-crossings`` checks the rule.
+
+The SRAMs keep their contents through a core reset, but their enable and write flops are cleared at once,
+so that no memory is accessed while the core is in reset. A core reset asserted just before the ``clk`` edge
+at which a memory is written therefore makes its enable or write fall close to that edge, and the addressed
+word can be left with its old value, the new one or an undefined value. The address and data that the SRAM
+samples cannot change, because their registers have no reset, so every other word keeps its contents.
 
 Power grid
 ----------
