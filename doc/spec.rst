@@ -150,32 +150,61 @@ searches then exceeds 2,560 cycles.
 Doppler window and capture offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A coherent block adds the sums of ``coh_count`` segments, one from each of ``coh_count`` consecutive
-searches of 2,560 cycles (18.69 us each). A carrier residual ``f`` after the NCO turns each segment's sum
-by the phase 2 pi ``f`` ``t`` of its capture time ``t``. If segments were captured exactly 2,560 cycles
-apart, every residual that is a multiple of 137 MHz / 2,560 = 53.5 kHz (6,553.6 NCO units) would turn
-them by whole turns and sum coherently. A bin that lies a multiple of 53.5 kHz from the true Doppler
-would then see nearly the full peak, and whichever of them is swept first could be handed off.
+A coherent block adds the sums of ``coh_count`` segments, searched in consecutive searches. A carrier
+residual ``f`` after the NCO turns each segment's sum by the phase 2 pi ``f`` ``t`` of its capture time ``t``,
+so two segments captured ``D`` cycles apart add in phase at every residual that is a multiple of 137 MHz /
+``D``. A bin that lies such a multiple from the true Doppler can then see nearly the full peak.
 
-So for ``coh_count`` above 1 the unambiguous Doppler window of a coherent block is 53.5 kHz wide, from
--26.8 kHz to +26.8 kHz about the bin's NCO word. Within it the block's main lobe reaches its first nulls
-at about +/-53.5 kHz / ``coh_count``, and ``doppler_step`` should not exceed 53.5 kHz / ``coh_count``
+The segments of a dwell are not evenly spaced. Segment 0 is captured at the dwell's start, 328 cycles
+before ``S_0`` (RTL), and segment ``k + 1`` at ``S_k + d``. Segments 0 and 1 therefore lie 328 + ``d`` cycles
+apart, for the dwell's first offset ``d`` (0 to 2,047), and add in phase at every multiple of 137 MHz / (328
++ ``d``), which is 58 to 418 kHz (7,064 to 51,150 NCO units) depending on ``d``. The later segments lie
+2,560 cycles apart plus the difference of their two offsets, 513 to 4,607 cycles, and on average their
+aliases lie at the multiples of 137 MHz / 2,560 = 53.5 kHz (6,553.6 NCO units).
+
+So for ``coh_count`` above 1 the unambiguous Doppler window of a coherent block is about 53.5 kHz wide,
+from -26.8 kHz to +26.8 kHz about the bin's NCO word. Within it the block's main lobe reaches its first
+nulls at about +/-53.5 kHz / ``coh_count``, and ``doppler_step`` should not exceed 53.5 kHz / ``coh_count``
 (6,553.6 / ``coh_count`` NCO units), which keeps the loss at half a step below about 4 dB. With
 ``coh_count`` = 1 there is no sum across segments and the response is that of one 256-sample segment,
 whose first null is 535 kHz away.
 
 The pseudo-random capture offsets break the regular spacing. At the alias ``m`` x 53.5 kHz each segment
-is turned by ``m`` x ``d`` / 2,560 turns for an offset of ``d`` cycles, which spreads over 0.8 ``m``
-turns. The mean phasor then has the magnitude ``rho = |sin(0.8 pi m) / (0.8 pi m)|``, which is 0.23 for
-the first alias and 0.19 for the second. On average the alias keeps ``rho^2 + (1 - rho^2) / coh_count``
-of the true bin's coherent power, about 29% (-5.4 dB) at ``coh_count`` = 4 and 11% (-9.4 dB) at 16. The
-rest of the alias energy becomes a noise-like floor. The exact value for a given seed follows from the
-timestamps and is reproduced by the reference model.
+after the first is turned by ``m`` x ``d`` / 2,560 turns for an offset of ``d`` cycles, which spreads over 0.8
+``m`` turns. The mean phasor then has the magnitude ``rho = |sin(0.8 pi m) / (0.8 pi m)|``, which is 0.23
+for the first alias and 0.19 for the second. On average a block of such segments keeps ``rho^2 + (1 -
+rho^2) / coh_count`` of the true bin's coherent power at the alias, about 29% (-5.4 dB) at ``coh_count`` = 4
+and 11% (-9.4 dB) at 16. The rest of the alias energy becomes a noise-like floor. The exact value for a
+given seed follows from the timestamps and is reproduced by the reference model.
 
 The suppression is not enough on its own. At -10 dB input SNR and ``coh_count`` = 16 the first alias
 still gives a peak-to-mean ratio of about 45 by the average above, far above the largest threshold (255 /
-16 = 15.94). This is why the sweep finishes every bin and confirms the strongest one instead of stopping
-at the first crossing (see Sequencer).
+16 = 15.94). The sweep therefore finishes every bin and confirms the strongest one instead of stopping at
+the first crossing (see Sequencer), which keeps an alias that is weaker than the true bin from being
+handed off.
+
+That does not help when an alias is stronger. With few segments a block (``coh_count`` 2 to 4 at least) the
+average says little, and a bin outside the true bin's main lobe can keep more power than the true bin for
+some seeds. A sweep wider than the unambiguous window can then hand off that bin, even after its
+confirmation.
+
+For example, take ``COUNTS`` with ``coh_count`` 2, ``nc_count`` 1 and ``bin_count`` 8,
+``DOPPLER_START`` 0xFC6F60, ``DOPPLER_STEP`` 3,276, ``LFSR_SEED`` 0xFFF8, ``THRESHOLD`` 48 and a noise-free
+received code at -225,442 NCO units, halfway between bins 2 and 3. The dwells of bins 2 and 3 take the
+offsets 2,046 and 2,047, so their two segments lie 2,374 and 2,375 cycles apart, and 13.4 kHz from the true
+Doppler they keep about 0.56 of the full power. The dwell of bin 6 takes the offset 1,023, so its segments
+lie 1,351 cycles apart and add in phase at the multiples of 101.4 kHz, and 93.6 kHz from the true Doppler it
+keeps about 0.85. The sweep records bin 6. Its confirmation dwell, with another offset, keeps only 0.02 but
+passes against the noise-free mean, and bin 6 is handed off 11,466 NCO units from the true Doppler. With the
+reset ``THRESHOLD`` of 0x80 the confirmation fails instead and the acquisition ends with ``not_found``. The
+reference model, given segments of such a code at these capture times, reproduces every value above.
+
+Only ``coh_count`` = 1 keeps the handed-off bin next to the true Doppler whatever the seed, because the
+capture times then play no part and the response of one segment falls steadily to its first null. With
+``coh_count`` above 1 no setting does so once the sweep spans the unambiguous window. The spacings that
+place the aliases change from dwell to dwell and from block to block, and a smaller ``doppler_step`` only
+puts more bins near an alias. More segments a block make a distant handoff rarer, because they spread the
+alias phases, but do not rule it out.
 
 Code generator
 ~~~~~~~~~~~~~~
