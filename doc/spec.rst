@@ -353,15 +353,17 @@ edge of ``dm_valid``.
 
 An abort during a dwell raises a request level to the search control. The search control checks it at
 every pass boundary, every 320 cycles, and reports the dwell as aborted two cycles later. While it waits
-for a segment (the dwell's first capture, or a segment held back by gaps) it acts at once. The final
-dump, drain and detector scan of a dwell have no pass boundary, so an abort there lets the dwell run to
-its end, up to about 860 cycles (68 + 16 + 777 + 2), before it is reported as aborted. An abort during a
-settle wait acts at once, one during an AGC round waits for the end of the round, and one during the
-detection test after a dwell acts at the test's decision step (RTL). The acquisition then ends with
-``aborted`` set and without outputs. The NCO and AGC words stay as last sent, and the result registers
-keep the last completed dwell. An abort while idle, or while a handoff or pointing result is waiting,
-changes nothing. In the abort run the testbench saw ``busy`` clear 320 cycles after the abort write
-completed, with ``STATUS`` polled over APB.
+for a segment (the dwell's first capture, or a segment held back by gaps) it acts at once. The final dump,
+drain and detector scan of a dwell have no pass boundary, so an abort there lets the dwell run to its end,
+up to about 860 cycles (68 + 16 + 777 + 2), before it is reported as aborted. An abort during a settle
+wait acts at once, one during an AGC round waits for the end of the round, and one during the detection
+test after a dwell acts at the test's decision step (RTL). The acquisition then ends with ``aborted`` set
+and without outputs. The NCO and AGC words stay as last sent, and the ``RESULT_`` registers keep the last
+handoff. ``PEAK``, ``PEAK_INDEX`` and ``NOISE_MEAN`` show the last dwell whose scan ended, the aborted one
+included when the abort came after its scan (in revision A, after its second scan), because the sequencer
+takes a dwell's results and updates the running mean before the detection test looks at the abort. An
+abort while idle, or while a handoff or pointing result is waiting, changes nothing. In the abort run the
+testbench saw ``busy`` clear 320 cycles after the abort write completed, with ``STATUS`` polled over APB.
 
 APB bridge
 ~~~~~~~~~~
