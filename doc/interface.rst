@@ -144,9 +144,8 @@ offset name               acc fields                                            
 
 A count of 0 in ``COUNTS`` acts as 1. ``CAPTURE_INFO`` is updated at the first sample of every capture,
 AGC rounds included, so a capture that an abort cuts short is counted. The ``IDENT`` reset value shown is
-for ``LAGS`` = 32. ``REVISION``
-is fixed in the layout, so no reset changes it. The value shown is the base's, and the codes of the
-other revisions are given under Revisions.
+for ``LAGS`` = 32. ``REVISION`` is fixed in the layout, so no reset changes it. The value shown is the
+base's, and the codes of the other revisions are given under Revisions.
 
 ``STATUS`` bits:
 
@@ -278,8 +277,8 @@ register write during an acquisition             the register changes at once, t
 ``abort`` while a dwell's capture is awaited     ends at once, ``aborted`` set, no outputs
 ``abort`` during a dwell's last dump or its      ends after the scan, ``aborted`` set, no outputs
 detector scan
-``abort`` during an AGC round                    ends after the round without sending its new gain, even
-                                                 when the round waits for samples, ``aborted`` set, no outputs
+``abort`` during an AGC round                    ends once the round has its 256 samples, without sending
+                                                 its new gain, ``aborted`` set, no outputs
 ``abort`` while a handoff or pointing result     no effect: valid and payload stay until accepted
 waits
 ``abort`` while idle                             no effect
