@@ -73,9 +73,9 @@ APB accesses complete with ``apb_pready`` high for one cycle. Every access cross
 from its setup cycle to the cycle with ``apb_pready``, inclusive, a register access takes 8 ``pclk`` cycles
 and a memory window access 9 or 10, depending on the phase of the two clocks (RTL). An access that follows
 another at once can take one cycle more, because it waits for the acknowledge of the one before to fall.
-No access takes more than 11 cycles, except the first access after a reset: up to 14 when it starts just
-as the core leaves reset after ``rst_n``, and up to 19 after ``presetn`` (see Resets). ``apb_pready`` is low
-while ``presetn`` is asserted, so no access is accepted by logic in reset.
+So no access takes more than 11 cycles, except the first access after a reset, which can take up to 14
+cycles when it starts just as the core leaves reset after ``rst_n`` and up to 19 after ``presetn`` (see
+Resets). ``apb_pready`` is low while ``presetn`` is asserted, so no access is accepted by logic in reset.
 
 Sample numbering and code phase
 -------------------------------

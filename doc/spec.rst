@@ -1131,11 +1131,12 @@ gives the outcome at the pins.
 A reset can be asserted at any instant, also just before a clock edge. The flops that it clears
 asynchronously then change close to that edge, and through logic the change reaches other flops at different
 times, so a flop that the reset does not clear could load a mix of old and new values or go metastable. The
-design therefore keeps one rule: no flop or SRAM input that keeps its value across a reset of its own clock
-domain takes its data or load enable, through logic, from a flop that this reset clears asynchronously. Two
-cases are allowed, a flop that the reset clears at a clock edge (``owed`` and ``launched`` in the bridge)
-and a data register that is reloaded before its next use (the SRAM address and write-data registers, whose
-memory the reset keeps idle until then). ``make reset-crossings`` checks the rule.
+design therefore keeps to one rule. No flop or SRAM input that keeps its value across a reset of its own
+clock domain takes its data or load enable, through logic, from a flop that this reset clears
+asynchronously. Two cases are allowed, a flop that the reset clears at a clock edge (``owed`` and
+``launched`` in the bridge) and a data register that is reloaded before its next use (the SRAM address and
+write-data registers, whose memory the reset keeps idle until then). ``make reset-crossings`` checks the
+rule.
 
 The SRAMs keep their contents through a core reset, but their enable and write flops are cleared at once,
 so that no memory is accessed while the core is in reset. A core reset asserted just before the ``clk`` edge
