@@ -194,7 +194,7 @@ An access completes with ``apb_pslverr`` high, and has no effect, when:
   0x3FC);
 - it writes a read-only register or a read-only window;
 - it reaches any memory window while ``busy`` is set;
-- the core is in reset, or enters reset, during the access (see below).
+- the core is in reset, or enters reset, during the access, with the exceptions given under Resets.
 
 A read that fails returns 0. A ``start`` during ``busy`` is not an error: it is refused through
 ``STATUS.refused`` instead.
