@@ -69,9 +69,13 @@ the transfer. Valid is low throughout a core reset and in the cycle after it, an
 
 The two outputs of one detection are independent: either may be accepted first.
 
-APB accesses complete with ``apb_pready`` high for one cycle, after about eight ``pclk`` cycles, because every
-access crosses to the core. ``apb_pready`` is low while ``presetn`` is asserted, so no access is accepted by
-logic in reset.
+APB accesses complete with ``apb_pready`` high for one cycle. Every access crosses to the core, so counted
+from its setup cycle to the cycle with ``apb_pready``, inclusive, a register access takes 8 ``pclk`` cycles
+and a memory window access 9 or 10, depending on the phase of the two clocks (RTL). An access that follows
+another at once can take one cycle more, because it waits for the acknowledge of the one before to fall.
+So no access takes more than 11 cycles, except the first access after a reset, which can take up to 14
+cycles when it starts just as the core leaves reset after ``rst_n`` and up to 19 after ``presetn`` (see
+Resets). ``apb_pready`` is low while ``presetn`` is asserted, so no access is accepted by logic in reset.
 
 Sample numbering and code phase
 -------------------------------
@@ -138,9 +142,10 @@ offset name               acc fields                                            
 0x07C  ``REVISION``       R   7:0 revision code, 7:4 full-layer stepping, 3:0 metal revision of the stepping         0x10
 ====== ================== === ====================================================================================== ==========
 
-A count of 0 in ``COUNTS`` acts as 1. The ``IDENT`` reset value shown is for ``LAGS`` = 32. ``REVISION``
-is fixed in the layout, so no reset changes it. The value shown is the base's, and the codes of the
-other revisions are given under Revisions.
+A count of 0 in ``COUNTS`` acts as 1. ``CAPTURE_INFO`` is updated at the first sample of every capture,
+AGC rounds included, so a capture that an abort cuts short is counted. The ``IDENT`` reset value shown is
+for ``LAGS`` = 32. ``REVISION`` is fixed in the layout, so no reset changes it. The value shown is the
+base's, and the codes of the other revisions are given under Revisions.
 
 ``STATUS`` bits:
 
@@ -155,11 +160,12 @@ bit   name                 meaning
 5     ``pointing_pending`` ``gc_valid`` is high
 6     ``refused``          a ``start`` arrived while ``busy``; cleared by the next accepted ``start``
 7     ``agc_settled``      the AGC of the last acquisition settled before ``agc_rounds`` ran out
-15:8  ``bin``              bin of the dwell now running, or of the last dwell
+15:8  ``bin``              bin of the dwell now running, or of the last dwell, and 0 from an accepted
+                           ``start`` until the first dwell
 ===== ==================== =======================================================================
 
 Bits 1 to 3 and 7 are cleared when a ``start`` is accepted. ``found`` is set in the cycle the detection is
-declared, while its results may still wait for ready. AGC rounds count as captures in ``CAPTURE_INFO``.
+declared, while its results may still wait for ready.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -188,7 +194,7 @@ An access completes with ``apb_pslverr`` high, and has no effect, when:
   0x3FC);
 - it writes a read-only register or a read-only window;
 - it reaches any memory window while ``busy`` is set;
-- the core is in reset, or enters reset, during the access (see below).
+- the core is in reset, or enters reset, during the access, with the exceptions given under Resets.
 
 A read that fails returns 0. A ``start`` during ``busy`` is not an error: it is refused through
 ``STATUS.refused`` instead.
@@ -202,9 +208,10 @@ An acquisition starts when ``start`` is written while ``busy`` is clear. The blo
 2. Sends ``agc_gain`` on ``fe_agc_*`` and the word of bin 0 on ``fe_nco_*``, then waits ``settle`` cycles.
 3. Runs up to ``agc_rounds`` AGC rounds. A round captures 256 samples and counts the sum-channel samples whose
    I or Q input is -128 or 127. Above ``clip_high`` the gain steps down by one, below ``clip_low`` up by one, each
-   within 0 to 63. A round that changes the gain sends it and waits ``settle`` cycles. A round that does not,
-   including one held at 0 or 63, ends the AGC as settled. ``AGC_STATE`` keeps its last clip count when
-   ``agc_rounds`` is 0. The gain is then held to the end of the acquisition.
+   within 0 to 63. A count that is both above ``clip_high`` and below ``clip_low`` steps the gain down. A round
+   that changes the gain sends it and waits ``settle`` cycles. A round that does not, including one held at 0
+   or 63, ends the AGC as settled. ``AGC_STATE`` keeps its last clip count when ``agc_rounds`` is 0. The gain
+   is then held to the end of the acquisition.
 4. Dwells at each bin in turn. A dwell sends the bin's NCO word, waits ``settle`` cycles, and captures its
    first segment. It then runs ``coh_count * nc_count`` searches, each on a new segment, captured during the
    search before, starting at an offset of 0 to 2,047 cycles from that search's start, taken from a 16-bit
@@ -256,7 +263,7 @@ and 0 where ``P`` is 0.
 bits below it (padded with zeros), with ``T`` = 0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15
 (``16 * log2(1 + m / 16)`` rounded to the nearest integer).
 ``L(0)`` is 0. The ratio ``R = L(peak) - L(mean)``, with the running mean after the detecting dwell and limited to 0 to 255, is ``gc_quality``, and
-``dm_cn0`` is ``cn0_bias + (3 * R) >> 2``, limited to 255.
+``dm_cn0`` is ``cn0_bias + ((3 * R) >> 2)``, limited to 255.
 
 Requests that meet
 ------------------
@@ -267,10 +274,11 @@ case                                             outcome
 register write during an acquisition             the register changes at once, the acquisition keeps its copy
 ``start`` while ``busy``                          refused, ``STATUS.refused`` set, no error response
 ``abort`` during a dwell                         ends at the next pass boundary, ``aborted`` set, no outputs
-``abort`` while a capture is awaited             ends at once, ``aborted`` set, no outputs
+``abort`` while a dwell's capture is awaited     ends at once, ``aborted`` set, no outputs
 ``abort`` during a dwell's last dump or its      ends after the scan, ``aborted`` set, no outputs
 detector scan
-``abort`` during an AGC round                    ends after the round, ``aborted`` set, no outputs
+``abort`` during an AGC round                    ends once the round has its 256 samples, without sending
+                                                 its new gain, ``aborted`` set, no outputs
 ``abort`` while a handoff or pointing result     no effect: valid and payload stay until accepted
 waits
 ``abort`` while idle                             no effect
@@ -283,9 +291,13 @@ Resets
 ------
 
 A core reset (``rst_n`` alone) returns every register, the sequencer and the outputs to their reset values and
-ends any acquisition. SRAM contents are kept. ``fe_nco_freq`` and ``fe_agc_gain`` return to 0 without a valid
-pulse, and the ``dm_`` and ``gc_`` payloads to 0. After ``rst_n`` rises, ``fe_valid`` must stay low for 8 cycles, and the first valid sample after that is
-numbered 0.
+ends any acquisition. ``fe_nco_freq`` and ``fe_agc_gain`` return to 0 without a valid pulse, and the ``dm_``
+and ``gc_`` payloads to 0. After ``rst_n`` rises, ``fe_valid`` must stay low for 8 cycles, and the first valid
+sample after that is numbered 0.
+
+SRAM contents are kept. The exception is a word that a memory is writing when the reset comes. If ``rst_n``
+falls just before the ``clk`` edge of that write, the word can hold its old value, the new one or an
+undefined value. Every other word keeps its contents.
 
 The ``pclk`` side learns of the reset through a level that is held until it has been seen there, and the core
 side accepts no request until the ``pclk`` side has acknowledged that level and the request has then been seen
@@ -293,22 +305,32 @@ low. So:
 
 - an access that starts while the core is in reset completes with ``apb_pslverr`` and is never carried out
   later;
-- an access during which ``rst_n`` falls completes with ``apb_pslverr`` and has no effect, unless ``rst_n``
-  fell in the last four ``pclk`` cycles before it would have completed. The core may then have carried it out
-  already, and it completes either way. A read that completes normally returns the value from before the
-  reset. A write that completes normally was carried out, and the reset then cleared its effect as it clears
-  any earlier write;
-- a code memory write that the core had finished when the reset came stays in the SRAM even when it completes
-  with ``apb_pslverr``, because SRAM contents are kept;
+- an access during which ``rst_n`` falls less than four ``pclk`` cycles after the ``pclk`` edge that ends its
+  setup cycle completes with ``apb_pslverr`` and, unless it is a code memory write, has no effect (RTL);
+- an access during which ``rst_n`` falls four or more cycles after that edge may already have been carried out
+  by the core, and it completes either way. A read that completes normally returns the value from before the
+  reset. A register write that completes normally was carried out, and the reset then cleared it as it clears
+  any earlier register write;
+- a code memory write during which ``rst_n`` falls 2.8 ``pclk`` cycles or more after that edge can leave its
+  word in the SRAM even when it completes with ``apb_pslverr``, because the core writes the SRAM before its
+  acknowledge returns (RTL). One that completes normally is in the SRAM;
 - an access that starts in the first 16 ``pclk`` cycles after ``rst_n`` rises may complete either way, and has
   taken effect exactly when it completes without ``apb_pslverr``;
 - any later access completes normally.
 
-An APB reset (``presetn`` alone) resets only the ``pclk`` side of the bridge. An access that has reached the
-core completes there, so a write still takes effect, but no response is given for it. A write that has not
-reached the core when ``presetn`` falls is not carried out. The
-acquisition and the registers are unchanged. Once ``presetn`` is released the next access completes
-normally.
+An APB reset (``presetn`` alone) resets only the ``pclk`` side of the bridge, and the acquisition and the
+registers are unchanged. An access under way when ``presetn`` falls gets no response, and the core carries it
+out whole or not at all. That is decided by its request, which the bridge raises at the ``pclk`` edge that
+ends the access's first access cycle, or later when the request waits for the previous handshake to end or
+for the core to be ready. A write whose request has been raised by the first ``pclk`` edge after ``presetn``
+falls is carried out, and any other is not. So a write is never carried out when ``presetn`` falls in its
+setup cycle, and it is carried out when ``presetn`` falls in its first access cycle, unless its request still
+waits at the end of that cycle. A fall too close to an edge for the bridge to take it there counts as a fall
+after that edge.
+
+The bridge leaves reset at the second ``pclk`` edge after ``presetn`` rises. The first access after that
+waits for any handshake that the reset left in flight, so it can take longer than others (see Handshakes),
+and then completes normally.
 
 Revisions
 ---------
