@@ -34,7 +34,8 @@ review and adds its rows here.
      - serious
      - Each capture starts at a pseudo-random offset within the search, taken from an LFSR, which
        spreads the alias phases. The specification states the unambiguous Doppler window for
-       ``coh_count`` above 1.
+       ``coh_count`` above 1, and that with few segments a block an alias bin can still keep more
+       power than the true bin for some seeds.
      - alias run, carrier 53.5 kHz from the searched bin at ``coh_count`` = 4, with the alias bin's
        noncoherent peak equal to the testbench scoreboard's value from the capture times and below
        half the value for segments 2,560 cycles apart, and the true bin handed off. Every run checks
@@ -54,7 +55,7 @@ review and adds its rows here.
        the core wrote 0 to offset 0 during a search.
      - serious
      - The ``pclk`` side's held address, data and direction registers are not cleared by ``presetn``
-       and load only while the bridge is idle.
+       and load only at the ``pclk`` edge that raises the request (see R19).
      - resets run, APB reset alone in mid-write and mid-read during an acquisition, with the result and
        the registers unchanged and the first access after the reset completing normally
    * - R5
@@ -137,7 +138,9 @@ review and adds its rows here.
        threshold (15.94), and was handed off.
      - serious
      - The sweep finishes every bin, records the strongest bin that passes, and confirms it by a
-       repeated dwell before declaring a detection.
+       repeated dwell before declaring a detection. This stops an alias that is weaker than the true
+       bin. With ``coh_count`` 2 to 4 an alias can be the strongest bin, and the specification says
+       that a sweep wider than the unambiguous window can then hand it off.
      - alias run
    * - R15
      - A search covered 256 hypotheses from a fixed start, so only 256 of the 16,384 code phases could

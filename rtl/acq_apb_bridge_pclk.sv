@@ -34,11 +34,12 @@ module acq_apb_bridge_pclk (
     // carrying out finishes its handshake across an APB reset and the core never sees its fields
     // change, and the next access cannot start before that handshake has ended.
     //
-    // owed and launched are cleared at a pclk edge by the reset level, not asynchronously,
-    // because launch loads the request and the held fields. An asynchronous clear would let
+    // owed is cleared at a pclk edge by the reset level, not asynchronously, because launch,
+    // formed from it, loads the request and the held fields. An asynchronous clear would let
     // launch fall between two edges while presetn is asserted, and the 45 loads would then
-    // take different values of it. The response flops keep their asynchronous clear, so that
-    // apb_pready is low at once.
+    // take different values of it. launched, the other state of the access, is cleared the
+    // same way. The response flops keep their asynchronous clear, so that apb_pready is low
+    // at once.
 
     logic acknowledge_seen;
     logic acknowledge_previous;
