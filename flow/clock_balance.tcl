@@ -57,16 +57,118 @@ proc leaves_of {arrivals} {
     return $leaves
 }
 
+# Clock gate at the head of the branch that drives a net, or "" for a net of the register tree
+proc gate_above {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# A gated branch whose registers arrive after the window, with no earlier net within reach of its
+# leaves, is brought forward above its gate instead: the cell that follows each of the tree
+# builder's delay cells (delaybuf_*) on the gate's path from the root moves up to that cell's input
+# net. The saving counted is the cell's delay less CLOCK_WIRE_DELAY over the extra distance, which
+# overstates the wire, so that the window set from it still holds the branch once it is routed.
+# Returns the latest arrival after the moves, so estimated.
+proc shorten_gated_branches {arrivals high wire_delay_per_um} {
+    set block [ord::get_db_block]
+    set latest {}
+    dict for {name arrival} $arrivals {
+        set gate [gate_above [[[$block findInst $name] findITerm CLK] getNet]]
+        if {$gate eq ""} continue
+        if {![dict exists $latest $gate] || $arrival > [dict get $latest $gate]} {
+            dict set latest $gate $arrival
+        }
+    }
+    set others [lmap {name arrival} $arrivals {
+        if {[gate_above [[[$block findInst $name] findITerm CLK] getNet]] ne "" \
+            && [dict get $latest [gate_above [[[$block findInst $name] findITerm CLK] getNet]]] > $high} continue
+        set arrival
+    }]
+    set result [tcl::mathfunc::max {*}$others]
+    dict for {gate arrival} $latest {
+        if {$arrival <= $high + $::env(CLOCK_BALANCE_TOLERANCE)} continue
+        set need [expr {$arrival - $high}]
+        set saving 0.0
+        set inst [$block findInst $gate]
+        set terminal CLK
+        while {$saving < $need} {
+            set net [[$inst findITerm $terminal] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            set input [$cell findITerm A]
+            if {$input eq "NULL"} break
+            set upper [$input getNet]
+            set loads 0
+            foreach iterm [$upper getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {[string match delaybuf_* [$cell getName]] && $loads < 8 && [$upper getFirstOutput] ne "NULL"} {
+                # The upper net already reaches the delay cell, so the extra wire runs from the
+                # nearest cell on that net.
+                set extra [tcl::mathfunc::min {*}[lmap iterm [$upper getITerms] {distance [$iterm getInst] $inst}]]
+                set gain [expr {[pin_arrival $cell X] - [pin_arrival $cell A] - $wire_delay_per_um * $extra}]
+                if {$gain > 0} {
+                    set iterm [$inst findITerm $terminal]
+                    set old_net [$iterm getNet]
+                    $iterm disconnect
+                    $iterm connect $upper
+                    set saving [expr {$saving + $gain}]
+                    puts [format "  %s: %.3f ns late, %s moved past %s, %.3f ns earlier" $gate $need \
+                        [$inst getName] [$cell getName] $gain]
+                    set left 0
+                    foreach load [$old_net getITerms] {
+                        if {[$load isInputSignal]} {
+                            incr left
+                        }
+                    }
+                    if {$left == 0} {
+                        puts "  [$cell getName] has no load left and is removed"
+                        odb::dbInst_destroy $cell
+                        odb::dbNet_destroy $old_net
+                    }
+                    continue
+                }
+            }
+            set inst $cell
+            set terminal A
+        }
+        if {$saving < $need} {
+            puts [format "  %s: %.3f ns late, %.3f ns found above the gate" $gate $need $saving]
+        }
+        set result [expr {max($result, $arrival - $saving)}]
+    }
+    return $result
+}
+
 # The arrivals carry the constraints' late derate of 1.05, so the limits are scaled by it.
 proc balance_clock {width wire_delay_per_um {split 0} {placed 0} {from_latest 0} {lead_max ""}} {
     set block [ord::get_db_block]
     set arrivals [clock_register_arrivals]
     lassign [best_window $arrivals [expr {1.05 * $width}]] low high inside count
     # With from_latest set, the window ends at the latest register, for a tree whose late leaves
-    # have no earlier net within reach, so that every early register is brought up to it.
+    # have no earlier net within reach, so that every early register is brought up to it. Gated
+    # branches later than the best window are first brought forward above their gates.
     if {$from_latest} {
-        set high [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set high [shorten_gated_branches $arrivals $high $wire_delay_per_um]
         set low [expr {$high - 1.05 * $width}]
+        set arrivals [clock_register_arrivals]
         set inside [llength [lmap value [dict values $arrivals] {if {$value >= $low} {set value} else continue}]]
     }
     puts [format "clock balance: window %.3f to %.3f ns holds %d of %d registers" $low $high $inside $count]
