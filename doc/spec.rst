@@ -1034,7 +1034,12 @@ that arrives early gets a ``sg13g2_buf_2`` in front of it, in two passes, within
 that holds most registers. A delay cell serves two registers at most, and a leaf or delay cell whose
 clock pins see more than 0.13 ns of slew is sized up one step. Routing spreads the arrivals by about
 another 0.1 ns, so the ECO stage balances the routed tree once more, with a window of 0.26 ns that
-ends at the latest register. This gives the targets of the planned tree at the slow corner: an
+ends at the latest register. A gated branch whose registers all come after the rest is first brought
+forward above its gate, because one late branch would otherwise set the window for the whole tree.
+The cell that follows one of the tree builder's root delay cells on the gate's path moves up to that
+delay cell's input net. In the base with the reset mend this took the discriminator's divider branch,
+whose gate stands at the east edge, 0.141 ns earlier (estimate before rerouting), and cut the delay
+cells of the balance from 4,273 to 1,764 (run R18). This gives the targets of the planned tree at the slow corner: an
 insertion delay of at most 1.60 ns and a skew of at most 0.30 ns, against 2.230 and 0.467 ns in
 release 1.0.
 

@@ -77,11 +77,12 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement, `signoff run --early` on the placed database, the floorplan and scan check with its
-planted faults, and the proof of the one mutant survivor that is equivalent by construction
-(`make mutant-proofs`). `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off
+planted faults, the proof of the one mutant survivor that is equivalent by construction
+(`make mutant-proofs`), and the reset-domain crossing check of the RTL with its planted faults
+(`make reset-crossings test-reset-crossings`). `make signoff` rebuilds the block from a clean checkout to GDS and the hand-off
 views, and runs the whole sign-off, the project's own scripts (Liberty against its database, four-state,
-scan shift with the layout's delays, kept registers, clock report, clock-tree power from sign-off's
-power table against the plan's 26 mW), then builds and signs off both revisions with the same own
+scan shift with the layout's delays, kept registers, reset crossings, revision-code pairs, clock report,
+clock-tree power from sign-off's power table against the plan's 26 mW), then builds and signs off both revisions with the same own
 scripts. For release 1.1, run R15 took 1 h 36 min for all of it at `THREADS=8 SIGNOFF_JOBS=4`. Results go under `build/`. A release takes
 `make signoff SIGNOFF_FLAGS=--release`, which compares every figure with `runs/signoff.csv` (written
 by run S1 for release 1.1; release 1.2 has not renewed it yet). To renew
@@ -118,9 +119,9 @@ the clock-net and arrival pictures. The test command passed at commit 7cb7cf1 (`
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/`, `model/`, `tests/cases/` | self-checking testbench, Python reference model, generated cases |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the table of registers that the reset-domain crossing check allows |
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | floorplan and scan check, four-state reset simulation, scan shift simulation, kept-register check, clock report, clock estimate, clock-tree power, clock-net picture, Liberty check, ECO patch |
+| `scripts/` | floorplan and scan check, four-state reset simulation, scan shift simulation, kept-register check, reset-domain crossing check, clock report, clock estimate, clock-tree power, clock-net picture, Liberty check, ECO patch, frozen-cell list of a revision |
 | `tests/mutants/` | the induction proof of an equivalent mutant |
 | `eco/` | ECO A and ECO B as patches of the RTL, model and bench, their generator and the netlist count |
 | `signoff/` | sign-off configurations of the base and both revisions, locked limits and the pending list |
