@@ -332,8 +332,8 @@ set patch_points [concat [get_pins -quiet -of_objects [timer_instances [lmap ins
     -filter "direction == output"] [get_nets -quiet [dict keys $touched]]]
 set patch_setup_slack [worst_through $patch_points slow max]
 puts [format "worst setup slack through the patch at placement: %.3f ns" $patch_setup_slack]
-if {$patch_setup_slack < $::env(SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_last_gasp
+if {$patch_setup_slack < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -skip_last_gasp
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 foreach inst [$block getInsts] {

@@ -9,6 +9,11 @@ ECO_AB_SYNTH = $(ECO_AB_BUILD)/synth/$(DESIGN_NAME).v
 ECO_A_FINAL = $(ECO_A_BUILD)/final/$(DESIGN_NAME).odb
 ECO_AB_FINAL = $(ECO_AB_BUILD)/final/$(DESIGN_NAME).odb
 
+# Setup margin of the revision stage's repair, which runs on placement parasitics. In run R18's
+# revision A a patch path that the repair had left at about 0 ns came out of routing at -0.059 ns,
+# behind a base buffer that the patch had given 0.21 pF of new load.
+export ECO_SETUP_MARGIN ?= 0.25
+
 # Patches in the order they apply: each letter's RTL, model, then bench
 ECO_A_PATCHES = eco/a/rtl.patch eco/a/model.patch eco/a/bench.patch
 ECO_AB_PATCHES = $(ECO_A_PATCHES) eco/b/rtl.patch eco/b/model.patch eco/b/bench.patch
