@@ -6,12 +6,21 @@ set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set data [[$inst findITerm "A_DOUT\[0\]"] getNet]
+    # The read data may reach its register through a repair buffer.
+    set nets [list [[$inst findITerm "A_DOUT\[0\]"] getNet]]
     set register ""
-    foreach iterm [$data getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-            set register [$iterm getInst]
-            break
+    while {$register eq "" && [llength $nets] > 0} {
+        set nets [lassign $nets data]
+        foreach iterm [$data getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[$load findITerm CLK] ne "NULL"} {
+                set register $load
+                break
+            }
+            if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm X] getNet]
+            }
         }
     }
     if {$register eq ""} {
