@@ -16,6 +16,11 @@ electrical ECO stage added after it mended (run R17b, signed off by run S4), its
 2% over 84.93 mW, and revision A's metal-only build (run MA5) is counted by sign-off as one cell
 added and one removed. The README lists what is open.
 
+The base was then rebuilt with the reset-domain mend of the APB bridge and the SRAM input registers
+(run R18) and signed off by run S6 (``SIGNOFF PASS``, power 87.61 mW, setup +0.346 ns, hold
++0.057 ns, GDS SHA-256 ``1d56a8c69d9694d0524b09913403d189583238863fc4172c4f74e3ccc2754544``).
+Its revisions A and AB were laid out on it but are not signed off.
+
 Release history
 ---------------
 

@@ -2,19 +2,19 @@ name,figure,value
 acq_top,bench_dwell_turnaround,1186
 acq_top,bench_pointing_latency,19
 acq_top,bench_search_cycles,2560
-acq_top,cell_area_um2,1.19243e+06
+acq_top,cell_area_um2,1.18557e+06
 acq_top,core_area_um2,2.61775e+06
 acq_top,die_area_um2,2.7095e+06
-acq_top,excepted_endpoints,6746
+acq_top,excepted_endpoints,6326
 acq_top,exceptions,12
-acq_top,hold_slack_ns,0.047803
+acq_top,hold_slack_ns,0.057436
 acq_top,max_delays_ns,77.299
 acq_top,period_ns,7.299
-acq_top,power_mw,88.7739
-acq_top,setup_slack_ns,0.726983
-acq_top,synth_cells,51013
-acq_top,timed_endpoints,38751
-acq_top,wire_length_um,3.24818e+06
+acq_top,power_mw,87.6092
+acq_top,setup_slack_ns,0.345847
+acq_top,synth_cells,51021
+acq_top,timed_endpoints,38321
+acq_top,wire_length_um,3.21323e+06
 acq_top_eco_a,bench_dwell_turnaround,1444
 acq_top_eco_a,bench_pointing_latency,19
 acq_top_eco_a,bench_search_cycles,2560

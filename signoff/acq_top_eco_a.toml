@@ -21,12 +21,12 @@ gds = "$build/final/acq_top.gds"
 start = "$previous/final/acq_top.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 except = [
-    "u_detector.checking*", "u_detector.check_*", "u_sequencer.status_sidelobe_rejected*",
-    "_42602_", "_50026_", "_50592_", "_50593_", "_50597_", "_50598_", "_81784_", "_81785_",
-    "_81786_", "_81787_", "_81788_", "_81789_", "_81790_", "_81791_", "_81792_", "_81793_",
-    "_81794_", "_81796_", "_85231_", "_85232_", "_85233_",
+    "u_detector.checking*", "u_detector.check_*", "u_sequencer.status_sidelobe_rejected*", "_42645_",
+    "_50064_", "_50630_", "_50631_", "_50635_", "_50636_", "_81695_", "_81696_", "_81697_", "_81698_",
+    "_81699_", "_81700_", "_81701_", "_81702_", "_81703_", "_81704_", "_81705_", "_81707_", "_85325_",
+    "_85326_", "gain22580", "place12909",
 ]
-reason = "flops that ECO A adds (the second scan's mode flag, its read and peak-index pipelines, the reject flag and STATUS bit 16), and the gates of the base whose function the patch replaces, which the stage removes (removed.txt of the stage)"
+reason = "flops that ECO A adds (the second scan's mode flag, its read and peak-index pipelines, the reject flag and STATUS bit 16), and the gates of the base whose function the patch replaces, which the stage removes (removed.txt and resized.txt of the stage, written by scripts/frozen_except.py)"
 
 # At most 250 cells added and 250 moved by the ECO
 [[goal]]

@@ -21,17 +21,18 @@ gds = "$build/final/acq_top.gds"
 start = "$previous/final/acq_top.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 except = [
-    "_43419_", "_43420_", "_43421_", "_43422_", "_43423_", "_43424_", "_43425_", "_43426_", "_43427_", "_43428_",
-    "_43429_", "_43430_", "_43432_", "_43433_", "_43434_", "_43435_", "_43436_", "_43437_", "_43438_", "_43440_",
-    "_43441_", "_43442_", "_43443_", "_43444_", "_43445_", "_43446_", "_43447_", "_43448_", "_43449_", "_43450_",
-    "_43451_", "_43453_", "_43454_", "_43455_", "_43456_", "_43457_", "_43458_", "_43459_", "_45246_", "_45247_",
-    "_45248_", "_45249_", "_45250_", "_45251_", "_45252_", "_45253_", "_45254_", "_45255_", "_45256_", "_45257_",
-    "_45259_", "_45260_", "_45261_", "_45262_", "_45263_", "_45264_", "_45265_", "_45267_", "_45268_", "_45269_",
-    "_45270_", "_45271_", "_45272_", "_45273_", "_45274_", "_45275_", "_45276_", "_45277_", "_45278_", "_45280_",
-    "_45281_", "_45282_", "_45283_", "_45284_", "_45285_", "_45286_", "gain17238", "gain17239", "gain17244", "gain17245",
-    "gain17537", "gain17538", "gain17542", "gain17543",
+    "_43464_", "_43465_", "_43466_", "_43467_", "_43468_", "_43469_", "_43470_", "_43471_", "_43472_",
+    "_43473_", "_43474_", "_43475_", "_43477_", "_43478_", "_43479_", "_43480_", "_43481_", "_43482_",
+    "_43483_", "_43485_", "_43486_", "_43487_", "_43488_", "_43489_", "_43490_", "_43491_", "_43492_",
+    "_43493_", "_43494_", "_43495_", "_43496_", "_43498_", "_43499_", "_43500_", "_43501_", "_43502_",
+    "_43503_", "_43504_", "_45291_", "_45292_", "_45293_", "_45294_", "_45295_", "_45296_", "_45297_",
+    "_45298_", "_45299_", "_45300_", "_45301_", "_45302_", "_45304_", "_45305_", "_45306_", "_45307_",
+    "_45308_", "_45309_", "_45310_", "_45312_", "_45313_", "_45314_", "_45315_", "_45316_", "_45317_",
+    "_45318_", "_45319_", "_45320_", "_45321_", "_45322_", "_45323_", "_45325_", "_45326_", "_45327_",
+    "_45328_", "_45329_", "_45330_", "_45331_", "gain17401", "gain17402", "gain17406", "gain17407",
+    "gain17721", "gain17722", "gain17728", "gain17729",
 ]
-reason = "gates of revision A whose function ECO B's patch replaces in the difference calibration's third stage, which the stage removes (removed.txt of the stage)"
+reason = "gates of revision A whose function ECO B's patch replaces in the difference calibration's third stage, which the stage removes (removed.txt and resized.txt of the stage, written by scripts/frozen_except.py)"
 
 # At most 250 cells added and 250 moved by the ECO
 [[goal]]

@@ -15,56 +15,56 @@ the code, coherent and noncoherent SRAMs in the east column.
 
 ## Status
 
-Release 1.1 (commit a034d75) is the last signed-off release: `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone ended in `SIGNOFF PASS` for the base and both revisions (runs R15 and R16), and the
-release notes say how to rebuild it.
+Release 1.1 (commit a034d75) is the last signed-off release of all three revisions, and the release
+notes say how to rebuild it.
 
-Release 1.2 is not signed off at this commit. It adds a `REVISION` register read from eight kept
-tie-cell pairs, 2,589 spare cells in the base, and a metal-only stage for revision A. Its base is
-built (runs R17 and R17b) and passes sign-off (run S4, `SIGNOFF PASS`) but misses the release's power
-band, and revision A has been built by metal only on it (run MA5). Revision AB
-and the release run have not been made for 1.2.
+At this commit the base carries release 1.2's revision code and spares and the reset-domain mend:
+`owed` and `launched` of the APB bridge are cleared at a `pclk` edge, and the SRAMs' address and data
+registers have no reset (`make reset-crossings`, run RC1). The base was laid out again (run R18) and
+is signed off: run S6, `signoff run signoff/acq_top.toml --record`, ended in `SIGNOFF PASS` with 30
+checks, and every own check passed on it. Revisions A and AB were laid out on it, but neither is
+signed off: their sign-off runs were stopped or failed on items listed under Open below.
 
-| target | required | base 1.2 (R17b, S4) | revision A by metal only (MA5) |
-|---|---|---|---|
-| setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.727 ns | +0.725 ns (patch paths +0.894 ns) |
-| hold, fast corner, func and shift | slack >= 0 | +0.048 ns | +0.049 ns (patch paths +0.143 ns) |
-| sign-off of the base | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (S4) | structure, frozen, equivalence and slack pass; goals (cells added) and electrical fail |
-| slew, capacitance, fanout | within the library's limits | pass at every corner (S4; S3 on R17 failed one SRAM output by 0.21 fF) | the base's R17 pin, before R17b |
-| total power, `workload` run | within 2% of release 1.1's 84.93 mW | **88.77 mW, missed** | not measured |
-| clock-tree power (`make clock-power`) | at most 26 mW | 25.84 mW (4,209 buffers) | not measured |
-| `clk` register skew, sign-off | at most 0.30 ns | 0.275 ns, clock slew 83.1 ps (typical) | not measured |
-| `clk` register insertion, slow | at most 1.60 ns | **1.808 ns, missed, listed** | not measured |
-| `clk` clock pin slew, SRAM lead (own clock report, slow) | at most 150 ps; 0.35 to 0.65 ns | 138 ps; 0.511 to 0.612 ns | not measured |
-| scan shift, four-state, Liberty check, pairs | pass | pass (S4) | pair check passed (MA5) |
-| revision code | 0x10, 0x11, 0x20 from kept pairs | 0x10, pair check passed (R17 placed) | 0x11 by one pair move, pair check passed |
-| cells added, moved, resized by revision A | 0 | | **1 added and 1 removed by sign-off's count** (the code move) |
-| DRC, LVS, antennas | clean | 0, 0, 0 | 0 router markers, 0 antenna nets |
-| static IR drop | 3% per rail | 0.17% | not run |
-| search time, pointing latency | 2,560 and 24 cycles | 2,560, 19 | 2,560, 19 (bench) |
-| coverage, mutants | 90% lines and branches | 99.49%, 97.78%; 86.7% and 90.0% caught | bench only |
-| outline | frozen 2,016.00 x 1,344.00 um | same | same |
+| target | required | base (R18, S6) | revision A (R18) | revision AB (R18) |
+|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (S6) | **not signed off** | **not signed off** |
+| setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.346 ns | +0.288 ns (stage report) | +0.288 ns (stage report) |
+| hold, fast corner, func and shift | slack >= 0 | +0.057 ns | +0.056 ns (stage report) | +0.056 ns (stage report) |
+| cells added or moved by the ECO | at most 250 each | | 195 added, 0 moved | 143 added, 0 moved |
+| total power, `workload` run | release 1.2's band: within 2% of 84.93 mW | **87.61 mW, missed** | 87.28 mW (stopped sign-off) | not measured |
+| clock-tree power (`make clock-power`) | at most 26 mW | 24.79 mW (3,657 buffers) | not measured | not measured |
+| `clk` register skew, slow (clock report) | at most 0.30 ns | 0.297 ns | not measured | not measured |
+| `clk` register insertion, slow | at most 1.60 ns | **1.802 ns, missed, listed** | not measured | not measured |
+| clock pin slew, SRAM lead (clock report, slow) | at most 150 ps; 0.35 to 0.65 ns | 114 ps; 0.523 to 0.598 ns | not measured | not measured |
+| four-state, scan shift, pairs, reset crossings | pass | pass (9 chains, 7,819 registers) | reset crossings and pairs pass | not run |
+| revision code | 0x10, 0x11, 0x20 | 0x10 | 0x11 | 0x20 (stage report) |
+| DRC, LVS, antennas | clean | 0, 0, 0 (S6) | router 0, antenna nets 0 | router 0, antenna nets 0 |
+| static IR drop | 3% per rail | 0.17% | | |
+| search time, pointing latency | 2,560 and 24 cycles | 2,560, 19 | | |
+| coverage, mutants | 90% lines and branches | 99.48%, 97.78%; 86.7% and 90.0% caught | | |
+| outline | frozen 2,016.00 x 1,344.00 um | same | same | same |
 
-Figures of the base come from sign-off run S4 on R17b's database (commit 02d473a; S3 at 87902a6 read
-the same power and slack), those of revision A from run MA5 (commit e43bea3) and its sign-off of six checks. The
-records are in [runs/README.rst](runs/README.rst). R17b adds the electrical ECO stage to R17 (commit
-bc69d3a), which buffered the SRAM output that S3 failed; its sign-off is run S4.
+The base's figures come from sign-off run S6 on run R18's database (R18 ran synthesis to routing at
+commit 466a07b and the ECO stage onwards at 5a8a8cc, S6 at d108d81) and from the own checks of that
+run. The revisions' figures are the ECO stage's own reports (commit d108d81). The records are in
+[runs/README.rst](runs/README.rst).
 
-Open for release 1.2:
+Open:
 
-- Total power is 88.77 mW against at most 86.63 mW. The placement of the netlist with the revision
-  code gives a tree whose latest register is about 70 ps later, and the ECO stage's balance then puts
-  2,269 delay buffers on the early registers (release 1.1: 798). The spares themselves cost 13 ps
-  and 0.16 mW (runs C11 and T19).
-- Revision A's metal-only stage leaves the free output of each code pair without a net in the base,
-  so sign-off counts the move of bit 0 as one cell removed and one added. `ECO_A_STAGE` stays `full`
-  until it passes. The full-layer stage has not been run on the 1.2 base.
-- The frozen-cell lists of the full-layer revisions' sign-off configurations hold release 1.1's cell
-  names, and revision AB has not been built on a 1.2 base.
-- The `clk` insertion target stays listed in `signoff/pending`: 1.808 ns in base 1.2 (S4), against
-  release 1.1's best of 1.758 ns, which three balances could not bring to 1.60 ns.
-- ECO B's cone lies in the capture strips, where no spare stands, so a metal form of ECO B would need
-  spares admitted there (`doc/design_review.rst`, S8).
+- Revisions A and AB are not signed off on this base. Revision A's sign-off failed on its
+  `[frozen]` list, which named release 1.2's gate names (since rewritten by `scripts/frozen_except.py`
+  from the stage's lists, not yet run), on `rebuilt` (the committed views of both revisions are still
+  release 1.1's), on `record`, and on DRC and LVS, whose GDS had been removed by a second layout of
+  revision A that a source update started during the run. Revision AB's sign-off was stopped.
+- Total power is 87.61 mW against release 1.2's band of 86.63 mW.
+- The `clk` insertion target stays listed in `signoff/pending` (1.802 ns).
+- Revision A by metal only (`ECO_A_STAGE=metal`) and the release run of 1.2 are not done. The free
+  output of each code pair has no net in the base, so sign-off counts the metal code move as a cell
+  added and removed (run MA5).
+- ECO B's cone lies in the capture strips, where no spare stands (`doc/design_review.rst`, S8).
+- The reset-crossing check reads the RTL, and the reasons of its table of allowed registers come from
+  reading the RTL. A core reset that falls just before an SRAM write's clock edge can still leave that
+  word undefined, as the interface states.
 
 The history of releases 1.0 and 1.1, with each revision's figures and GDS checksums, is in
 `doc/release_notes.rst`.
@@ -110,8 +110,8 @@ own.
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
 Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures` and
-the clock-net and arrival pictures. The test command passed at commit 7cb7cf1 (`.ci/run` with an empty `HOME`, four threads, 595 s,
-"ci: 6 passed, 0 failed").
+the clock-net and arrival pictures. The test command passed at commit fd7d8e2 (`.ci/run` with an empty `HOME`, four threads, 1,103 s
+with a layout run beside it, "ci: 8 passed, 0 failed").
 
 ## Contents
 
