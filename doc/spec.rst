@@ -1535,9 +1535,14 @@ sink buffer, which is the cell that drives most of the register clock pins on th
 come from the clock pin, a clock gate or another buffer of at least that drive. Drive is the output's
 ``max_capacitance`` in the slow Liberty. A balance cell, a repair buffer or a delay cell therefore never
 takes a new flop, and neither does an SRAM branch buffer, whose net carries a macro. When no leaf
-qualifies, the stage stops with an error. The register is then stitched into the nearest scan chain of
-that clock between two neighbours, and the chain order is written to ``scan_chains.tsv`` for the scan
-shift simulation. ``changes.rpt`` names each new register's leaf net, its buffer and the buffer's cell.
+qualifies, the stage stops with an error. The leaf is chosen first from the register's target, the
+centre of what it connects to, and again once the register is placed: the placer may put it in a
+free run far from the target, and a leaf net stretched to reach it would slow its clock pins. The
+stage then joins it to the qualifying leaf whose buffer is nearest to the placed register, among
+those with fewer than eight loads, and writes each choice to ``clock_leaves.rpt``. The register is
+stitched into the scan chain of that clock nearest its target, between two neighbours, and the chain order is written to ``scan_chains.tsv`` for the scan
+shift simulation. ``changes.rpt`` names each new register's first leaf net, its buffer and the buffer's
+cell, and ``clock_leaves.rpt`` the leaf that it keeps.
 
 Placement, repair and routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

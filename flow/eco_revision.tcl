@@ -273,6 +273,82 @@ foreach inst $added {
 set displacements [lsort -real -decreasing -index 0 $displacements]
 puts "largest moves from the targets (um): [lrange $displacements 0 4]"
 
+# Clock leaves seen from the placed registers
+# The patch joins each new register to the qualifying leaf nearest its target, but the placer
+# puts it in the nearest free run, which can lie far from the target where the rows are full (up
+# to 144 um in run A18, whose leaf nets then grew to 195 um across and slowed the clock pins by
+# 34 ps). Each new register therefore joins again the nearest of the patch's qualifying leaves of
+# its clock, measured from where it stands to the leaf's buffer, among those with fewer than
+# eight loads (Liberty's fanout limit), its own leaf included.
+proc leaf_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "leaf net [$net getName] has no driver"
+}
+set handle [open $stage_dir/clock_leaves.tsv]
+set leaf_lines [lrange [split [string trim [read $handle]] \n] 1 end]
+close $handle
+set leaf_candidates {}
+foreach line $leaf_lines {
+    lassign [split $line \t] register leaf
+    dict lappend leaf_candidates $register $leaf
+}
+set leaf_changes 0
+set handle [open $stage_dir/clock_leaves.rpt w]
+puts $handle "register\tleaf\tbuffer\tcell\tdistance_um\tloads\tchanged"
+foreach register [lsort [dict keys $leaf_candidates]] {
+    set inst [$block findInst $register]
+    if {$inst eq "NULL"} {
+        error "clock_leaves.tsv names $register, which the layout lacks"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set current [$clock_pin getNet]
+    lassign [$inst getLocation] register_x register_y
+    set best {}
+    foreach name [dict get $leaf_candidates $register] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "clock_leaves.tsv names leaf $name, which the layout lacks"
+        }
+        if {$net ne $current && [leaf_loads $net] >= 8} continue
+        lassign [[leaf_driver $net] getLocation] x y
+        set reach [expr {abs($x - $register_x) + abs($y - $register_y)}]
+        if {[llength $best] == 0 || $reach < [lindex $best 0]} {
+            set best [list $reach $net]
+        }
+    }
+    if {[llength $best] == 0} {
+        error "no leaf of $register has spare fanout"
+    }
+    lassign $best reach net
+    set changed no
+    if {$net ne $current} {
+        dict set touched [$current getName] 1
+        $clock_pin disconnect
+        $clock_pin connect $net
+        dict set touched [$net getName] 1
+        set changed yes
+        incr leaf_changes
+    }
+    set buffer [leaf_driver $net]
+    puts $handle [join [list $register [$net getName] [$buffer getName] [[$buffer getMaster] getName] \
+        [format %.1f [expr {$reach / double($dbu)}]] [leaf_loads $net] $changed] \t]
+}
+close $handle
+puts "clock leaves chosen again from the placed registers: $leaf_changes of [dict size $leaf_candidates]"
+
 # Repair of the touched logic alone
 # Every cell and net that the patch did not touch is dont_touch while the repairs run, so
 # that they size and buffer only the new cones and the nets that they join. The cells on
@@ -550,6 +626,7 @@ puts $handle "cells moved: [llength $moved]"
 puts $handle "cells resized: [llength $resized]"
 puts $handle "cells removed: [llength $removed] (fill taken out: $cleared)"
 puts $handle [format "revision code: 0x%02X from 0x%02X, bits moved: %d" $code $previous_code $code_moves]
+puts $handle "clock leaves chosen again after placement: $leaf_changes of [dict size $leaf_candidates]"
 puts $handle "nets routed again: [dict size $reroute]"
 puts $handle "router markers: $markers"
 puts $handle "antenna nets: $antenna_nets"

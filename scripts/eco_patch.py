@@ -1545,6 +1545,7 @@ def build_patch(args, metal=False):
     for index, chain in enumerate(chains):
         roots[index] = clock_root(layout, layout.instances[chain[0]]["CLK"])
     clock_records = []
+    leaf_candidates = {}
     sinks_by_root = sink_buffers(layout)
     for name, flop in created.items():
         if metal:
@@ -1560,9 +1561,10 @@ def build_patch(args, metal=False):
         # A new flop goes only on a leaf buffer of the tree's own drive. The clock balance's delay
         # cells and the repair buffers sit on the same clock but drive far less, so their slew grows
         # fast with every load.
+        qualified = [net for net in clock_nets if is_leaf(layout, net, sink)]
         leaves = []
-        for net in clock_nets:
-            if fanout(layout, net) < FANOUT_LIMIT and is_leaf(layout, net, sink):
+        for net in qualified:
+            if fanout(layout, net) < FANOUT_LIMIT:
                 leaves.append((distance(layout.locations[layout.drivers[net][0]], where), net))
         if not leaves:
             raise PatchError(f"no leaf of {functions.keys[identity]} on a buffer as strong as {sink.name} "
@@ -1571,6 +1573,8 @@ def build_patch(args, metal=False):
         patch.connect(flop, "CLK", leaf)
         driver = layout.drivers[leaf][0]
         clock_records.append((flop, leaf, driver, layout.masters[driver], fanout(layout, leaf)))
+        # The stage chooses again among these once the register is placed (clock_leaves.tsv).
+        leaf_candidates[flop] = sorted(qualified)
 
         enable = patch.source(new.port_nets.get("scan_en") or "scan_en", flop) if "scan_en" in new.port_nets \
             else None
@@ -1650,7 +1654,8 @@ def build_patch(args, metal=False):
     result.__dict__.update(cells=cells, new=new, layout=layout, functions=functions, new_value=new_value,
                            patch=patch, positions=positions, chains=chains, roots=roots, changed=changed,
                            candidates=candidates, new_registers=new_registers, created=created,
-                           clock_records=clock_records, removed=removed, flop_pins=flop_pins,
+                           clock_records=clock_records, leaf_candidates=leaf_candidates,
+                           removed=removed, flop_pins=flop_pins,
                            new_sinks=new_sinks, pairs=pairs)
     return result
 
@@ -1673,6 +1678,11 @@ def write_patch(args, result):
         for index, chain in enumerate(chains):
             for position, name in enumerate(chain):
                 handle.write(f"{index}\t{roots[index]}\t{position}\t{name}\n")
+    with open(os.path.join(args.out, "clock_leaves.tsv"), "w") as handle:
+        handle.write("register\tleaf\n")
+        for flop in sorted(result.leaf_candidates):
+            for net in result.leaf_candidates[flop]:
+                handle.write(f"{flop}\t{net}\n")
     with open(os.path.join(args.out, "changes.rpt"), "w") as handle:
         handle.write(f"structurally different sinks: {len(candidates)}\n")
         handle.write(f"changed sinks (not proven equal in Yosys): {len(changed)}\n")
