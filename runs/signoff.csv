@@ -18,19 +18,19 @@ acq_top,wire_length_um,3.21323e+06
 acq_top_eco_a,bench_dwell_turnaround,1444
 acq_top_eco_a,bench_pointing_latency,19
 acq_top_eco_a,bench_search_cycles,2560
-acq_top_eco_a,cell_area_um2,1.1561e+06
+acq_top_eco_a,cell_area_um2,1.18797e+06
 acq_top_eco_a,core_area_um2,2.61775e+06
 acq_top_eco_a,die_area_um2,2.7095e+06
-acq_top_eco_a,excepted_endpoints,6730
+acq_top_eco_a,excepted_endpoints,6352
 acq_top_eco_a,exceptions,12
-acq_top_eco_a,hold_slack_ns,0.049367
+acq_top_eco_a,hold_slack_ns,0.051611
 acq_top_eco_a,max_delays_ns,77.299
 acq_top_eco_a,period_ns,7.299
-acq_top_eco_a,power_mw,84.4768
-acq_top_eco_a,setup_slack_ns,0.631185
-acq_top_eco_a,synth_cells,51056
-acq_top_eco_a,timed_endpoints,38740
-acq_top_eco_a,wire_length_um,3.21162e+06
+acq_top_eco_a,power_mw,87.2607
+acq_top_eco_a,setup_slack_ns,0.103639
+acq_top_eco_a,synth_cells,51116
+acq_top_eco_a,timed_endpoints,38379
+acq_top_eco_a,wire_length_um,3.24235e+06
 acq_top_eco_ab,bench_dwell_turnaround,1444
 acq_top_eco_ab,bench_pointing_latency,19
 acq_top_eco_ab,bench_search_cycles,2560
