@@ -34,16 +34,16 @@ acq_top_eco_a,wire_length_um,3.24235e+06
 acq_top_eco_ab,bench_dwell_turnaround,1444
 acq_top_eco_ab,bench_pointing_latency,19
 acq_top_eco_ab,bench_search_cycles,2560
-acq_top_eco_ab,cell_area_um2,1.15698e+06
+acq_top_eco_ab,cell_area_um2,1.18883e+06
 acq_top_eco_ab,core_area_um2,2.61775e+06
 acq_top_eco_ab,die_area_um2,2.7095e+06
-acq_top_eco_ab,excepted_endpoints,6730
+acq_top_eco_ab,excepted_endpoints,6352
 acq_top_eco_ab,exceptions,12
-acq_top_eco_ab,hold_slack_ns,0.049359
+acq_top_eco_ab,hold_slack_ns,0.051646
 acq_top_eco_ab,max_delays_ns,77.299
 acq_top_eco_ab,period_ns,7.299
-acq_top_eco_ab,power_mw,84.6241
-acq_top_eco_ab,setup_slack_ns,0.631185
-acq_top_eco_ab,synth_cells,51099
-acq_top_eco_ab,timed_endpoints,38740
-acq_top_eco_ab,wire_length_um,3.2266e+06
+acq_top_eco_ab,power_mw,87.3885
+acq_top_eco_ab,setup_slack_ns,0.103639
+acq_top_eco_ab,synth_cells,51158
+acq_top_eco_ab,timed_endpoints,38379
+acq_top_eco_ab,wire_length_um,3.25779e+06
