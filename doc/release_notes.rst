@@ -19,7 +19,11 @@ added and one removed. The README lists what is open.
 The base was then rebuilt with the reset-domain mend of the APB bridge and the SRAM input registers
 (run R18) and signed off by run S6 (``SIGNOFF PASS``, power 87.61 mW, setup +0.346 ns, hold
 +0.057 ns, GDS SHA-256 ``1d56a8c69d9694d0524b09913403d189583238863fc4172c4f74e3ccc2754544``).
-Its revisions A and AB were laid out on it but are not signed off.
+Its revisions A and AB were laid out on it again (runs A19 and AB19, commit a967d7c) and signed off
+by runs S10 and S12 (``SIGNOFF PASS``, setup +0.104 ns, hold +0.052 ns, power 87.26 and 87.39 mW;
+GDS SHA-256 ``4fc513aa2b64e5d55810e1a0d4363be5fed5017018fda2fca3f80ec3301a5ddf`` and
+``f13144fcd96acaa740c22de79ae526c4cde8b6de400add403a9609ad6ef192ec``). Their clock reports miss
+the fast-corner SRAM lead by 1 ps (0.281 ns against 0.28 ns).
 
 Release history
 ---------------

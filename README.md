@@ -15,53 +15,60 @@ the code, coherent and noncoherent SRAMs in the east column.
 
 ## Status
 
-Release 1.1 (commit a034d75) is the last signed-off release of all three revisions, and the release
-notes say how to rebuild it.
+Release 1.1 (commit a034d75) is the last release, and the release notes say how to rebuild it.
+Release 1.2's release run has not been made.
 
 At this commit the base carries release 1.2's revision code and spares and the reset-domain mend:
 `owed` and `launched` of the APB bridge are cleared at a `pclk` edge, and the SRAMs' address and data
 registers have no reset (`make reset-crossings`, run RC1). The base was laid out again (run R18) and
-is signed off: run S6, `signoff run signoff/acq_top.toml --record`, ended in `SIGNOFF PASS` with 30
-checks, and every own check passed on it. Revisions A and AB were laid out on it, but neither is
-signed off: their sign-off runs were stopped or failed on items listed under Open below.
+signed off by run S6 (`signoff run signoff/acq_top.toml --record`, `SIGNOFF PASS`, 30 checks). Revisions
+A and AB were laid out on it again (runs A19 and AB19, commit a967d7c) and each ended in `SIGNOFF PASS`:
+revision A by a plain run (S10, 32 checks), revision AB by a `--record` run (S11) and then a plain
+run (S12, 32 checks). The clock reports of both revisions miss the fast-corner SRAM lead by 1 ps;
+the other own checks pass on both.
 
-| target | required | base (R18, S6) | revision A (R18) | revision AB (R18) |
+| target | required | base (R18, S6) | revision A (A19, S10) | revision AB (AB19, S12) |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks (S6) | **not signed off** | **not signed off** |
-| setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.346 ns | +0.288 ns (stage report) | +0.288 ns (stage report) |
-| hold, fast corner, func and shift | slack >= 0 | +0.057 ns | +0.056 ns (stage report) | +0.056 ns (stage report) |
-| cells added or moved by the ECO | at most 250 each | | 195 added, 0 moved | 143 added, 0 moved |
-| total power, `workload` run | release 1.2's band: within 2% of 84.93 mW | **87.61 mW, missed** | 87.28 mW (stopped sign-off) | not measured |
-| clock-tree power (`make clock-power`) | at most 26 mW | 24.79 mW (3,657 buffers) | not measured | not measured |
-| `clk` register skew, slow (clock report) | at most 0.30 ns | 0.297 ns | not measured | not measured |
-| `clk` register insertion, slow | at most 1.60 ns | **1.802 ns, missed, listed** | not measured | not measured |
-| clock pin slew, SRAM lead (clock report, slow) | at most 150 ps; 0.35 to 0.65 ns | 114 ps; 0.523 to 0.598 ns | not measured | not measured |
-| four-state, scan shift, pairs, reset crossings | pass | pass (9 chains, 7,819 registers) | reset crossings and pairs pass | not run |
-| revision code | 0x10, 0x11, 0x20 | 0x10 | 0x11 | 0x20 (stage report) |
-| DRC, LVS, antennas | clean | 0, 0, 0 (S6) | router 0, antenna nets 0 | router 0, antenna nets 0 |
-| static IR drop | 3% per rail | 0.17% | | |
-| search time, pointing latency | 2,560 and 24 cycles | 2,560, 19 | | |
-| coverage, mutants | 90% lines and branches | 99.48%, 97.78%; 86.7% and 90.0% caught | | |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks |
+| setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.346 ns | +0.104 ns | +0.104 ns |
+| hold, fast corner, func and shift | slack >= 0 | +0.057 ns | +0.052 ns | +0.052 ns |
+| cells added or moved by the ECO | at most 250 each | | 198 added, 0 moved | 143 added, 0 moved |
+| total power, `workload` run | release 1.2's band: within 2% of 84.93 mW | **87.61 mW, missed** | **87.26 mW, missed** | **87.39 mW, missed** |
+| clock-tree power (`make clock-power`) | at most 26 mW | 24.79 mW (3,657 buffers) | 24.61 mW | 24.62 mW |
+| `clk` register skew, slow (clock report) | at most 0.30 ns | 0.297 ns | 0.294 ns | 0.294 ns |
+| `clk` register insertion, slow | at most 1.60 ns | **1.802 ns, missed, listed** | **1.799 ns, missed, listed** | **1.799 ns, missed, listed** |
+| clock pin slew, slow (clock report) | at most 150 ps, a revision at most 20 ps over the base | 114 ps | 114 ps | 114 ps |
+| SRAM lead (clock report) | slow 0.35 to 0.65 ns, fast 0.15 to 0.28 ns | 0.523 to 0.598 ns; fast up to 0.277 ns | 0.530 to 0.604 ns; **fast 0.281 ns, missed** | 0.530 to 0.604 ns; **fast 0.281 ns, missed** |
+| four-state, scan shift, pairs, reset crossings | pass | pass (9 chains, 7,819 registers) | pass (9 chains, 7,828 registers) | pass (9 chains, 7,828 registers) |
+| revision code | 0x10, 0x11, 0x20 | 0x10 | 0x11 | 0x20 |
+| DRC, LVS, antennas | clean | 0, 0, 0 | pass (S10) | pass (S12) |
+| static IR drop | 3% per rail | 0.17% | pass (S10) | pass (S12) |
+| search time, pointing latency | 2,560 and 24 cycles | 2,560, 19 | 2,560, 19 | 2,560, 19 |
+| coverage, mutants | 90% lines and branches | 99.48%, 97.78%; 86.7% and 90.0% caught | pass (S10) | pass (S12) |
 | outline | frozen 2,016.00 x 1,344.00 um | same | same | same |
 
 The base's figures come from sign-off run S6 on run R18's database (R18 ran synthesis to routing at
 commit 466a07b and the ECO stage onwards at 5a8a8cc, S6 at d108d81) and from the own checks of that
-run. The revisions' figures are the ECO stage's own reports (commit d108d81). The records are in
-[runs/README.rst](runs/README.rst).
+run. The revisions' figures come from runs A19 and AB19 (stage at a967d7c), sign-off runs S10
+(a8eccf1), S11 (6499ede) and S12 (8eaae9a), and the own checks of `make signoff-revisions` at a967d7c. The records
+and report excerpts are in [runs/README.rst](runs/README.rst) and `runs/`.
 
 Open:
 
-- Revisions A and AB are not signed off on this base. Revision A's sign-off failed on its
-  `[frozen]` list, which named release 1.2's gate names (since rewritten by `scripts/frozen_except.py`
-  from the stage's lists, not yet run), on `rebuilt` (the committed views of both revisions are still
-  release 1.1's), on `record`, and on DRC and LVS, whose GDS had been removed by a second layout of
-  revision A that a source update started during the run. Revision AB's sign-off was stopped.
-- Total power is 87.61 mW against release 1.2's band of 86.63 mW.
+- The clock reports of revisions A and AB fail: the SRAM lead at the fast corner is 0.281 ns at
+  `u_coherent_az.u_mem.u_mem`, against the budget of 0.28 ns (the base's is 0.277 ns). Against the
+  base, most register clock pins of revision A arrive a few ps apart (slow mean 4.8 ps later), more
+  than its nine new registers explain; the clock nets that the ECO stage routed again have not been
+  traced. Revision AB is laid out on A and carries the same tree, with the same miss.
+- Total power is 87.61 mW (base), 87.26 mW (A) and 87.39 mW (AB) against release 1.2's band of
+  86.63 mW.
 - The `clk` insertion target stays listed in `signoff/pending` (1.802 ns).
 - Revision A by metal only (`ECO_A_STAGE=metal`) and the release run of 1.2 are not done. The free
   output of each code pair has no net in the base, so sign-off counts the metal code move as a cell
   added and removed (run MA5).
 - ECO B's cone lies in the capture strips, where no spare stands (`doc/design_review.rst`, S8).
+- A new register is stitched into the scan chain nearest its target, not its placed location, so a
+  register placed far from its target has a long scan wire (repaired for hold by the stage).
 - The reset-crossing check reads the RTL, and the reasons of its table of allowed registers come from
   reading the RTL. A core reset that falls just before an SRAM write's clock edge can still leave that
   word undefined, as the interface states.
