@@ -34,12 +34,18 @@ module acq_apb_bridge_pclk (
     // carrying out finishes its handshake across an APB reset and the core never sees its fields
     // change, and the next access cannot start before that handshake has ended.
     //
-    // owed is cleared at a pclk edge by the reset level, not asynchronously, because launch,
-    // formed from it, loads the request and the held fields. An asynchronous clear would let
-    // launch fall between two edges while presetn is asserted, and the 45 loads would then
-    // take different values of it. launched, the other state of the access, is cleared the
-    // same way. The response flops keep their asynchronous clear, so that apb_pready is low
-    // at once.
+    // The direction, address and write data are taken from the pins at the edge that accepts the
+    // access, the edge at which owed rises, and presetn is high there, or owed would not rise.
+    // The held fields load from these accepted fields, never from the pins, so an access launched
+    // after presetn has fallen carries the requester's own fields, whatever the pins show once
+    // the requester is in reset.
+    //
+    // owed is cleared at a pclk edge by the reset level, not asynchronously, because it is the
+    // load enable of the accepted fields and launch, formed from it, loads the request and the
+    // held fields. An asynchronous clear would let these enables fall between two edges while
+    // presetn is asserted, and the loads would then take different values of them. launched,
+    // the other state of the access, is cleared the same way. The response flops keep their
+    // asynchronous clear, so that apb_pready is low at once.
 
     logic acknowledge_seen;
     logic acknowledge_previous;
@@ -52,6 +58,9 @@ module acq_apb_bridge_pclk (
     logic launch;
     logic complete;
     logic refuse;
+    logic        accepted_write;
+    logic [10:0] accepted_address;
+    logic [31:0] accepted_data;
 
     // Synchronizers, left without reset so that they follow the core through an APB reset
     acq_sync #(.RESET_VALUE(0)) u_acknowledge_sync (
@@ -112,6 +121,17 @@ module acq_apb_bridge_pclk (
         end
     end
 
+    // Accepted fields: they follow the pins while no access is owed and hold from the edge that
+    // accepts one until it has completed or been refused, or presetn has cleared owed. They have
+    // no reset, so they never change between two edges.
+    always_ff @(posedge pclk) begin
+        if (!owed) begin
+            accepted_write <= apb_pwrite;
+            accepted_address <= apb_paddr[12:2];
+            accepted_data <= apb_pwdata;
+        end
+    end
+
     // Request and held fields
     always_ff @(posedge pclk) begin
         request <= !(acknowledged || pending_seen) && (request || launch);
@@ -119,9 +139,9 @@ module acq_apb_bridge_pclk (
 
     always_ff @(posedge pclk) begin
         if (launch) begin
-            request_write <= apb_pwrite;
-            request_address <= apb_paddr[12:2];
-            request_data <= apb_pwdata;
+            request_write <= accepted_write;
+            request_address <= accepted_address;
+            request_data <= accepted_data;
         end
     end
 
