@@ -55,7 +55,7 @@ review and adds its rows here.
        the core wrote 0 to offset 0 during a search.
      - serious
      - The ``pclk`` side's held address, data and direction registers are not cleared by ``presetn``
-       and load only at the ``pclk`` edge that raises the request (see R19).
+       and load only at the ``pclk`` edge that raises the request (see R19 and R21).
      - resets run, APB reset alone in mid-write and mid-read during an acquisition, with the result and
        the registers unchanged and the first access after the reset completing normally
    * - R5
@@ -270,10 +270,11 @@ fixed in the same way.
 Reset-domain crossings
 ----------------------
 
-A reading of the APB bridge against asynchronous ``presetn`` assertion found the first fault below,
-which a zero-delay simulation cannot show, and ``make reset-crossings`` then found the second
-wherever the same cause stood in the RTL. Both are mended in the RTL, and the check runs in CI and in
-every revision's own checks.
+A reading of the APB bridge against asynchronous ``presetn`` assertion found R19, which a zero-delay
+simulation cannot show, and ``make reset-crossings`` then found R20 wherever the same cause stood in the
+RTL. R21 showed in simulation of isolated writes with a requester that abandons its transfer when
+``presetn`` falls. All three are mended in the RTL, and the check runs in CI and in every revision's own
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,14 @@ every revision's own checks.
        cleared. The word being written can still be left undefined when the enable falls close to the
        edge, which the interface states.
      - ``make reset-crossings`` (SRAM address and data inputs), and its planted fault
+   * - R21
+     - ``presetn`` falls in a write's first access cycle, and the requester, now in reset, shows
+       ``CODE_START``'s address and other data with ``apb_pwrite`` high. At the next edge ``launch`` is
+       still high, the held fields load from the pins, and the core writes ``CODE_START`` in place of
+       the requester's own write, without a response.
+     - serious
+     - The bridge takes the direction, address and data into accepted registers at the edge that
+       accepts the access, where ``presetn`` is high, and the held fields load from them at launch.
+     - resets run, APB resets in isolated register writes in the setup cycle, the first access cycle
+       and later, with another register's pins or all zeros from the fall, which fails on the RTL
+       before the mend

@@ -326,7 +326,9 @@ for the core to be ready. A write whose request has been raised by the first ``p
 falls is carried out, and any other is not. So a write is never carried out when ``presetn`` falls in its
 setup cycle, and it is carried out when ``presetn`` falls in its first access cycle, unless its request still
 waits at the end of that cycle. A fall too close to an edge for the bridge to take it there counts as a fall
-after that edge.
+after that edge. The access that is carried out has the direction, address and write data that the pins
+showed at the edge that ends its setup cycle, so nothing that ``apb_psel``, ``apb_pwrite``, ``apb_paddr`` and
+``apb_pwdata`` show after ``presetn`` has fallen is ever carried out.
 
 The bridge leaves reset at the second ``pclk`` edge after ``presetn`` rises. The first access after that
 waits for any handshake that the reset left in flight, so it can take longer than others (see Handshakes),

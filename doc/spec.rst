@@ -195,9 +195,11 @@ offsets 2,046 and 2,047, so their two segments lie 2,374 and 2,375 cycles apart,
 Doppler they keep about 0.56 of the full power. The dwell of bin 6 takes the offset 1,023, so its segments
 lie 1,351 cycles apart and add in phase at the multiples of 101.4 kHz, and 93.6 kHz from the true Doppler it
 keeps about 0.85. The sweep records bin 6. Its confirmation dwell, with another offset, keeps only 0.02 but
-passes against the noise-free mean, and bin 6 is handed off 11,466 NCO units from the true Doppler. With the
-reset ``THRESHOLD`` of 0x80 the confirmation fails instead and the acquisition ends with ``not_found``. The
-reference model, given segments of such a code at these capture times, reproduces every value above.
+passes against the noise-free mean, and in the base bin 6 is handed off 11,466 NCO units from the true
+Doppler. In revisions A and AB the confirmation fails the non-adjacent peak test, and the acquisition ends
+with ``not_found``. With the reset ``THRESHOLD`` of 0x80 the confirmation fails in every revision and the
+acquisition ends with ``not_found``. The reference model, given segments of such a code at these capture
+times, reproduces every value above for the base.
 
 Only ``coh_count`` = 1 keeps the handed-off bin next to the true Doppler whatever the seed, because the
 capture times then play no part and the response of one segment falls steadily to its first null. With
@@ -370,10 +372,10 @@ APB bridge
 
 The registers and the memory windows live in the core domain. The bridge crosses from ``pclk`` with a
 four-phase request and acknowledge. The ``pclk`` side (``acq_apb_bridge_pclk``) accepts an access at the
-edge that ends its setup cycle. It raises the request once the previous handshake has ended (request low
-and acknowledge seen low), the core is seen ready and no core reset is pending, at the earliest at the edge
-that ends the first access cycle, and at the same edge it loads the address, write data and direction into
-held registers. The core side (``acq_apb_bridge_core``) takes the request in its ready state, copies the held
+edge that ends its setup cycle, and at that edge it takes the direction, address and write data from the pins
+into accepted registers. It raises the request once the previous handshake has ended (request low and
+acknowledge seen low), the core is seen ready and no core reset is pending, at the earliest at the edge that
+ends the first access cycle, and at the same edge it copies the accepted fields into held registers. The core side (``acq_apb_bridge_core``) takes the request in its ready state, copies the held
 fields, carries out the access, loads the read data and the error flag into its own held registers and
 raises the acknowledge. The ``pclk`` side takes the acknowledge once it has been high for two ``pclk`` cycles
 after its synchronizer, completes the access with ``apb_pready`` and lowers the request. The core lowers the
@@ -419,13 +421,17 @@ A reset of one domain alone leaves the other consistent through these rules:
   synchronizers of the same depth, so a core reset that falls while the acknowledge is crossing is seen
   first, and the access completes with ``apb_pslverr``. That outcome matches the reset, which has cleared
   whatever a register write did.
+- The accepted fields follow the pins while no access is owed (``owed`` low) and hold from the edge at which
+  ``owed`` rises. ``owed`` rises only at an edge where the synchronized APB reset is high, so the accepted
+  fields are the requester's own, and what the pins show once the requester is in reset never reaches them.
 - The request and the held address, data and direction have no ``presetn`` reset. They load from ``launch``,
-  which is formed from the flag of the accepted access (``owed``), the request and the synchronized levels
-  from the core. ``owed`` is cleared at a ``pclk`` edge by the synchronized APB reset level, not
-  asynchronously, and the others have no reset, so ``launch`` changes only at ``pclk`` edges, also while
-  ``presetn`` is being asserted. At the first edge after ``presetn`` falls the request and its fields
-  therefore load together, from the ``launch`` of the cycle before, or not at all, and the core carries out
-  that access whole or not. An access that the core is carrying out finishes its handshake across an APB
+  which is formed from ``owed``, the request and the synchronized levels from the core, and the held fields
+  load from the accepted fields, never from the pins. ``owed`` is cleared at a ``pclk`` edge by the
+  synchronized APB reset level, not asynchronously, and the others have no reset, so ``launch`` and the
+  enable of the accepted fields change only at ``pclk`` edges, also while ``presetn`` is being asserted. At
+  the first edge after ``presetn`` falls the request and its fields therefore load together, from the
+  ``launch`` of the cycle before, or not at all, and the core carries out the requester's own access whole
+  or not. An access that the core is carrying out finishes its handshake across an APB
   reset, and the core never sees its fields change. After ``presetn`` the next access raises its request only
   once that handshake has ended.
 - The launched flag (``launched``), cleared at a ``pclk`` edge like ``owed``, marks that the request belongs
@@ -443,6 +449,7 @@ of its side.
 flop                                          side     reason
 ============================================= ======== ==========================================================
 request                                       ``pclk`` carries a handshake that the core is executing across ``presetn``
+accepted address, write data and direction    ``pclk`` loaded only while no access is owed and read only at ``launch``
 held address, write data and direction        ``pclk`` read by the core during that handshake, loaded only with the request
 acknowledge, reset and ready synchronizers    ``pclk`` follow the core through an APB reset
 acknowledge second-cycle register             ``pclk`` follows its synchronizer

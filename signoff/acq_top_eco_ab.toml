@@ -232,7 +232,7 @@ reason = "read data and error are held in the core until the pclk side has seen 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_pclk_side.request_data", "u_apb.u_pclk_side.request_write", "u_apb.u_pclk_side.request_address"]
-reason = "write data, direction and address are loaded at the pclk edge that raises the request, by an enable that changes only at pclk edges also while presetn is asserted, and are held until the handshake ends, and the core takes them when its request synchronizer shows the request"
+reason = "write data, direction and address are copied at the pclk edge that raises the request from registers that took them from the APB pins at the edge that accepted the access, where presetn was high, both load enables change only at pclk edges also while presetn is asserted, the fields are held until the handshake ends, and the core takes them when its request synchronizer shows the request"
 
 # The kit's extra DRC rules run on one core for over an hour at this size; a release leaves them
 # out above 10,000 cells too, and the run prints that they were left out
