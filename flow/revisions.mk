@@ -9,10 +9,12 @@ ECO_AB_SYNTH = $(ECO_AB_BUILD)/synth/$(DESIGN_NAME).v
 ECO_A_FINAL = $(ECO_A_BUILD)/final/$(DESIGN_NAME).odb
 ECO_AB_FINAL = $(ECO_AB_BUILD)/final/$(DESIGN_NAME).odb
 
-# Setup margin of the revision stage's repair, which runs on placement parasitics. In run R18's
-# revision A a patch path that the repair had left at about 0 ns came out of routing at -0.059 ns,
-# behind a base buffer that the patch had given 0.21 pF of new load.
-export ECO_SETUP_MARGIN ?= 0.25
+# Setup margin of the revision stage's repair, which runs on placement parasitics. In run A20's
+# revision A the patch path from u_noncoherent.read_data[25] to u_detector.check_reject read
+# +0.29 ns at placement and -0.48 ns once routed and extracted: its small new gates drive wires of
+# 100 to 370 um, whose vias and detours the placement estimate leaves out, and the clock skew
+# between its ends grew by 0.07 ns.
+export ECO_SETUP_MARGIN ?= 0.8
 
 # Patches in the order they apply: each letter's RTL, model, then bench
 ECO_A_PATCHES = eco/a/rtl.patch eco/a/model.patch eco/a/bench.patch
