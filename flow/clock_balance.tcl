@@ -86,9 +86,11 @@ proc gate_above {net} {
 proc shorten_gated_branches {arrivals high wire_delay_per_um} {
     set block [ord::get_db_block]
     set latest {}
+    set registers {}
     dict for {name arrival} $arrivals {
         set gate [gate_above [[[$block findInst $name] findITerm CLK] getNet]]
         if {$gate eq ""} continue
+        dict lappend registers $gate $name
         if {![dict exists $latest $gate] || $arrival > [dict get $latest $gate]} {
             dict set latest $gate $arrival
         }
@@ -99,13 +101,17 @@ proc shorten_gated_branches {arrivals high wire_delay_per_um} {
         set arrival
     }]
     set result [tcl::mathfunc::max {*}$others]
-    dict for {gate arrival} $latest {
+    # Gates can share the cells above them, so each gate's latest register is timed again after the
+    # moves made for the gates before it. In run R19 two gates that shared a leaf buffer each moved
+    # it by their first need, and their registers came out 0.2 ns before the window.
+    dict for {gate first_arrival} $latest {
+        set arrival [tcl::mathfunc::max {*}[lmap name [dict get $registers $gate] {pin_arrival [$block findInst $name] CLK}]]
         if {$arrival <= $high + $::env(CLOCK_BALANCE_TOLERANCE)} continue
         set need [expr {$arrival - $high}]
         set saving 0.0
         set inst [$block findInst $gate]
         set terminal CLK
-        while {$saving < $need} {
+        while {$need - $saving > $::env(CLOCK_BALANCE_TOLERANCE)} {
             set net [[$inst findITerm $terminal] getNet]
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
@@ -149,7 +155,7 @@ proc shorten_gated_branches {arrivals high wire_delay_per_um} {
             set inst $cell
             set terminal A
         }
-        if {$saving < $need} {
+        if {$need - $saving > $::env(CLOCK_BALANCE_TOLERANCE)} {
             puts [format "  %s: %.3f ns late, %.3f ns found above the gate" $gate $need $saving]
         }
         set result [expr {max($result, $arrival - $saving)}]
