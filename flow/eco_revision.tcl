@@ -400,6 +400,22 @@ proc worst_through {points corner delay} {
     return [get_property [lindex $paths 0] slack]
 }
 
+# Long nets that new cells drive are buffered before timing repair. The patch's gates are mostly
+# single-size cells that sit where their pins pull them, and the placement estimate reads their
+# long wires too fast. The base's nets that the patch joined keep their length, because they are
+# long by design, and in run A22 buffering them too took 164 cells.
+set joined {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![dict exists $routed [[$driver getInst] getName]]} continue
+    $net setDoNotTouch 1
+    lappend joined $net
+}
+repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -max_utilization $::env(MAX_UTILIZATION)
+foreach net $joined {
+    $net setDoNotTouch 0
+}
 repair_design -max_utilization $::env(MAX_UTILIZATION)
 
 # Setup repair runs only when a path through the patch misses. The start cells on the joined

@@ -16,6 +16,11 @@ ECO_AB_FINAL = $(ECO_AB_BUILD)/final/$(DESIGN_NAME).odb
 # between its ends grew by 0.07 ns.
 export ECO_SETUP_MARGIN ?= 0.8
 
+# Longest net driven by a new cell that the revision stage's design repair leaves unbuffered, in um.
+# In run A21 the margin above alone left the same path at -0.405 ns: a221oi_1 and nand3b_1 gates of
+# the patch drove 0.09 pF over 280 and 170 um.
+export ECO_MAX_WIRE_LENGTH ?= 150
+
 # Patches in the order they apply: each letter's RTL, model, then bench
 ECO_A_PATCHES = eco/a/rtl.patch eco/a/model.patch eco/a/bench.patch
 ECO_AB_PATCHES = $(ECO_A_PATCHES) eco/b/rtl.patch eco/b/model.patch eco/b/bench.patch
