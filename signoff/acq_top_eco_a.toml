@@ -21,12 +21,13 @@ gds = "$build/final/acq_top.gds"
 start = "$previous/final/acq_top.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 except = [
-    "u_detector.checking*", "u_detector.check_*", "u_sequencer.status_sidelobe_rejected*", "_42645_",
-    "_50064_", "_50630_", "_50631_", "_50635_", "_50636_", "_81695_", "_81696_", "_81697_", "_81698_",
-    "_81699_", "_81700_", "_81701_", "_81702_", "_81703_", "_81704_", "_81705_", "_81707_", "_85325_",
-    "_85326_", "gain22580", "place12909",
+    "u_detector.checking*", "u_detector.check_*", "u_sequencer.status_sidelobe_rejected*", "_42692_",
+    "_50158_", "_50724_", "_50725_", "_50729_", "_50730_", "_81789_", "_81790_", "_81791_", "_81792_",
+    "_81793_", "_81794_", "_81795_", "_81796_", "_81797_", "_81798_", "_81799_", "_81801_", "_85419_",
+    "_85420_", "fanout5376", "fanout5419", "fanout5420", "fanout5422", "gain19664", "gain20650",
+    "gain20652", "gain20832", "gain20833", "gain21425", "place11815",
 ]
-reason = "flops that ECO A adds (the second scan's mode flag, its read and peak-index pipelines, the reject flag and STATUS bit 16), and the gates of the base whose function the patch replaces, which the stage removes (removed.txt and resized.txt of the stage, written by scripts/frozen_except.py)"
+reason = "flops that ECO A adds (the second scan's mode flag, its read and peak-index pipelines, the reject flag and STATUS bit 16), the gates of the base whose function the patch replaces, which the stage removes, and the base cells on the patch's nets that its repair sizes (removed.txt and resized.txt of the stage, written by scripts/frozen_except.py)"
 
 # At most 250 cells added and 250 moved by the ECO
 [[goal]]
