@@ -21,16 +21,16 @@ gds = "$build/final/acq_top.gds"
 start = "$previous/final/acq_top.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 except = [
-    "_43464_", "_43465_", "_43466_", "_43467_", "_43468_", "_43469_", "_43470_", "_43471_", "_43472_",
-    "_43473_", "_43474_", "_43475_", "_43477_", "_43478_", "_43479_", "_43480_", "_43481_", "_43482_",
-    "_43483_", "_43485_", "_43486_", "_43487_", "_43488_", "_43489_", "_43490_", "_43491_", "_43492_",
-    "_43493_", "_43494_", "_43495_", "_43496_", "_43498_", "_43499_", "_43500_", "_43501_", "_43502_",
-    "_43503_", "_43504_", "_45291_", "_45292_", "_45293_", "_45294_", "_45295_", "_45296_", "_45297_",
-    "_45298_", "_45299_", "_45300_", "_45301_", "_45302_", "_45304_", "_45305_", "_45306_", "_45307_",
-    "_45308_", "_45309_", "_45310_", "_45312_", "_45313_", "_45314_", "_45315_", "_45316_", "_45317_",
-    "_45318_", "_45319_", "_45320_", "_45321_", "_45322_", "_45323_", "_45325_", "_45326_", "_45327_",
-    "_45328_", "_45329_", "_45330_", "_45331_", "gain17401", "gain17402", "gain17406", "gain17407",
-    "gain17721", "gain17722", "gain17728", "gain17729",
+    "_43561_", "_43562_", "_43563_", "_43564_", "_43565_", "_43566_", "_43567_", "_43568_", "_43569_",
+    "_43570_", "_43571_", "_43572_", "_43574_", "_43575_", "_43576_", "_43577_", "_43578_", "_43579_",
+    "_43580_", "_43582_", "_43583_", "_43584_", "_43585_", "_43586_", "_43587_", "_43588_", "_43589_",
+    "_43590_", "_43591_", "_43592_", "_43593_", "_43595_", "_43596_", "_43597_", "_43598_", "_43599_",
+    "_43600_", "_43601_", "_45388_", "_45389_", "_45390_", "_45391_", "_45392_", "_45393_", "_45394_",
+    "_45395_", "_45396_", "_45397_", "_45398_", "_45399_", "_45401_", "_45402_", "_45403_", "_45404_",
+    "_45405_", "_45406_", "_45407_", "_45409_", "_45410_", "_45411_", "_45412_", "_45413_", "_45414_",
+    "_45415_", "_45416_", "_45417_", "_45418_", "_45419_", "_45420_", "_45422_", "_45423_", "_45424_",
+    "_45425_", "_45426_", "_45427_", "_45428_", "gain14488", "gain14489", "gain14493", "gain14494",
+    "gain14805", "gain14806", "gain14810", "gain14811",
 ]
 reason = "gates of revision A whose function ECO B's patch replaces in the difference calibration's third stage, which the stage removes (removed.txt and resized.txt of the stage, written by scripts/frozen_except.py)"
 
