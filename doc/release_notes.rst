@@ -25,6 +25,17 @@ GDS SHA-256 ``4fc513aa2b64e5d55810e1a0d4363be5fed5017018fda2fca3f80ec3301a5ddf``
 ``f13144fcd96acaa740c22de79ae526c4cde8b6de400add403a9609ad6ef192ec``). Their clock reports miss
 the fast-corner SRAM lead by 1 ps (0.281 ns against 0.28 ns).
 
+The APB bridge now takes a write's direction, address and data at the edge that accepts the access,
+so that a write during which ``presetn`` falls is carried out with its own fields or not at all. The
+base was laid out again for it (runs R19 and R20, with the clock balance mended for gated branches
+that share a buffer) and revisions A and AB on it (runs A23 and AB23, with the revision stage's design
+repair buffering long nets of new cells). All three ended in ``SIGNOFF PASS`` (runs S14, S16 and
+S18): setup +0.434, +0.039 and +0.039 ns, hold +0.048, +0.048 and +0.050 ns, power 89.52, 89.13 and
+89.25 mW. Their clock-tree power (26.50, 26.28 and 26.29 mW) misses the plan's 26 mW and is listed.
+The abstract's pins moved along their edges. The GDS of the base has the SHA-256
+``e6d3dd701d7577a090b940a43d886651b2e356ea9f80db9e64204dbd3ff2b965``, revision A's ``172dda68170e0590165aa51592f7f4ee3698918cdd16daeee3a1c27157f63665`` and
+revision AB's ``2cc174ef4201e6b12c1510f9235a6a60e0ef8368a1703e5fc722f481a09f04d1``.
+
 Release history
 ---------------
 

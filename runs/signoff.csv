@@ -2,48 +2,48 @@ name,figure,value
 acq_top,bench_dwell_turnaround,1186
 acq_top,bench_pointing_latency,19
 acq_top,bench_search_cycles,2560
-acq_top,cell_area_um2,1.18557e+06
+acq_top,cell_area_um2,1.20152e+06
 acq_top,core_area_um2,2.61775e+06
 acq_top,die_area_um2,2.7095e+06
-acq_top,excepted_endpoints,6326
+acq_top,excepted_endpoints,6322
 acq_top,exceptions,12
-acq_top,hold_slack_ns,0.057436
+acq_top,hold_slack_ns,0.047712
 acq_top,max_delays_ns,77.299
 acq_top,period_ns,7.299
-acq_top,power_mw,87.6092
-acq_top,setup_slack_ns,0.345847
-acq_top,synth_cells,51021
-acq_top,timed_endpoints,38321
-acq_top,wire_length_um,3.21323e+06
+acq_top,power_mw,89.5167
+acq_top,setup_slack_ns,0.434225
+acq_top,synth_cells,51112
+acq_top,timed_endpoints,38495
+acq_top,wire_length_um,3.27803e+06
 acq_top_eco_a,bench_dwell_turnaround,1444
 acq_top_eco_a,bench_pointing_latency,19
 acq_top_eco_a,bench_search_cycles,2560
-acq_top_eco_a,cell_area_um2,1.18797e+06
+acq_top_eco_a,cell_area_um2,1.20428e+06
 acq_top_eco_a,core_area_um2,2.61775e+06
 acq_top_eco_a,die_area_um2,2.7095e+06
-acq_top_eco_a,excepted_endpoints,6352
+acq_top_eco_a,excepted_endpoints,6340
 acq_top_eco_a,exceptions,12
-acq_top_eco_a,hold_slack_ns,0.051611
+acq_top_eco_a,hold_slack_ns,0.047723
 acq_top_eco_a,max_delays_ns,77.299
 acq_top_eco_a,period_ns,7.299
-acq_top_eco_a,power_mw,87.2607
-acq_top_eco_a,setup_slack_ns,0.103639
-acq_top_eco_a,synth_cells,51116
-acq_top_eco_a,timed_endpoints,38379
-acq_top_eco_a,wire_length_um,3.24235e+06
+acq_top_eco_a,power_mw,89.1299
+acq_top_eco_a,setup_slack_ns,0.03894
+acq_top_eco_a,synth_cells,51210
+acq_top_eco_a,timed_endpoints,38549
+acq_top_eco_a,wire_length_um,3.3052e+06
 acq_top_eco_ab,bench_dwell_turnaround,1444
 acq_top_eco_ab,bench_pointing_latency,19
 acq_top_eco_ab,bench_search_cycles,2560
-acq_top_eco_ab,cell_area_um2,1.18883e+06
+acq_top_eco_ab,cell_area_um2,1.20521e+06
 acq_top_eco_ab,core_area_um2,2.61775e+06
 acq_top_eco_ab,die_area_um2,2.7095e+06
-acq_top_eco_ab,excepted_endpoints,6352
+acq_top_eco_ab,excepted_endpoints,6340
 acq_top_eco_ab,exceptions,12
-acq_top_eco_ab,hold_slack_ns,0.051646
+acq_top_eco_ab,hold_slack_ns,0.049577
 acq_top_eco_ab,max_delays_ns,77.299
 acq_top_eco_ab,period_ns,7.299
-acq_top_eco_ab,power_mw,87.3885
-acq_top_eco_ab,setup_slack_ns,0.103639
-acq_top_eco_ab,synth_cells,51158
-acq_top_eco_ab,timed_endpoints,38379
-acq_top_eco_ab,wire_length_um,3.25779e+06
+acq_top_eco_ab,power_mw,89.2446
+acq_top_eco_ab,setup_slack_ns,0.03894
+acq_top_eco_ab,synth_cells,51252
+acq_top_eco_ab,timed_endpoints,38549
+acq_top_eco_ab,wire_length_um,3.31822e+06

@@ -6,11 +6,12 @@ It takes the sum, azimuth-difference and elevation-difference channels from the 
 32 half-chip lags per channel, and hands the detection to the tracking demodulator and the pointing error
 to the gimbal controller. It is one flat block, `acq_top`, on IHP SG13G2 at 137 MHz, with 11 SRAMs.
 
-![Spare cells over the routed base 1.2, run R17](runs/acq_top_spares.png)
+![Spare cells over the final base, run R20](runs/acq_top_spares.png)
 
-The picture is the final base of release 1.2 (run R17, `make spare-picture` on the final database) with
-its spare cells in green: the fine grid over ECO A's detector cone in the middle of the die and over the
-register bank above it, and the coarse grid elsewhere. The capture SRAMs stand in the west column and
+The picture is the final base (run R20, `make spare-picture SPARE_DATABASE=build/acq_top/final/acq_top.odb`,
+reduced to 64 colors) with its spare cells in green: the fine grid over ECO A's detector cone in the
+middle of the die and over the register bank above it, the few groups left in the two calibration
+regions, and the coarse grid elsewhere. The capture SRAMs stand in the west column and
 the code, coherent and noncoherent SRAMs in the east column.
 
 ## Status
@@ -18,51 +19,55 @@ the code, coherent and noncoherent SRAMs in the east column.
 Release 1.1 (commit a034d75) is the last release, and the release notes say how to rebuild it.
 Release 1.2's release run has not been made.
 
-At this commit the base carries release 1.2's revision code and spares and the reset-domain mend:
-`owed` and `launched` of the APB bridge are cleared at a `pclk` edge, and the SRAMs' address and data
-registers have no reset (`make reset-crossings`, run RC1). The base was laid out again (run R18) and
-signed off by run S6 (`signoff run signoff/acq_top.toml --record`, `SIGNOFF PASS`, 30 checks). Revisions
-A and AB were laid out on it again (runs A19 and AB19, commit a967d7c) and each ended in `SIGNOFF PASS`:
-revision A by a plain run (S10, 32 checks), revision AB by a `--record` run (S11) and then a plain
-run (S12, 32 checks). The clock reports of both revisions miss the fast-corner SRAM lead by 1 ps;
-the other own checks pass on both.
+At this commit the base carries release 1.2's revision code and spares, the reset-domain mend (`owed`
+and `launched` of the APB bridge are cleared at a `pclk` edge, and the SRAMs' address and data
+registers have no reset) and the accepted APB fields: the bridge takes a write's direction, address
+and data at the edge that accepts the access, so nothing that the pins show after `presetn` falls is
+carried out. The base was laid out again for it (runs R19 and R20) and signed off by run S14
+(`make signoff-base SIGNOFF_FLAGS=--record`, `SIGNOFF PASS`, 30 checks) and run S15 (plain,
+`SIGNOFF PASS`, 31 checks). Revisions A and AB were laid out on it (runs A23 and AB23, commit
+ead812a) and signed off by runs S16 and S18 (`--record`, `SIGNOFF PASS`, 31 checks each); their plain runs S17 and S19 are below.
+The clock-tree power of all three misses the plan's 26 mW and is listed in `signoff/pending`.
 
-| target | required | base (R18, S6) | revision A (A19, S10) | revision AB (AB19, S12) |
+| target | required | base (R20, S14) | revision A (A23, S16) | revision AB (AB23, S18) |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 32 checks | `SIGNOFF PASS`, 32 checks |
-| setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.346 ns | +0.104 ns | +0.104 ns |
-| hold, fast corner, func and shift | slack >= 0 | +0.057 ns | +0.052 ns | +0.052 ns |
-| cells added or moved by the ECO | at most 250 each | | 198 added, 0 moved | 143 added, 0 moved |
-| total power, `workload` run | release 1.2's band: within 2% of 84.93 mW | **87.61 mW, missed** | **87.26 mW, missed** | **87.39 mW, missed** |
-| clock-tree power (`make clock-power`) | at most 26 mW | 24.79 mW (3,657 buffers) | 24.61 mW | 24.62 mW |
-| `clk` register skew, slow (clock report) | at most 0.30 ns | 0.297 ns | 0.294 ns | 0.294 ns |
-| `clk` register insertion, slow | at most 1.60 ns | **1.802 ns, missed, listed** | **1.799 ns, missed, listed** | **1.799 ns, missed, listed** |
-| clock pin slew, slow (clock report) | at most 150 ps, a revision at most 20 ps over the base | 114 ps | 114 ps | 114 ps |
-| SRAM lead (clock report) | slow 0.35 to 0.65 ns, fast 0.15 to 0.28 ns | 0.523 to 0.598 ns; fast up to 0.277 ns | 0.530 to 0.604 ns; **fast 0.281 ns, missed** | 0.530 to 0.604 ns; **fast 0.281 ns, missed** |
-| four-state, scan shift, pairs, reset crossings | pass | pass (9 chains, 7,819 registers) | pass (9 chains, 7,828 registers) | pass (9 chains, 7,828 registers) |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 31 checks |
+| setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.434 ns | +0.039 ns | +0.039 ns |
+| hold, fast corner, func and shift | slack >= 0 | +0.048 ns | +0.048 ns | +0.050 ns |
+| cells added or moved by the ECO | at most 250 each | | 212 added, 0 moved | 151 added, 0 moved |
+| total power, `workload` run | release 1.2's band: within 2% of 84.93 mW | **89.52 mW, missed** | **89.13 mW, missed** | **89.25 mW, missed** |
+| clock-tree power (`make clock-power`) | at most 26 mW | **26.50 mW (4,713 buffers), missed, listed** | **26.28 mW (4,713 buffers), missed, listed** | **26.29 mW (4,713 buffers), missed, listed** |
+| `clk` register skew, slow (clock report) | at most 0.30 ns | 0.283 ns | 0.285 ns | 0.285 ns |
+| `clk` register insertion, slow | at most 1.60 ns | **1.872 ns, missed, listed** | **1.874 ns, missed, listed** | **1.874 ns, missed, listed** |
+| clock pin slew, slow (clock report) | at most 150 ps, a revision at most 20 ps over the base | 134 ps | 134 ps | 134 ps |
+| SRAM lead (clock report) | slow 0.35 to 0.65 ns, fast 0.15 to 0.28 ns | 0.488 to 0.575 ns; fast 0.221 to 0.251 ns | 0.487 to 0.575 ns; fast 0.220 to 0.251 ns | 0.487 to 0.575 ns; fast 0.220 to 0.251 ns |
+| four-state, scan shift, pairs, reset crossings | pass | pass (9 chains, 7,863 registers) | pass (9 chains, 7,872 registers) | pass (9 chains, 7,872 registers) |
 | revision code | 0x10, 0x11, 0x20 | 0x10 | 0x11 | 0x20 |
-| DRC, LVS, antennas | clean | 0, 0, 0 | pass (S10) | pass (S12) |
-| static IR drop | 3% per rail | 0.17% | pass (S10) | pass (S12) |
+| DRC, LVS, antennas | clean | pass (S14) | pass (S16) | pass (S18) |
+| static IR drop | 3% per rail | pass (S14) | pass (S16) | pass (S18) |
 | search time, pointing latency | 2,560 and 24 cycles | 2,560, 19 | 2,560, 19 | 2,560, 19 |
-| coverage, mutants | 90% lines and branches | 99.48%, 97.78%; 86.7% and 90.0% caught | pass (S10) | pass (S12) |
+| coverage, mutants | 90% lines and branches | pass (S14) | pass (S16) | pass (S18) |
 | outline | frozen 2,016.00 x 1,344.00 um | same | same | same |
 
-The base's figures come from sign-off run S6 on run R18's database (R18 ran synthesis to routing at
-commit 466a07b and the ECO stage onwards at 5a8a8cc, S6 at d108d81) and from the own checks of that
-run. The revisions' figures come from runs A19 and AB19 (stage at a967d7c), sign-off runs S10
-(a8eccf1), S11 (6499ede) and S12 (8eaae9a), and the own checks of `make signoff-revisions` at a967d7c. The records
-and report excerpts are in [runs/README.rst](runs/README.rst) and `runs/`.
+The base's figures come from sign-off run S14 on run R20's database (R19 ran synthesis to routing at
+commit 5c085e2, R20 the ECO stage onwards at 3b6cd06 on R19's routed database; S14 in R19's clone
+with the flow of ead812a and the views of 05f1bd0) and from the own checks of that run. The revisions' figures come from runs A23
+and AB23 (stage at ead812a) and sign-off runs S16 and S18 with their own checks (`make eco-a-check`
+and `make eco-ab-check` with `SIGNOFF_FLAGS=--record`, with the views of b9b774f and 5ec2729). The
+records and report excerpts are in [runs/README.rst](runs/README.rst) and `runs/`.
 
 Open:
 
-- The clock reports of revisions A and AB fail: the SRAM lead at the fast corner is 0.281 ns at
-  `u_coherent_az.u_mem.u_mem`, against the budget of 0.28 ns (the base's is 0.277 ns). Against the
-  base, most register clock pins of revision A arrive a few ps apart (slow mean 4.8 ps later), more
-  than its nine new registers explain; the clock nets that the ECO stage routed again have not been
-  traced. Revision AB is laid out on A and carries the same tree, with the same miss.
-- Total power is 87.61 mW (base), 87.26 mW (A) and 87.39 mW (AB) against release 1.2's band of
+- Clock-tree power is 26.50 mW in the base (4,713 buffers, against 3,657 in run R18), 26.28 mW in A
+  and 26.29 mW in AB, over the plan's 26 mW, and listed in `signoff/pending`. Where the growth comes from beyond the clock balance's
+  delay buffers (2,064, R18: 1,764) was not traced.
+- Total power is 89.52 mW (base), 89.13 mW (A) and 89.25 mW (AB) against release 1.2's band of
   86.63 mW.
-- The `clk` insertion target stays listed in `signoff/pending` (1.802 ns).
+- The `clk` insertion target stays listed in `signoff/pending` (1.872 ns).
+- Revision A's setup slack is +0.039 ns, on the patch path from `u_noncoherent.read_data` to
+  `u_detector.check_reject`, whose new gates stand far apart (`runs/README.rst`, R19 to A23).
+- The base holds 75 spare groups (2,341 cells, R18: 79 groups), 2 of them in the azimuth calibration
+  region and 5 in the elevation one, because the place stage drops a site without a clear footprint.
 - Revision A by metal only (`ECO_A_STAGE=metal`) and the release run of 1.2 are not done. The free
   output of each code pair has no net in the base, so sign-off counts the metal code move as a cell
   added and removed (run MA5).
@@ -72,6 +77,8 @@ Open:
 - The reset-crossing check reads the RTL, and the reasons of its table of allowed registers come from
   reading the RTL. A core reset that falls just before an SRAM write's clock edge can still leave that
   word undefined, as the interface states.
+- The abstract's pins keep their edges but moved along them in the new layout, as in every earlier
+  one, so an integration that placed release 1.1's or R18's abstract takes the new one.
 
 The history of releases 1.0 and 1.1, with each revision's figures and GDS checksums, is in
 `doc/release_notes.rst`.
@@ -117,8 +124,8 @@ own.
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
 Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures` and
-the clock-net and arrival pictures. The test command passed at commit fd7d8e2 (`.ci/run` with an empty `HOME`, four threads, 1,103 s
-with a layout run beside it, "ci: 8 passed, 0 failed").
+the clock-net and arrival pictures. The test command passed at commit 5ec2729 (`.ci/run` with an empty `HOME`, four threads, 531 s
+beside three sign-off runs, "ci: 8 passed, 0 failed").
 
 ## Contents
 
