@@ -26,12 +26,13 @@ and data at the edge that accepts the access, so nothing that the pins show afte
 carried out. The base was laid out again for it (runs R19 and R20) and signed off by run S14
 (`make signoff-base SIGNOFF_FLAGS=--record`, `SIGNOFF PASS`, 30 checks) and run S15 (plain,
 `SIGNOFF PASS`, 31 checks). Revisions A and AB were laid out on it (runs A23 and AB23, commit
-ead812a) and signed off by runs S16 and S18 (`--record`, `SIGNOFF PASS`, 31 checks each); their plain runs S17 and S19 are below.
+ead812a) and signed off by runs S16 and S18 (`--record`, `SIGNOFF PASS`, 31 checks each) and plain runs S17 and S19 (`SIGNOFF PASS`, 32 checks
+each).
 The clock-tree power of all three misses the plan's 26 mW and is listed in `signoff/pending`.
 
 | target | required | base (R20, S14) | revision A (A23, S16) | revision AB (AB23, S18) |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 31 checks |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (S15) | `SIGNOFF PASS`, 32 checks (S17) | `SIGNOFF PASS`, 32 checks (S19) |
 | setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.434 ns | +0.039 ns | +0.039 ns |
 | hold, fast corner, func and shift | slack >= 0 | +0.048 ns | +0.048 ns | +0.050 ns |
 | cells added or moved by the ECO | at most 250 each | | 212 added, 0 moved | 151 added, 0 moved |
