@@ -125,8 +125,8 @@ own.
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
 Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures` and
-the clock-net and arrival pictures. The test command passed at commit 5ec2729 (`.ci/run` with an empty `HOME`, four threads, 531 s
-beside three sign-off runs, "ci: 8 passed, 0 failed").
+the clock-net and arrival pictures. The test command passed at commit faa5366 (`.ci/run` with an empty `HOME`, four threads, 508 s,
+"ci: 8 passed, 0 failed").
 
 ## Contents
 
