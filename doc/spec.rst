@@ -197,9 +197,10 @@ lie 1,351 cycles apart and add in phase at the multiples of 101.4 kHz, and 93.6 
 keeps about 0.85. The sweep records bin 6. Its confirmation dwell, with another offset, keeps only 0.02 but
 passes against the noise-free mean, and in the base bin 6 is handed off 11,466 NCO units from the true
 Doppler. In revisions A and AB the confirmation fails the non-adjacent peak test, and the acquisition ends
-with ``not_found``. With the reset ``THRESHOLD`` of 0x80 the confirmation fails in every revision and the
-acquisition ends with ``not_found``. The reference model, given segments of such a code at these capture
-times, reproduces every value above for the base.
+with ``not_found``. With the reset ``THRESHOLD`` of 0x80 the confirmation fails for most codes and code
+phases, whose sidelobes then set its peak and mean, and the acquisition ends with ``not_found``. The
+reference model, given segments of such a code at these capture times, reproduces every value above for
+the base.
 
 Only ``coh_count`` = 1 keeps the handed-off bin next to the true Doppler whatever the seed, because the
 capture times then play no part and the response of one segment falls steadily to its first null. With
