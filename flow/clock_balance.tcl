@@ -79,8 +79,8 @@ proc gate_above {net} {
 
 # A gated branch whose registers arrive after the window, with no earlier net within reach of its
 # leaves, is brought forward above its gate instead: the cell that follows each of the tree
-# builder's delay cells (delaybuf_*) on the gate's path from the root moves up to that cell's input
-# net. The saving counted is the cell's delay less CLOCK_WIRE_DELAY over the extra distance, which
+# builder's delay cells (delaybuf_*) or the clock-tree stage's own (clock_delay*) on the gate's path
+# from the root moves up to that cell's input net. The saving counted is the cell's delay less CLOCK_WIRE_DELAY over the extra distance, which
 # overstates the wire, so that the window set from it still holds the branch once it is routed.
 # Returns the latest arrival after the moves, so estimated.
 proc shorten_gated_branches {arrivals high wire_delay_per_um} {
@@ -125,7 +125,7 @@ proc shorten_gated_branches {arrivals high wire_delay_per_um} {
                     incr loads
                 }
             }
-            if {[string match delaybuf_* [$cell getName]] && $loads < 8 && [$upper getFirstOutput] ne "NULL"} {
+            if {[regexp {^(delaybuf_|clock_delay)} [$cell getName]] && $loads < 8 && [$upper getFirstOutput] ne "NULL"} {
                 # The upper net already reaches the delay cell, so the extra wire runs from the
                 # nearest cell on that net.
                 set extra [tcl::mathfunc::min {*}[lmap iterm [$upper getITerms] {distance [$iterm getInst] $inst}]]
@@ -161,6 +161,84 @@ proc shorten_gated_branches {arrivals high wire_delay_per_um} {
         set result [expr {max($result, $arrival - $saving)}]
     }
     return $result
+}
+
+# Early gated branches and leaves
+# A clock gate or a leaf buffer whose registers come before the window gets delay cells in front
+# of its own input, so that one cell moves up to 256 registers. In run R20 whole lag branches lay
+# before the window, and one cell a register took 3,136 cells and 6.8 mW of clock power. The
+# cells go in while the group's earliest register is early and its latest stays in the window.
+proc delay_early_groups {arrivals low high} {
+    set block [ord::get_db_block]
+    set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+    set gates {}
+    set leaves {}
+    dict for {name arrival} $arrivals {
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        set gate [gate_above $net]
+        if {$gate ne ""} {
+            dict lappend gates $gate $name
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            dict lappend leaves [[$driver getInst] getName] $name
+        }
+    }
+    # A tree buffer that drives other buffers beside a register is no leaf, since a cell in front
+    # of it would move its whole subtree.
+    dict for {head names} $leaves {
+        set loads 0
+        foreach iterm [[[[$block findInst $head] findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != [llength $names]} {
+            dict unset leaves $head
+        }
+    }
+
+    set delayed 0
+    foreach {groups terminal} [list $gates CLK $leaves A] {
+        dict for {head names} $groups {
+            set inst [$block findInst $head]
+            set registers [lmap name $names {$block findInst $name}]
+            set times [lmap register $registers {pin_arrival $register CLK}]
+            set earliest [tcl::mathfunc::min {*}$times]
+            set latest [tcl::mathfunc::max {*}$times]
+            set probe [lindex $registers [lsearch -exact -real $times $latest]]
+            set added 0.0
+            set cells 0
+            while {$earliest + $added < $low - $tolerance} {
+                set before [pin_arrival $probe CLK]
+                lassign [[$inst findITerm $terminal] getAvgXY] - x y
+                set units [$block getDbUnitsPerMicron]
+                insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [list [get_pins $head/$terminal]] \
+                    -buffer_name clock_delay -net_name clock_delay_net \
+                    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+                set step [expr {[pin_arrival $probe CLK] - $before}]
+                if {$latest + $added + $step > $high + $tolerance} {
+                    set iterm [$inst findITerm $terminal]
+                    set buffer_net [$iterm getNet]
+                    set buffer [[$buffer_net getFirstOutput] getInst]
+                    set upper [[$buffer findITerm A] getNet]
+                    $iterm disconnect
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $buffer_net
+                    $iterm connect $upper
+                    break
+                }
+                set added [expr {$added + $step}]
+                incr cells
+            }
+            if {$cells > 0} {
+                incr delayed $cells
+                puts [format "  %s: %d registers from %.3f ns, %d cells in front add %.3f ns" $head \
+                    [llength $names] $earliest $cells $added]
+            }
+        }
+    }
+    return $delayed
 }
 
 # The arrivals carry the constraints' late derate of 1.05, so the limits are scaled by it.
@@ -254,6 +332,11 @@ proc balance_clock {width wire_delay_per_um {split 0} {placed 0} {from_latest 0}
         estimate_parasitics -placement
     }
 
+    set grouped [delay_early_groups $arrivals $low $high]
+    if {$grouped > 0} {
+        set arrivals [clock_register_arrivals]
+    }
+
     # Early registers get a buffer of their own in front, shared by the early loads of one clock
     # net, kept only if none of them is taken past the window
     set groups {}
@@ -334,5 +417,5 @@ proc balance_clock {width wire_delay_per_um {split 0} {placed 0} {from_latest 0}
         incr delayed
         puts [format "  %s: lead %.3f ns, %s in front" [$inst getName] $lead $name]
     }
-    puts "clock balance: $moved leaf inputs moved, $removed buffers removed, $delayed delay buffers"
+    puts "clock balance: $moved leaf inputs moved, $removed buffers removed, $grouped delay buffers in front of gates and leaves, $delayed in front of registers and SRAMs"
 }

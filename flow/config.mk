@@ -104,8 +104,9 @@ endif
 # The clock-tree stage's balance delays an SRAM clock pin that leads the registers' mean by more than
 # this, on placement parasitics; the ECO stage applies SRAM_CLOCK_LEAD_MAX on the routed tree.
 export CTS_SRAM_CLOCK_LEAD_MAX ?= 0.62
-# Root delay cells of the planned register tree to keep: all, or a count (trials only)
-export CTS_REGISTER_ROOT_DELAYS ?= all
+# Root delay cells of the planned register tree to keep: timed (while an ungated register is the
+# latest), all, or a count (trials only)
+export CTS_REGISTER_ROOT_DELAYS ?= timed
 export CLOCK_ROUTING_LAYERS ?= $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16

@@ -67,10 +67,10 @@ if {$::env(CLOCK_TREE) eq "planned"} {
 
 # Root delay cells of the register tree
 # The builder delays the register tree's root by a chain of delay cells (delaybuf_*) to match the
-# gated branches: three sg13g2_buf_16, 0.36 ns at the slow corner in run R15. CTS_REGISTER_ROOT_DELAYS,
-# unless "all", keeps that many of them and removes the rest, so that the register tree and its late
-# east branch come earlier (trials T18a to T18d in runs/README.rst).
-if {$::env(CLOCK_TREE) eq "planned" && $::env(CTS_REGISTER_ROOT_DELAYS) ne "all"} {
+# gated branches: three sg13g2_buf_16, 0.36 ns at the slow corner in run R15. A count in
+# CTS_REGISTER_ROOT_DELAYS keeps that many of them and removes the rest (trials T18a to T18d in
+# runs/README.rst). The flow's own setting, timed, removes them by the arrivals further below.
+if {$::env(CLOCK_TREE) eq "planned" && $::env(CTS_REGISTER_ROOT_DELAYS) ni {all timed}} {
     set register_root ""
     foreach inst [$block getInsts] {
         if {[string match clkbuf_regs_* [$inst getName]]} {
@@ -140,6 +140,40 @@ global_connect
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Register tree root delay cells by timing
+# The builder sizes that chain from its own estimate of the gated branches, and in run R19 it
+# put four cells there where run R18 had three. Every ungated register then came 0.11 ns later,
+# the latest register with them, and whole lag branches fell before the balance's window. With
+# CTS_REGISTER_ROOT_DELAYS=timed the cell next to the register tree's root comes out while an
+# ungated register is the latest one, so the register tree ends no later than the gated branches.
+if {$::env(CLOCK_TREE) eq "planned" && $::env(CTS_REGISTER_ROOT_DELAYS) eq "timed"} {
+    source flow/clock_balance.tcl
+    while {1} {
+        set register_root ""
+        foreach inst [$block getInsts] {
+            if {[string match clkbuf_regs_* [$inst getName]]} {
+                set register_root $inst
+            }
+        }
+        set driver [[[$register_root findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+        set ungated 0.0
+        set gated 0.0
+        dict for {name arrival} [clock_register_arrivals] {
+            if {[gate_above [[[$block findInst $name] findITerm CLK] getNet]] eq ""} {
+                set ungated [expr {max($ungated, $arrival)}]
+            } else {
+                set gated [expr {max($gated, $arrival)}]
+            }
+        }
+        if {$ungated <= $gated + $::env(CLOCK_BALANCE_TOLERANCE)} break
+        set cell [[$driver getInst] getName]
+        puts [format "register tree ends at %.3f ns, gated branches at %.3f ns: %s removed" $ungated $gated $cell]
+        remove_buffers $cell
+        estimate_parasitics -placement
+    }
+}
 
 # SRAM clock branch
 # Each SRAM clock pin gets a buffer of its own at the pin, fed from the tree net near the SRAM
