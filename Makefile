@@ -347,7 +347,8 @@ scan-shift: $(FINAL) $(SDF_DIR)/$(DESIGN_NAME).slow.sdf $(SDF_DIR)/$(DESIGN_NAME
 # Clock skew and insertion delay by group at three corners against the specification's
 # budgets, with the figures that signoff/pending lists as misses. It must first refuse a copy of
 # the database whose SRAM clock pins have lost their lead, a database that cannot be read, a
-# pending row whose figure is met and a row keyed with a colon, which marks a sign-off check.
+# pending row whose figure is met, an insertion later than its row lists and a row keyed with a
+# colon, which marks a sign-off check.
 ifeq ($(CLOCK_TREE),planned)
 CLOCK_BUDGETS = Planned clock tree budgets
 else
@@ -373,12 +374,18 @@ clock-report: $(FINAL) $(VIEWS_DIR)/$(DESIGN_NAME).slow.spef
 	@grep -q "^CLOCK-REPORT FAIL: OpenROAD could not report" $(CLOCK_FAULTS)/truncated_report.log || \
 		{ echo "clock_report passed a database that cannot be read"; exit 1; }
 	@echo "clock_report refused both faulty databases"
-	{ cat signoff/pending; echo "clock-report-pclk-registers-skew   planted row"; } > $(CLOCK_FAULTS)/pending
+	{ cat signoff/pending; echo "clock-report-pclk-registers-skew   0.100 ns at the slow corner, planted row"; } > $(CLOCK_FAULTS)/pending
 	-$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --corners slow --pending $(CLOCK_FAULTS)/pending \
 		--out $(CLOCK_FAULTS)/pending_row > $(CLOCK_FAULTS)/pending_report.log 2>&1
 	@grep -q "^MISS signoff/pending lists clock-report-pclk-registers-skew, which meets its budgets" \
 		$(CLOCK_FAULTS)/pending_report.log || { echo "clock_report passed a pending row whose figure is met"; exit 1; }
 	@echo "clock_report refused a pending row whose figure is met"
+	sed -E 's/^(clock-report-clk-registers-insertion +)[0-9.]+ ns/\11.000 ns/' signoff/pending > $(CLOCK_FAULTS)/low_pending
+	-$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --corners slow --pending $(CLOCK_FAULTS)/low_pending \
+		--out $(CLOCK_FAULTS)/low_row > $(CLOCK_FAULTS)/low_report.log 2>&1
+	@grep -q "^MISS slow corner: clk registers insertion .* is above the figure that signoff/pending lists, 1.000 ns" \
+		$(CLOCK_FAULTS)/low_report.log || { echo "clock_report passed an insertion past its listed figure"; exit 1; }
+	@echo "clock_report refused an insertion past its listed figure"
 	sed 's/^clock-report-/clock-report:/' signoff/pending > $(CLOCK_FAULTS)/colon_pending
 	-$(CLOCK_REPORT) --database $(FINAL) --spef-dir $(VIEWS_DIR) --corners slow --pending $(CLOCK_FAULTS)/colon_pending \
 		--out $(CLOCK_FAULTS)/colon_row > $(CLOCK_FAULTS)/colon_report.log 2>&1

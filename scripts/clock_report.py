@@ -81,7 +81,12 @@ def read_pending(path):
                 fail("pending row {} names no group and figure of the clock report".format(words[0]))
             if len(words) < 2:
                 fail("pending row {} gives no reason".format(words[0]))
-            listed[words[0]] = words[1].strip()
+            # The reason opens with the listed figure, which a later layout may not exceed.
+            figure = re.match(r"([0-9]+\.[0-9]+) ns at the (slow|typical|fast) corner\b", words[1].strip())
+            if not figure:
+                fail("pending row {} does not open with its figure, as in '1.808 ns at the slow corner'".format(words[0]))
+            corner = {name: key for key, name in CORNERS.items()}[figure.group(2)]
+            listed[words[0]] = (words[1].strip(), float(figure.group(1)), corner)
     return listed
 
 
@@ -229,14 +234,22 @@ def main():
         handle.write("corner\tgroup\tpins\tinsertion_min_ns\tinsertion_max_ns\tinsertion_mean_ns\tskew_ns\tslew_max_ns\n")
         handle.write("\n".join(rows) + "\n")
     # Figures of signoff/pending rows keyed clock-report-GROUP-FIGURE (spaces as hyphens) are
-    # listed misses at every corner. A row whose figure meets its budget fails the report.
+    # listed misses at every corner. A row whose figure meets its budget fails the report, and so
+    # does a figure past the one that the row opens with, at that row's corner.
     all_misses = list(misses)
     open_misses = []
     for key, (group, figure, text) in [(miss_key(miss), miss) for miss in misses]:
         if key in listed:
-            print("LISTED MISS {} ({})".format(text, listed[key]))
+            print("LISTED MISS {} ({})".format(text, listed[key][0]))
         else:
             open_misses.append(text)
+    for key, (reason, bound, corner) in sorted(listed.items()):
+        for miss in all_misses:
+            if miss_key(miss) != key or not miss[2].startswith(corner + " corner:"):
+                continue
+            value, side = re.search(r" ([0-9]+\.[0-9]+) ns, (above|below) ", miss[2]).groups()
+            if (float(value) > bound) if side == "above" else (float(value) < bound):
+                open_misses.append("{} is {} the figure that signoff/pending lists, {:.3f} ns".format(miss[2], side, bound))
     for key in sorted(set(listed) - {miss_key(miss) for miss in misses}):
         open_misses.append("signoff/pending lists {}, which meets its budgets".format(key))
     misses = open_misses
