@@ -24,8 +24,8 @@ except = [
     "u_detector.checking*", "u_detector.check_*", "u_sequencer.status_sidelobe_rejected*", "_42692_",
     "_50158_", "_50724_", "_50725_", "_50729_", "_50730_", "_81789_", "_81790_", "_81791_", "_81792_",
     "_81793_", "_81794_", "_81795_", "_81796_", "_81797_", "_81798_", "_81799_", "_81801_", "_85419_",
-    "_85420_", "fanout5376", "fanout5419", "fanout5420", "fanout5422", "gain19664", "gain20650",
-    "gain20652", "gain20832", "gain20833", "gain21425", "place11815",
+    "_85420_", "fanout5376", "fanout5419", "fanout5422", "gain19664", "gain20650", "gain20652", "gain20833",
+    "gain21425", "place11815",
 ]
 reason = "flops that ECO A adds (the second scan's mode flag, its read and peak-index pipelines, the reject flag and STATUS bit 16), the gates of the base whose function the patch replaces, which the stage removes, and the base cells on the patch's nets that its repair sizes (removed.txt and resized.txt of the stage, written by scripts/frozen_except.py)"
 
