@@ -7,61 +7,61 @@ Release 1.2 (in progress)
 -------------------------
 
 Release 1.2 adds a read-only ``REVISION`` register (offset 0x07C) whose eight bits come from kept
-``sg13g2_tiehi`` and ``sg13g2_tielo`` pairs, 2,589 spare cells in the base (84 groups of control gates
-with their ties and diodes, and 16 spare scan flops), and a stage that builds revision A in the metal
-layers alone from the base's spares. The base is rebuilt with both, and revision AB stays a
-full-layer ECO on revision A. The commits on main since release 1.1 build it, but it is not signed
-off: the base's sign-off (run S3) failed on one SRAM output 0.21 fF over its limit, which the
-electrical ECO stage added after it mended (run R17b, signed off by run S4), its total power misses the release's band of
-2% over 84.93 mW, and revision A's metal-only build (run MA5) is counted by sign-off as one cell
-added and one removed. The README lists what is open.
+``sg13g2_tiehi`` and ``sg13g2_tielo`` pairs, spare cells in the base, and a stage that builds revision
+A in the metal layers alone from the base's spares. The delivered base holds 2,341 spare cells: 75
+groups of control gates with their ties and diodes, and 16 spare scan flops (``views/acq_top_spares.tsv``).
+Revision AB stays a full-layer ECO on revision A. The release also carries the reset-domain mend of
+the APB bridge and the SRAM input registers, the APB bridge's accepted fields (a write during which
+``presetn`` falls is carried out with its own fields or not at all), and a clock tree whose register
+root keeps only the delay cells that the gated branches need, with the balance delaying whole early
+branches and leaves.
 
-The base was then rebuilt with the reset-domain mend of the APB bridge and the SRAM input registers
-(run R18) and signed off by run S6 (``SIGNOFF PASS``, power 87.61 mW, setup +0.346 ns, hold
-+0.057 ns, GDS SHA-256 ``1d56a8c69d9694d0524b09913403d189583238863fc4172c4f74e3ccc2754544``).
-Its revisions A and AB were laid out on it again (runs A19 and AB19, commit a967d7c) and signed off
-by runs S10 and S12 (``SIGNOFF PASS``, setup +0.104 ns, hold +0.052 ns, power 87.26 and 87.39 mW;
-GDS SHA-256 ``4fc513aa2b64e5d55810e1a0d4363be5fed5017018fda2fca3f80ec3301a5ddf`` and
-``f13144fcd96acaa740c22de79ae526c4cde8b6de400add403a9609ad6ef192ec``). Their clock reports miss
-the fast-corner SRAM lead by 1 ps (0.281 ns against 0.28 ns).
+The commits on main build it, but it is not released: the release run (``make signoff
+SIGNOFF_FLAGS=--release``) has not been made, and revision A by metal only (run MA5) is counted by
+sign-off as one cell added and one removed. The base (run R21), revision A (run A24) and revision AB
+(run AB24) end in ``SIGNOFF PASS`` (runs S20 to S25) with every own check passing, the ``clk``
+insertion listed at 1.808 ns at most:
 
-The APB bridge now takes a write's direction, address and data at the edge that accepts the access,
-so that a write during which ``presetn`` falls is carried out with its own fields or not at all. The
-base was laid out again for it (runs R19 and R20, with the clock balance mended for gated branches
-that share a buffer) and revisions A and AB on it (runs A23 and AB23, with the revision stage's design
-repair buffering long nets of new cells). All three ended in ``SIGNOFF PASS`` (runs S14, S16 and
-S18): setup +0.434, +0.039 and +0.039 ns, hold +0.048, +0.048 and +0.050 ns, power 89.52, 89.13 and
-89.25 mW. Their clock-tree power (26.50, 26.28 and 26.29 mW) misses the plan's 26 mW and is listed.
-The abstract's pins moved along their edges. The GDS of the base has the SHA-256
-``e6d3dd701d7577a090b940a43d886651b2e356ea9f80db9e64204dbd3ff2b965``, revision A's ``172dda68170e0590165aa51592f7f4ee3698918cdd16daeee3a1c27157f63665`` and
-revision AB's ``2cc174ef4201e6b12c1510f9235a6a60e0ef8368a1703e5fc722f481a09f04d1``.
+============================== ============ ============ ============
+figure                         base         A            AB
+============================== ============ ============ ============
+power, ``workload`` (mW)       83.26        82.99        83.11
+clock-tree power (mW)          20.29        20.19        20.20
+setup slack, slow (ns)         +0.361       +0.348       +0.348
+hold slack, fast (ns)          +0.047       +0.050       +0.052
+``clk`` insertion, slow (ns)   1.777        1.778        1.778
+GDS size (bytes)               73,655,464   73,984,572   74,119,092
+============================== ============ ============ ============
+
+The GDS SHA-256 checksums are ``02b35c3cae851d4cceb0fa23496c0c13e87421bc087d0c8ff94613e42dd35187`` (base),
+``d99d5a4f3250cf77de6c9d6b0fe55b231bf9eaf81d1c3106ed8a3bb0c89f6f0b`` (A) and
+``b19969402c8dbd9311ed93b92de8dc0373cf4866600c3b05ef07b64d3b279f8f`` (AB). The abstract's pins moved
+along their edges against release 1.1's. The README lists what is open.
 
 Release history
 ---------------
 
 Each revision's figures by release, from sign-off's ``workload`` power run and timing, ``make
-clock-power`` and the layout. Release 1.2's base comes from runs R17 and S3 at commit 87902a6, before
-the electrical ECO stage; its revisions have not been built for release 1.2 (revision A by metal only
-only as run MA5, without power).
+clock-power`` and the layout. Release 1.2's base is the one delivered now (runs R21 and S20); its
+revisions are in the table above.
 
 ================================ ============ ============ ============ ============ ============ ============ ============
 figure                           base 1.0     base 1.1     base 1.2     A 1.0        A 1.1        AB 1.0       AB 1.1
 ================================ ============ ============ ============ ============ ============ ============ ============
-power, ``workload`` (mW)         101.92       84.93        88.77        101.41       84.48        101.55       84.62
-clock-tree power (mW)            38.83        22.15        25.84        38.62        22.01        38.63        22.01
-setup slack, slow (ns)           +0.574       +0.622       +0.727       +0.581       +0.631       +0.581       +0.631
-hold slack, fast (ns)            +0.030       +0.051       +0.048       +0.030       +0.049       +0.032       +0.049
+power, ``workload`` (mW)         101.92       84.93        83.26        101.41       84.48        101.55       84.62
+clock-tree power (mW)            38.83        22.15        20.29        38.62        22.01        38.63        22.01
+setup slack, slow (ns)           +0.574       +0.622       +0.361       +0.581       +0.631       +0.581       +0.631
+hold slack, fast (ns)            +0.030       +0.051       +0.047       +0.030       +0.049       +0.032       +0.049
 hold cells                       292          164          not counted  292          164          292          164
-cells in the layout              64,647       65,635       69,889       64,804       65,798       64,860       65,855
-cells without spares             64,647       65,635       67,300       64,804       65,798       64,860       65,855
-spare cells                      0            0            2,589        0            0            0            0
-GDS size (bytes)                 72,087,296   72,720,456   74,820,228   72,383,528   73,013,812   72,525,630   73,156,368
+cells in the layout              64,647       65,635       67,406       64,804       65,798       64,860       65,855
+cells without spares             64,647       65,635       65,065       64,804       65,798       64,860       65,855
+spare cells                      0            0            2,341        0            0            0            0
+GDS size (bytes)                 72,087,296   72,720,456   73,655,464   72,383,528   73,013,812   72,525,630   73,156,368
 ================================ ============ ============ ============ ============ ============ ============ ============
 
 Release 1.2's cell counts are sign-off's ``placed_cells`` figure, and the count without spares takes the
-2,589 spares from it. Whether that figure counts antenna diodes as the earlier columns do was not checked. The GDS of base 1.2 in run R17 has the SHA-256
-``bab6808f25d34b4e74f0d70910f2467c22a0c895453a9e189f9ee7fd448f8f4b``; the checksums of releases 1.0 and
-1.1 are under Deliverables below.
+2,341 spares from it. Whether that figure counts antenna diodes as the earlier columns do was not
+checked. The checksums of releases 1.0 and 1.1 are under Deliverables below.
 
 Release 1.1
 -----------

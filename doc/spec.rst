@@ -1022,8 +1022,8 @@ clock gate          ``sg13g2_slgcp_1``   drives the root buffer of its subtree
 gated subtree       ``sg13g2_buf_16``    two levels above the leaves (32 leaves under a lag group's
                                          gate), then ``sg13g2_buf_4`` leaves of eight flops
 SRAM branch         ``sg13g2_buf_4``     one at each SRAM clock pin, on the tree net that gives the lead
-balance             ``sg13g2_buf_2``     in front of a register that arrives early, one register or a
-                                         few close ones on each
+balance             ``sg13g2_buf_2``     in front of a clock gate or a leaf buffer whose registers
+                                         arrive early, else in front of one or two early registers
 =================== ==================== ============================================================
 
 The nets that drive buffers, gates or other nets of the tree (the trunk) are routed on Metal4 and
@@ -1035,19 +1035,26 @@ stage.
 The gated branches set the insertion delay. At the slow corner (placement parasitics of trial T13 in
 runs/README.rst) a branch to a lag group takes the root (0.16 ns), two gate-tree stages (0.44 ns), the
 gate (0.25 ns) and three subtree stages (0.53 ns), so 1.38 ns. The register tree alone would be about
-1.25 ns, and the tree builder delays its root by that difference with ``sg13g2_buf_16`` delay cells.
+1.25 ns, and the tree builder delays its root to match with ``sg13g2_buf_16`` delay cells of about
+0.11 ns each. It counts them from its own estimate of the gated branches, so the count changes with
+the placement. The clock-tree stage therefore times the built tree and takes out the delay cell next to
+the register tree's root for as long as an ungated register is the latest one. The register tree then
+ends no later than the gated branches.
+
 The leaves are then evened out in the clock-tree stage itself, after the tree is legalized and before
-routing. A leaf that arrives late moves its input to an earlier net of its own branch, and a register
-that arrives early gets a ``sg13g2_buf_2`` in front of it, in two passes, within a window of 0.18 ns
-that holds most registers. A delay cell serves two registers at most, and a leaf or delay cell whose
-clock pins see more than 0.13 ns of slew is sized up one step. Routing spreads the arrivals by about
-another 0.1 ns, so the ECO stage balances the routed tree once more, with a window of 0.26 ns that
-ends at the latest register. A gated branch whose registers all come after the rest is first brought
-forward above its gate, because one late branch would otherwise set the window for the whole tree.
-The cell that follows one of the tree builder's root delay cells on the gate's path moves up to that
-delay cell's input net. In the base with the reset mend this took the discriminator's divider branch,
-whose gate stands at the east edge, 0.141 ns earlier (estimate before rerouting), and cut the delay
-cells of the balance from 4,273 to 1,764 (run R18). This gives the targets of the planned tree at the slow corner: an
+routing, in two passes within a window of 0.18 ns that holds most registers. A leaf that arrives late
+moves its input to an earlier net of its own branch. Early registers are delayed by ``sg13g2_buf_2``
+cells, as whole groups where possible. A clock gate, and then a leaf buffer that drives only registers,
+gets cells in front of its own input while its earliest register is before the window and its latest
+stays inside it. A lag branch that the builder left early then takes one or two cells, where a cell for
+each of its 256 registers would add about 0.5 mW. A register that is still early gets a cell of its own,
+shared with one other register at most, and a leaf or delay cell whose clock pins see more than 0.13 ns
+of slew is sized up one step. Routing spreads the arrivals by about another 0.1 ns, so the ECO stage
+balances the routed tree once more in the same way, with a window of 0.26 ns that ends at the latest
+register. A gated branch whose registers all come after the rest is first brought forward above its
+gate, because one late branch would otherwise set the window for the whole tree. The cell that follows
+a delay cell of the builder or of the balance on the gate's path moves up to that delay cell's input
+net. This gives the targets of the planned tree at the slow corner: an
 insertion delay of at most 1.60 ns and a skew of at most 0.30 ns, against 2.230 and 0.467 ns in
 release 1.0.
 
@@ -1065,22 +1072,20 @@ clock pin slew, every corner                     124 ps (slow, base)   at most 1
 hold cells                                       292                   fewer
 ================================================ ===================== ======================
 
-The skew target is met (0.275 ns in runs R14 and R15) and the insertion target is not (1.758 ns).
-``make clock-map`` draws the routed tree's slow-corner register arrivals over the die and tables them
-by tile (``runs/acq_top_clock_arrivals.png`` and ``runs/clock_arrivals_slow.tsv``, run R15). Of the
-7,712 registers, 2,529 arrive after 1.60 ns. The 2,089 registers east of x = 1,260 um, in and beside the
-east SRAM column, arrive at 1.640 ns on average, and the 625 in the strip east of that column's north
-half at 1.688 ns. They sit under the east branch of the register trunk, whose nets, kept to Metal4 and
-Metal5, go round the east SRAM column and carried up to 78% more capacitance when routed than the
-estimate gave them. No net with room for another load lies within reach of those leaves, so neither
-balance can move them up. The rest of the tree is late as well: the 5,623 registers west of 1,260 um
-arrive at 1.562 ns on average, so a bound of 1.60 ns would leave them 40 ps above their mean, where
-the balances hold a window of 0.18 to 0.26 ns. Meeting the target takes a shorter trunk for the whole
-core as well as a branch of its own, or a trunk that crosses the SRAM column on other layers, for the
-east. Taking out the three delay cells that the tree builder puts in front of the register tree to
-match the gated branches (0.36 ns) does not do it: the gated lag branches then set the insertion,
-1.711 ns in trial T18c against 1.689 ns for the release tree in the same estimate, since each
-one-drive clock gate drives a ``sg13g2_buf_16``.
+The skew target is met (0.280 ns in the base of run R21) and the insertion target is not (1.777 ns).
+With the register tree's surplus delay cells out, the latest registers are partly those of the gated
+lag branches, which take about 1.38 ns before routing, since each one-drive clock gate
+(``sg13g2_slgcp_1``) drives a ``sg13g2_buf_16``, and the balance can only delay the early registers
+up to them. Taking out every delay cell of the register tree (trial T18c) does not help, because the
+gated branches then set the insertion alone. The ungated registers are late as well. ``make
+clock-map`` draws the routed tree's slow-corner register arrivals over the die and tables them by tile
+(``runs/acq_top_clock_arrivals.png`` and ``runs/clock_arrivals_slow.tsv``, run R15, release 1.1). The
+registers in and beside the east SRAM column sit under the east branch of the register trunk, whose
+nets, kept to Metal4 and Metal5, go round that column and carried up to 78% more capacitance when
+routed than the estimate gave them. No net with room for another load lies within reach of those
+leaves, so neither balance can move them up. Meeting the target takes a faster path through the clock
+gates as well as a shorter trunk for the whole core, or a trunk that crosses the SRAM column on other
+layers for the east.
 
 The SRAM branch is built as in release 1.0. Each SRAM pin's buffer taps the tree net near the SRAM
 whose arrival, with the buffer's own delay, is closest to the flops' mean arrival less 0.5 ns. The lead

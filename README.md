@@ -6,9 +6,9 @@ It takes the sum, azimuth-difference and elevation-difference channels from the 
 32 half-chip lags per channel, and hands the detection to the tracking demodulator and the pointing error
 to the gimbal controller. It is one flat block, `acq_top`, on IHP SG13G2 at 137 MHz, with 11 SRAMs.
 
-![Spare cells over the final base, run R20](runs/acq_top_spares.png)
+![Spare cells over the final base, run R21](runs/acq_top_spares.png)
 
-The picture is the final base (run R20, `make spare-picture SPARE_DATABASE=build/acq_top/final/acq_top.odb`,
+The picture is the final base (run R21, `make spare-picture SPARE_DATABASE=build/acq_top/final/acq_top.odb`,
 reduced to 64 colors) with its spare cells in green: the fine grid over ECO A's detector cone in the
 middle of the die and over the register bank above it, the few groups left in the two calibration
 regions, and the coarse grid elsewhere. The capture SRAMs stand in the west column and
@@ -23,52 +23,47 @@ At this commit the base carries release 1.2's revision code and spares, the rese
 and `launched` of the APB bridge are cleared at a `pclk` edge, and the SRAMs' address and data
 registers have no reset) and the accepted APB fields: the bridge takes a write's direction, address
 and data at the edge that accepts the access, so nothing that the pins show after `presetn` falls is
-carried out. The base was laid out again for it (runs R19 and R20) and signed off by run S14
-(`make signoff-base SIGNOFF_FLAGS=--record`, `SIGNOFF PASS`, 30 checks) and run S15 (plain,
-`SIGNOFF PASS`, 31 checks). Revisions A and AB were laid out on it (runs A23 and AB23, commit
-ead812a) and signed off by runs S16 and S18 (`--record`, `SIGNOFF PASS`, 31 checks each) and plain runs S17 and S19 (`SIGNOFF PASS`, 32 checks
-each).
-The clock-tree power of all three misses the plan's 26 mW and is listed in `signoff/pending`.
+carried out. The clock-tree stage takes out the register tree's surplus root delay cells, and the
+clock balance delays early gated branches and leaves as a whole. The base was built by run R21
+(`make gds views THREADS=8`: synthesis to placement at commit 5c085e2 in run R19, the clock-tree
+stage onwards at ee06fb0) and signed off by run S20 (`make signoff-base SIGNOFF_FLAGS=--record`,
+`SIGNOFF PASS`, 30 checks) and run S23 (plain, `SIGNOFF PASS`, 31 checks). Revisions A and AB were
+laid out on it (runs A24 and AB24, `make eco-a-count eco-a-gds` and `make eco-ab-count eco-ab-gds`
+at aebea8e) and signed off by runs S21 and S22 (`--record`, `SIGNOFF PASS`, 31 checks each) and plain
+runs S24 and S25 (`SIGNOFF PASS`, 32 checks each). Every own check passes on all three.
 
-| target | required | base (R20, S14) | revision A (A23, S16) | revision AB (AB23, S18) |
+| target | required | base (R21, S20) | revision A (A24, S21) | revision AB (AB24, S22) |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (S15) | `SIGNOFF PASS`, 32 checks (S17) | `SIGNOFF PASS`, 32 checks (S19) |
-| setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.434 ns | +0.039 ns | +0.039 ns |
-| hold, fast corner, func and shift | slack >= 0 | +0.048 ns | +0.048 ns | +0.050 ns |
-| cells added or moved by the ECO | at most 250 each | | 212 added, 0 moved | 151 added, 0 moved |
-| total power, `workload` run | release 1.2's band: within 2% of 84.93 mW | **89.52 mW, missed** | **89.13 mW, missed** | **89.25 mW, missed** |
-| clock-tree power (`make clock-power`) | at most 26 mW | **26.50 mW (4,713 buffers), missed, listed** | **26.28 mW (4,713 buffers), missed, listed** | **26.29 mW (4,713 buffers), missed, listed** |
-| `clk` register skew, slow (clock report) | at most 0.30 ns | 0.283 ns | 0.285 ns | 0.285 ns |
-| `clk` register insertion, slow | at most 1.60 ns | **1.872 ns, missed, listed** | **1.874 ns, missed, listed** | **1.874 ns, missed, listed** |
-| clock pin slew, slow (clock report) | at most 150 ps, a revision at most 20 ps over the base | 134 ps | 134 ps | 134 ps |
-| SRAM lead (clock report) | slow 0.35 to 0.65 ns, fast 0.15 to 0.28 ns | 0.488 to 0.575 ns; fast 0.221 to 0.251 ns | 0.487 to 0.575 ns; fast 0.220 to 0.251 ns | 0.487 to 0.575 ns; fast 0.220 to 0.251 ns |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (S23) | `SIGNOFF PASS`, 32 checks (S24) | `SIGNOFF PASS`, 32 checks (S25) |
+| setup, slow corner, 5% OCV | slack >= 0 at 7.299 ns | +0.361 ns | +0.348 ns | +0.348 ns |
+| hold, fast corner, func and shift | slack >= 0 | +0.047 ns | +0.050 ns | +0.052 ns |
+| cells added or moved by the ECO | at most 250 each | | 205 added, 0 moved | 154 added, 0 moved |
+| total power, `workload` run | release 1.2's band: within 2% of 84.93 mW | 83.26 mW | 82.99 mW | 83.11 mW |
+| clock-tree power (`make clock-power`) | at most 26 mW | 20.29 mW (1,740 buffers) | 20.19 mW (1,740 buffers) | 20.20 mW (1,740 buffers) |
+| `clk` register skew, slow (clock report) | at most 0.30 ns | 0.280 ns | 0.280 ns | 0.280 ns |
+| `clk` register insertion, slow | at most 1.60 ns | **1.777 ns, missed, listed at 1.808 ns** | **1.778 ns, missed, listed** | **1.778 ns, missed, listed** |
+| clock pin slew, slow (clock report) | at most 150 ps, a revision at most 20 ps over the base | 129 ps | 129 ps | 129 ps |
+| SRAM lead (clock report) | slow 0.35 to 0.65 ns, fast 0.15 to 0.28 ns | 0.481 to 0.530 ns; fast 0.214 to 0.235 ns | 0.481 to 0.529 ns; fast 0.214 to 0.235 ns | 0.481 to 0.529 ns; fast 0.214 to 0.235 ns |
 | four-state, scan shift, pairs, reset crossings | pass | pass (9 chains, 7,863 registers) | pass (9 chains, 7,872 registers) | pass (9 chains, 7,872 registers) |
 | revision code | 0x10, 0x11, 0x20 | 0x10 | 0x11 | 0x20 |
-| DRC, LVS, antennas | clean | pass (S14) | pass (S16) | pass (S18) |
-| static IR drop | 3% per rail | pass (S14) | pass (S16) | pass (S18) |
+| DRC, LVS, antennas | clean | pass (S20) | pass (S21) | pass (S22) |
+| static IR drop | 3% per rail | pass (S20) | pass (S21) | pass (S22) |
 | search time, pointing latency | 2,560 and 24 cycles | 2,560, 19 | 2,560, 19 | 2,560, 19 |
-| coverage, mutants | 90% lines and branches | pass (S14) | pass (S16) | pass (S18) |
+| coverage, mutants | 90% lines and branches | pass (S20) | pass (S21) | pass (S22) |
 | outline | frozen 2,016.00 x 1,344.00 um | same | same | same |
 
-The base's figures come from sign-off run S14 on run R20's database (R19 ran synthesis to routing at
-commit 5c085e2, R20 the ECO stage onwards at 3b6cd06 on R19's routed database; S14 in R19's clone
-with the flow of ead812a and the views of 05f1bd0) and from the own checks of that run. The revisions' figures come from runs A23
-and AB23 (stage at ead812a) and sign-off runs S16 and S18 with their own checks (`make eco-a-check`
-and `make eco-ab-check` with `SIGNOFF_FLAGS=--record`, with the views of b9b774f and 5ec2729). The
-records and report excerpts are in [runs/README.rst](runs/README.rst) and `runs/`.
+The base's figures come from sign-off run S20 on run R21's database, in R21's clone with the views
+of aebea8e, and from the own checks of that run. The revisions' figures come from sign-off runs S21
+and S22 with their own checks (`make eco-a-check` and `make eco-ab-check` with
+`SIGNOFF_FLAGS=--record`, with the views of b1eca58 and 955e204). The records and report excerpts are
+in [runs/README.rst](runs/README.rst) and `runs/`.
 
 Open:
 
-- Clock-tree power is 26.50 mW in the base (4,713 buffers, against 3,657 in run R18), 26.28 mW in A
-  and 26.29 mW in AB, over the plan's 26 mW, and listed in `signoff/pending`. Where the growth comes from beyond the clock balance's
-  delay buffers (2,064, R18: 1,764) was not traced.
-- Total power is 89.52 mW (base), 89.13 mW (A) and 89.25 mW (AB) against release 1.2's band of
-  86.63 mW.
-- The `clk` insertion target stays listed in `signoff/pending` (1.872 ns).
-- Revision A's setup slack is +0.039 ns, on the patch path from `u_noncoherent.read_data` to
-  `u_detector.check_reject`, whose new gates stand far apart (`runs/README.rst`, R19 to A23).
-- The base holds 75 spare groups (2,341 cells, R18: 79 groups), 2 of them in the azimuth calibration
-  region and 5 in the elevation one, because the place stage drops a site without a clear footprint.
+- The `clk` insertion target of 1.60 ns is missed (1.777 ns in the base) and listed in
+  `signoff/pending`, where the clock report holds it to 1.808 ns at most.
+- The base holds 75 spare groups (2,341 cells), 2 of them in the azimuth calibration region and 5 in
+  the elevation one, because the place stage drops a site without a clear footprint.
 - Revision A by metal only (`ECO_A_STAGE=metal`) and the release run of 1.2 are not done. The free
   output of each code pair has no net in the base, so sign-off counts the metal code move as a cell
   added and removed (run MA5).
@@ -78,8 +73,9 @@ Open:
 - The reset-crossing check reads the RTL, and the reasons of its table of allowed registers come from
   reading the RTL. A core reset that falls just before an SRAM write's clock edge can still leave that
   word undefined, as the interface states.
-- The abstract's pins keep their edges but moved along them in the new layout, as in every earlier
-  one, so an integration that placed release 1.1's or R18's abstract takes the new one.
+- The abstract's pins moved along their edges in the layout of run R19, as in every earlier new
+  layout, so an integration that placed release 1.1's or R18's abstract takes the new one. R21 kept
+  R19's placement and abstract.
 
 The history of releases 1.0 and 1.1, with each revision's figures and GDS checksums, is in
 `doc/release_notes.rst`.
