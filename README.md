@@ -121,7 +121,7 @@ own.
 Tools needed, as installed on the build machine: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` is sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
 Python 3, with the IHP SG13G2 PDK in `$PDK_ROOT`, and ImageMagick's `convert` for `make pictures` and
-the clock-net and arrival pictures. The test command passed at commit faa5366 (`.ci/run` with an empty `HOME`, four threads, 508 s,
+the clock-net and arrival pictures. The test command passed at commit 2242ad1 (`.ci/run` with an empty `HOME`, four threads, 644 s,
 "ci: 8 passed, 0 failed").
 
 ## Contents
