@@ -2,6 +2,7 @@
 
 include flow/config.mk
 include flow/revisions.mk
+include flow/antenna.mk
 
 BUILD ?= build/$(DESIGN_NAME)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
@@ -246,6 +247,8 @@ signoff-base:
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-power SIGNOFF_OUT=$(SIGNOFF_BASE_OUT) CLOCK_POWER_LIMIT=$(CLOCK_POWER_TARGET) || status=1; \
 	$(MAKE) test-check-clock-power SIGNOFF_OUT=$(SIGNOFF_BASE_OUT) || status=1; \
+	$(MAKE) antenna-strict || status=1; \
+	$(MAKE) test-antenna-strict || status=1; \
 	exit $$status
 
 # A failing check of revision A leaves revision AB to be built and checked all the same.
@@ -269,7 +272,8 @@ ci:
 	$(MAKE) mutant-proofs
 	$(MAKE) reset-crossings
 	$(MAKE) test-reset-crossings
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) test-antenna-strict
+	@echo "ci: 9 passed, 0 failed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(THREADS)

@@ -194,7 +194,7 @@ eco-ab-check:
 
 # The project's own scripts on a revision, as on the base: four-state reset simulation of its RTL and
 # netlists, scan shift through its chains with its delays, kept registers, reset crossings of its RTL,
-# revision-code pairs and clock report
+# revision-code pairs, clock report and strict antenna check
 ECO_A_REVISION_CODE = 0x11
 ECO_AB_REVISION_CODE = 0x20
 
@@ -203,11 +203,13 @@ eco-a-own:
 	$(MAKE) BUILD=$(ECO_A_BUILD) SCAN_CHAINS=$(ECO_A_BUILD)/final/scan_chains.tsv FOUR_STATE_DESIGN=$(ECO_A_SRC)/design.json \
 		REVISION_CODE=$(ECO_A_REVISION_CODE) RESET_CROSSINGS_ROOT=$(ECO_A_SRC) -o $(ECO_A_FINAL) -o $(ECO_A_SYNTH) \
 		four-state scan-shift kept-registers reset-crossings revision-pairs clock-report
+	$(MAKE) antenna-strict ANTENNA_STRICT_GDS=$(ECO_A_BUILD)/final/$(DESIGN_NAME).gds
 
 eco-ab-own:
 	$(MAKE) BUILD=$(ECO_AB_BUILD) SCAN_CHAINS=$(ECO_AB_BUILD)/final/scan_chains.tsv FOUR_STATE_DESIGN=$(ECO_AB_SRC)/design.json \
 		REVISION_CODE=$(ECO_AB_REVISION_CODE) RESET_CROSSINGS_ROOT=$(ECO_AB_SRC) -o $(ECO_AB_FINAL) -o $(ECO_AB_SYNTH) \
 		four-state scan-shift kept-registers reset-crossings revision-pairs clock-report
+	$(MAKE) antenna-strict ANTENNA_STRICT_GDS=$(ECO_AB_BUILD)/final/$(DESIGN_NAME).gds
 
 revisions: eco-a-count eco-ab-count eco-a-gds eco-ab-gds
 
