@@ -257,3 +257,130 @@ proc fanout_misses {file} {
     close $handle
     return $misses
 }
+
+# Diodes beside the SRAMs
+# check_antennas sees neither an SRAM's own wires and gates nor the layer on which a diode or a
+# driver joins a net, so a net across an SRAM's edge can pass it and still break the kit's rule
+# in the GDS. Each SRAM input, and each cell input that an SRAM output drives, gets a diode of its
+# own within MACRO_DIODE_DISTANCE um, whatever route its net takes.
+proc macro_diode_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$iterm isInputSignal]} {
+                dict set pins [$inst getName]/[[$iterm getMTerm] getName] $iterm
+                continue
+            }
+            if {![$iterm isOutputSignal]} continue
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {[$load isInputSignal] && [[$cell getMaster] getName] ne "sg13g2_antennanp"} {
+                    dict set pins [$cell getName]/[[$load getMTerm] getName] $load
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Each protected pin takes the nearest diode on its net within reach that no nearer pin took.
+# Returns for each pin the diode's distance in um, or -1 without one.
+proc macro_diode_distances {pins} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set by_net {}
+    dict for {name iterm} $pins {
+        dict lappend by_net [[$iterm getNet] getId] $name
+    }
+    set distances {}
+    dict for {id names} $by_net {
+        set pairs {}
+        foreach name $names {
+            set iterm [dict get $pins $name]
+            dict set distances $name -1
+            lassign [$iterm getAvgXY] - x y
+            foreach other [[$iterm getNet] getITerms] {
+                set diode [$other getInst]
+                if {[[$diode getMaster] getName] ne "sg13g2_antennanp"} continue
+                set box [$diode getBBox]
+                set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+                set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+                set distance [expr {double($dx + $dy) / $dbu}]
+                if {$distance <= $::env(MACRO_DIODE_DISTANCE)} {
+                    lappend pairs [list $distance $name [$diode getName]]
+                }
+            }
+        }
+        set taken {}
+        foreach pair [lsort -real -index 0 $pairs] {
+            lassign $pair distance name diode
+            if {[dict get $distances $name] >= 0 || [dict exists $taken $diode]} continue
+            dict set distances $name $distance
+            dict set taken $diode 1
+        }
+    }
+    return $distances
+}
+
+# A new diode stands at its pin, or for an SRAM pin just across the SRAM's nearest edge, for the
+# caller to legalize.
+proc add_macro_diodes {prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set clearance [expr {round($::env(ROW_HALO_Y) * [$block getDbUnitsPerMicron])}]
+    set added {}
+    set serial 0
+    set pins [macro_diode_pins]
+    dict for {name distance} [macro_diode_distances $pins] {
+        if {$distance >= 0} continue
+        set iterm [dict get $pins $name]
+        while {[$block findInst $prefix[incr serial]] ne "NULL"} {}
+        set diode [odb::dbInst_create $block $master $prefix$serial]
+        [$diode findITerm A] connect [$iterm getNet]
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set x [expr {$pin_x - $width / 2}]
+        set y [expr {$pin_y - $height / 2}]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set sides [list \
+                [list [expr {$pin_x - [$box xMin]}] x [expr {[$box xMin] - $clearance - $width}]] \
+                [list [expr {[$box xMax] - $pin_x}] x [expr {[$box xMax] + $clearance}]] \
+                [list [expr {$pin_y - [$box yMin]}] y [expr {[$box yMin] - $clearance - $height}]] \
+                [list [expr {[$box yMax] - $pin_y}] y [expr {[$box yMax] + $clearance}]]]
+            lassign [lindex [lsort -integer -index 0 $sides] 0] - axis position
+            set $axis $position
+        }
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        lappend added $diode
+    }
+    return $added
+}
+
+# Every protected pin with the distance to its diode; returns the number without one in reach
+proc report_macro_diodes {file} {
+    set handle [open $file w]
+    set misses 0
+    set farthest 0
+    set pins [macro_diode_pins]
+    dict for {name distance} [macro_diode_distances $pins] {
+        set iterm [dict get $pins $name]
+        if {$distance < 0} {
+            incr misses
+            puts $handle [format "%s\t%s\tnone\tmissed" $name [[$iterm getNet] getName]]
+        } else {
+            set farthest [expr {max($farthest, $distance)}]
+            puts $handle [format "%s\t%s\t%.2f" $name [[$iterm getNet] getName] $distance]
+        }
+    }
+    puts $handle [format "pins: %d, without a diode within %s um: %d, farthest diode: %.2f um" \
+        [dict size $pins] $::env(MACRO_DIODE_DISTANCE) $misses $farthest]
+    close $handle
+    puts [format "diodes beside the SRAMs: %d pins, %d missed, farthest %.2f um" [dict size $pins] $misses $farthest]
+    return $misses
+}

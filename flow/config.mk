@@ -149,6 +149,8 @@ export GRT_ADJUST_METAL3 ?= 0.5
 export GRT_ADJUST_UPPER ?= 0.15
 export GRT_CRITICAL_NETS ?= 10
 export ANTENNA_MARGIN ?= 20
+# Reach of the diode that each SRAM input and each input on an SRAM output gets
+export MACRO_DIODE_DISTANCE ?= 30
 export DETAILED_ROUTE_END_ITER ?= 64
 export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 

@@ -197,6 +197,9 @@ dict for {name driver} $drivers {
 }
 puts "extracted electrical misses: [llength $missed] pins, $sized drivers sized up, $buffered buffered"
 
+# Diodes beside the SRAMs, for pins that the repair put on new nets
+puts "diodes added beside the SRAMs: [llength [add_macro_diodes eco_macro_diode_]]"
+
 # Legalization
 # Every routed cell that kept its master is locked, so that only new and resized cells move and
 # the wiring of the rest stands.
@@ -212,6 +215,9 @@ foreach inst [$block getInsts] {
     if {[dict exists $routed $name]} {
         $inst setPlacementStatus [lindex [dict get $routed $name] 2]
     }
+}
+if {[report_macro_diodes $stage_dir/macro_diodes.rpt] > 0} {
+    error "SRAM pins without a diode in reach, listed in $stage_dir/macro_diodes.rpt"
 }
 
 # Nets to route again

@@ -118,6 +118,9 @@ dict for {name driver} $drivers {
     }
 }
 
+# Diodes beside the SRAMs, for new buffers on their outputs
+puts "diodes added beside the SRAMs: [llength [add_macro_diodes electrical_macro_diode_]]"
+
 # Only the resized and new cells move.
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -138,6 +141,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+if {[report_macro_diodes $stage_dir/macro_diodes.rpt] > 0} {
+    error "SRAM pins without a diode in reach, listed in $stage_dir/macro_diodes.rpt"
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

@@ -444,6 +444,9 @@ foreach name $kept_nets {
 }
 puts "dont_touch kept: [llength $kept_cells] cells, [llength $kept_nets] nets"
 
+# Diodes beside the SRAMs, for pins that the patch or the repair put on new nets
+puts "diodes added beside the SRAMs: [llength [add_macro_diodes ${prefix}diode_]]"
+
 # Room for the repair's buffers and for the cells that it sized up, which may no longer fit
 # between their neighbours
 set buffers {}
@@ -460,6 +463,9 @@ lock_routed
 detailed_placement
 unlock_routed
 check_placement -verbose
+if {[report_macro_diodes $stage_dir/macro_diodes.rpt] > 0} {
+    error "SRAM pins without a diode in reach, listed in $stage_dir/macro_diodes.rpt"
+}
 
 # The resizer and the antenna repair name their cells by kind. They are renamed under the
 # revision's prefix, so that one pattern covers every new cell but the new registers, which

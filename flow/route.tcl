@@ -46,7 +46,19 @@ repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_MARGIN) \
     -max_utilization $::env(MAX_UTILIZATION)
 puts "rebuffer cells in chains: [llength [rebuffer_chains]]"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-detailed_placement
+
+# Diodes beside the SRAMs
+# They follow the repair, which can put an SRAM pin on a new net. Where the rows are full, the
+# placer can push a diode out of its pin's reach, and that pin gets another.
+for {set round 0} {$round < 3} {incr round} {
+    set diodes [add_macro_diodes macro_diode_]
+    puts "diodes added beside the SRAMs: [llength $diodes]"
+    if {[llength $diodes] == 0} break
+    detailed_placement
+}
+if {[report_macro_diodes $stage_dir/macro_diodes.rpt] > 0} {
+    error "SRAM pins without a diode in reach, listed in $stage_dir/macro_diodes.rpt"
+}
 global_route {*}$global_args -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_slack_summary $stage_dir/global_route_repaired.rpt
