@@ -286,8 +286,24 @@ proc macro_diode_pins {} {
     return $pins
 }
 
-# Each protected pin takes the nearest diode on its net within reach that no nearer pin took.
-# Returns for each pin the diode's distance in um, or -1 without one.
+# Each protected pin needs a diode on its net within reach that serves no other pin. Pins and
+# diodes are matched net by net, each pin trying its nearest diodes first and taking one from
+# another pin only where that pin can move to a further one. Returns for each pin the distance to
+# its diode in um, or -1 without one.
+proc match_macro_diode {name edges_name owners_name visited_name} {
+    upvar $edges_name edges $owners_name owners $visited_name visited
+    foreach edge [dict get $edges $name] {
+        set diode [lindex $edge 1]
+        if {[dict exists $visited $diode]} continue
+        dict set visited $diode 1
+        if {![dict exists $owners $diode] || [match_macro_diode [dict get $owners $diode] edges owners visited]} {
+            dict set owners $diode $name
+            return 1
+        }
+    }
+    return 0
+}
+
 proc macro_diode_distances {pins} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set by_net {}
@@ -296,11 +312,11 @@ proc macro_diode_distances {pins} {
     }
     set distances {}
     dict for {id names} $by_net {
-        set pairs {}
+        set edges {}
         foreach name $names {
             set iterm [dict get $pins $name]
-            dict set distances $name -1
             lassign [$iterm getAvgXY] - x y
+            set reach {}
             foreach other [[$iterm getNet] getITerms] {
                 set diode [$other getInst]
                 if {[[$diode getMaster] getName] ne "sg13g2_antennanp"} continue
@@ -309,16 +325,28 @@ proc macro_diode_distances {pins} {
                 set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
                 set distance [expr {double($dx + $dy) / $dbu}]
                 if {$distance <= $::env(MACRO_DIODE_DISTANCE)} {
-                    lappend pairs [list $distance $name [$diode getName]]
+                    lappend reach [list $distance [$diode getName]]
                 }
             }
+            dict set edges $name [lsort -real -index 0 $reach]
+            dict set distances $name -1
         }
-        set taken {}
-        foreach pair [lsort -real -index 0 $pairs] {
-            lassign $pair distance name diode
-            if {[dict get $distances $name] >= 0 || [dict exists $taken $diode]} continue
-            dict set distances $name $distance
-            dict set taken $diode 1
+        set order {}
+        foreach name $names {
+            set nearest [lindex [dict get $edges $name] 0 0]
+            lappend order [list [expr {$nearest eq "" ? 1e9 : $nearest}] $name]
+        }
+        set owners {}
+        foreach entry [lsort -real -index 0 $order] {
+            set visited {}
+            match_macro_diode [lindex $entry 1] edges owners visited
+        }
+        dict for {diode name} $owners {
+            foreach edge [dict get $edges $name] {
+                if {[lindex $edge 1] eq $diode} {
+                    dict set distances $name [lindex $edge 0]
+                }
+            }
         }
     }
     return $distances
