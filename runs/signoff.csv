@@ -2,19 +2,19 @@ name,figure,value
 acq_top,bench_dwell_turnaround,1186
 acq_top,bench_pointing_latency,19
 acq_top,bench_search_cycles,2560
-acq_top,cell_area_um2,1.17355e+06
+acq_top,cell_area_um2,1.18235e+06
 acq_top,core_area_um2,2.61775e+06
 acq_top,die_area_um2,2.7095e+06
 acq_top,excepted_endpoints,6322
 acq_top,exceptions,12
-acq_top,hold_slack_ns,0.046876
+acq_top,hold_slack_ns,0.04524
 acq_top,max_delays_ns,77.299
 acq_top,period_ns,7.299
-acq_top,power_mw,83.2567
-acq_top,setup_slack_ns,0.361151
+acq_top,power_mw,83.2895
+acq_top,setup_slack_ns,0.418087
 acq_top,synth_cells,51112
 acq_top,timed_endpoints,38495
-acq_top,wire_length_um,3.25306e+06
+acq_top,wire_length_um,3.26063e+06
 acq_top_eco_a,bench_dwell_turnaround,1444
 acq_top_eco_a,bench_pointing_latency,19
 acq_top_eco_a,bench_search_cycles,2560
