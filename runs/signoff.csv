@@ -18,19 +18,19 @@ acq_top,wire_length_um,3.26063e+06
 acq_top_eco_a,bench_dwell_turnaround,1444
 acq_top_eco_a,bench_pointing_latency,19
 acq_top_eco_a,bench_search_cycles,2560
-acq_top_eco_a,cell_area_um2,1.17621e+06
+acq_top_eco_a,cell_area_um2,1.18501e+06
 acq_top_eco_a,core_area_um2,2.61775e+06
 acq_top_eco_a,die_area_um2,2.7095e+06
 acq_top_eco_a,excepted_endpoints,6340
 acq_top_eco_a,exceptions,12
-acq_top_eco_a,hold_slack_ns,0.04971
+acq_top_eco_a,hold_slack_ns,0.043163
 acq_top_eco_a,max_delays_ns,77.299
 acq_top_eco_a,period_ns,7.299
-acq_top_eco_a,power_mw,82.9897
-acq_top_eco_a,setup_slack_ns,0.347854
+acq_top_eco_a,power_mw,83.0226
+acq_top_eco_a,setup_slack_ns,0.209013
 acq_top_eco_a,synth_cells,51210
 acq_top_eco_a,timed_endpoints,38549
-acq_top_eco_a,wire_length_um,3.2799e+06
+acq_top_eco_a,wire_length_um,3.28716e+06
 acq_top_eco_ab,bench_dwell_turnaround,1444
 acq_top_eco_ab,bench_pointing_latency,19
 acq_top_eco_ab,bench_search_cycles,2560
