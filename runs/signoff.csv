@@ -34,16 +34,16 @@ acq_top_eco_a,wire_length_um,3.28716e+06
 acq_top_eco_ab,bench_dwell_turnaround,1444
 acq_top_eco_ab,bench_pointing_latency,19
 acq_top_eco_ab,bench_search_cycles,2560
-acq_top_eco_ab,cell_area_um2,1.17719e+06
+acq_top_eco_ab,cell_area_um2,1.18598e+06
 acq_top_eco_ab,core_area_um2,2.61775e+06
 acq_top_eco_ab,die_area_um2,2.7095e+06
 acq_top_eco_ab,excepted_endpoints,6340
 acq_top_eco_ab,exceptions,12
-acq_top_eco_ab,hold_slack_ns,0.051568
+acq_top_eco_ab,hold_slack_ns,0.043163
 acq_top_eco_ab,max_delays_ns,77.299
 acq_top_eco_ab,period_ns,7.299
-acq_top_eco_ab,power_mw,83.1058
-acq_top_eco_ab,setup_slack_ns,0.347854
+acq_top_eco_ab,power_mw,83.1369
+acq_top_eco_ab,setup_slack_ns,0.209013
 acq_top_eco_ab,synth_cells,51252
 acq_top_eco_ab,timed_endpoints,38549
-acq_top_eco_ab,wire_length_um,3.29284e+06
+acq_top_eco_ab,wire_length_um,3.30024e+06
