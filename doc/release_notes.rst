@@ -14,54 +14,58 @@ Revision AB stays a full-layer ECO on revision A. The release also carries the r
 the APB bridge and the SRAM input registers, the APB bridge's accepted fields (a write during which
 ``presetn`` falls is carried out with its own fields or not at all), and a clock tree whose register
 root keeps only the delay cells that the gated branches need, with the balance delaying whole early
-branches and leaves.
+branches and leaves. Every SRAM input, and every cell input that an SRAM output drives, has an
+antenna diode of its own (1,566 pins in each revision), and ``make antenna-strict`` checks each GDS
+with the SRAM layouts against the kit's antenna rule, which sign-off's antenna check can't do.
 
 The commits on main build it, but it is not released: the release run (``make signoff
 SIGNOFF_FLAGS=--release``) has not been made, and revision A by metal only (run MA5) is counted by
-sign-off as one cell added and one removed. The base (run R21), revision A (run A24) and revision AB
-(run AB24) end in ``SIGNOFF PASS`` (runs S20 to S25) with every own check passing, the ``clk``
-insertion listed at 1.808 ns at most:
+sign-off as one cell added and one removed. The base (run R22), revision A (run A25) and revision AB
+(run AB25) end in ``SIGNOFF PASS`` (runs S26 to S31) with every own check passing, the ``clk``
+insertion listed at 1.808 ns at most and the strict antenna check standing in for sign-off's:
 
 ============================== ============ ============ ============
 figure                         base         A            AB
 ============================== ============ ============ ============
-power, ``workload`` (mW)       83.26        82.99        83.11
-clock-tree power (mW)          20.29        20.19        20.20
-setup slack, slow (ns)         +0.361       +0.348       +0.348
-hold slack, fast (ns)          +0.047       +0.050       +0.052
-``clk`` insertion, slow (ns)   1.777        1.778        1.778
-GDS size (bytes)               73,655,464   73,984,572   74,119,092
+power, ``workload`` (mW)       83.29        83.02        83.14
+clock-tree power (mW)          20.31        20.22        20.22
+setup slack, slow (ns)         +0.418       +0.209       +0.209
+hold slack, fast (ns)          +0.045       +0.043       +0.043
+``clk`` insertion, slow (ns)   1.782        1.783        1.783
+strict antennas, worst ratio   200.6        200.6        200.6
+GDS size (bytes)               74,482,380   74,803,668   74,946,094
 ============================== ============ ============ ============
 
-The GDS SHA-256 checksums are ``02b35c3cae851d4cceb0fa23496c0c13e87421bc087d0c8ff94613e42dd35187`` (base),
-``d99d5a4f3250cf77de6c9d6b0fe55b231bf9eaf81d1c3106ed8a3bb0c89f6f0b`` (A) and
-``b19969402c8dbd9311ed93b92de8dc0373cf4866600c3b05ef07b64d3b279f8f`` (AB). The abstract's pins moved
+The GDS SHA-256 checksums are ``198bf22ed58af036c75ac24884b85d13f19331a0b0834197477e95cd6772fe90`` (base),
+``a93e6f5017b92f3c1000e7bd468a9dcc5f162f854a20d8d6143cfead164bfeaa`` (A) and
+``b93c15b7964d4ad6334a16fc8dd5d695b6f68a2e5359cc3136969bf8d6baaab1`` (AB). The abstract's pins moved
 along their edges against release 1.1's. The README lists what is open.
 
 Release history
 ---------------
 
 Each revision's figures by release, from sign-off's ``workload`` power run and timing, ``make
-clock-power`` and the layout. Release 1.2's base is the one delivered now (runs R21 and S20); its
+clock-power`` and the layout. Release 1.2's base is the one delivered now (runs R22 and S26); its
 revisions are in the table above.
 
 ================================ ============ ============ ============ ============ ============ ============ ============
 figure                           base 1.0     base 1.1     base 1.2     A 1.0        A 1.1        AB 1.0       AB 1.1
 ================================ ============ ============ ============ ============ ============ ============ ============
-power, ``workload`` (mW)         101.92       84.93        83.26        101.41       84.48        101.55       84.62
-clock-tree power (mW)            38.83        22.15        20.29        38.62        22.01        38.63        22.01
-setup slack, slow (ns)           +0.574       +0.622       +0.361       +0.581       +0.631       +0.581       +0.631
-hold slack, fast (ns)            +0.030       +0.051       +0.047       +0.030       +0.049       +0.032       +0.049
+power, ``workload`` (mW)         101.92       84.93        83.29        101.41       84.48        101.55       84.62
+clock-tree power (mW)            38.83        22.15        20.31        38.62        22.01        38.63        22.01
+setup slack, slow (ns)           +0.574       +0.622       +0.418       +0.581       +0.631       +0.581       +0.631
+hold slack, fast (ns)            +0.030       +0.051       +0.045       +0.030       +0.049       +0.032       +0.049
 hold cells                       292          164          not counted  292          164          292          164
-cells in the layout              64,647       65,635       67,406       64,804       65,798       64,860       65,855
-cells without spares             64,647       65,635       65,065       64,804       65,798       64,860       65,855
+cells in the layout              64,647       65,635       68,999       64,804       65,798       64,860       65,855
+cells without spares             64,647       65,635       66,658       64,804       65,798       64,860       65,855
 spare cells                      0            0            2,341        0            0            0            0
-GDS size (bytes)                 72,087,296   72,720,456   73,655,464   72,383,528   73,013,812   72,525,630   73,156,368
+GDS size (bytes)                 72,087,296   72,720,456   74,482,380   72,383,528   73,013,812   72,525,630   73,156,368
 ================================ ============ ============ ============ ============ ============ ============ ============
 
 Release 1.2's cell counts are sign-off's ``placed_cells`` figure, and the count without spares takes the
-2,341 spares from it. Whether that figure counts antenna diodes as the earlier columns do was not
-checked. The checksums of releases 1.0 and 1.1 are under Deliverables below.
+2,341 spares from it. It counts the antenna diodes: the base's final netlist holds 68,999 standard
+cells, 1,867 of them ``sg13g2_antennanp`` and 1,599 of those beside the SRAM pins. Whether the
+earlier columns count them was not checked. The checksums of releases 1.0 and 1.1 are under Deliverables below.
 
 Release 1.1
 -----------

@@ -1072,7 +1072,7 @@ clock pin slew, every corner                     124 ps (slow, base)   at most 1
 hold cells                                       292                   fewer
 ================================================ ===================== ======================
 
-The skew target is met (0.280 ns in the base of run R21) and the insertion target is not (1.777 ns).
+The skew target is met (0.284 ns in the base of run R22) and the insertion target is not (1.782 ns).
 With the register tree's surplus delay cells out, the latest registers are partly those of the gated
 lag branches, which take about 1.38 ns before routing, since each one-drive clock gate
 (``sg13g2_slgcp_1``) drives a ``sg13g2_buf_16``, and the balance can only delay the early registers
@@ -1182,6 +1182,33 @@ straps would cross its TopMetal1 pins, not along the whole length of every strap
 one VSS strap of TopMetal2 every 300 um, east to west, which gives 104 feed points a rail
 (``flow/power_sources.py`` writes them into the sign-off configuration). Feeding every strap end to end
 would hide the drop along the straps. Run F1 gave 0.34% (4.04 mV) with these points.
+
+Antennas
+--------
+
+The flow repairs antennas with OpenROAD's ``check_antennas`` and ``repair_antennas``. They read each
+SRAM pin's gate area from its LEF, but they see neither the SRAM's own wires and gates nor the layer on
+which a diode or a driver joins a net. An SRAM input's own Metal2 takes up to 35% of the kit's
+cumulative ratio of 200 (the LEFs give ``A_ADDR[5]`` a ratio of 70.2, and ``A_ADDR[4]`` 12.2 um2 of
+Metal2 on 0.20 um2 of gate, a ratio of 61.6), so a net into an SRAM can pass the flow's check and
+still break the rule in the GDS. A new route moves such faults from net to net, so the repair is made
+independent of the route.
+
+The route stage gives every SRAM input, and every cell input that an SRAM output drives, an
+``sg13g2_antennanp`` of its own within 30 um (``MACRO_DIODE_DISTANCE``), after the repair at global
+route and before the final global route. That is 1,566 pins in the base: the 1,310 inputs of the 11
+SRAMs and the 256 loads of their outputs. The legalizer can push a diode out of reach where the rows
+are full, and such a pin gets another diode, for up to three rounds. The base and electrical ECO stages
+and the functional ECO stage add a diode for any such pin that their repair or patch put on a new net.
+Each of these stages writes ``macro_diodes.rpt``, each pin with the distance to its diode, and stops
+on a pin without one. The metal-only ECO stage does not add them.
+
+Sign-off also checks antennas with ``check_antennas``, so ``make antenna-strict`` stands in for it on
+each revision's GDS. It runs a copy of the kit's antenna deck, made strict at run time, on the GDS with
+the SRAM layouts. In that copy a diode or a driver counts for a layer only once that layer or a lower
+one joins it to the gate, so every gate is held to the ratios without a diode. Items of the cumulative
+metal rules up to a ratio of 220 stand against the limit of 200 and are listed. Every other item
+fails, a via item included.
 
 Scan
 ----
